@@ -1,0 +1,45 @@
+{
+  "top": "einj",
+  "files": [
+    "rtl/einj_code_pkg.sv",
+    "rtl/einj_clock_gate.sv",
+    "rtl/einj_sync.sv",
+    "rtl/einj_reset_sync.sv",
+    "rtl/einj_sram_256x128.sv",
+    "rtl/einj_sram_256x32.sv",
+    "rtl/einj_check_delta.sv",
+    "rtl/einj_rx_xbar.sv",
+    "rtl/einj_tx_xbar.sv",
+    "rtl/einj_flit_align.sv",
+    "rtl/einj_mask_store.sv",
+    "rtl/einj_mask_xor.sv",
+    "rtl/einj_sched.sv",
+    "rtl/einj_event_log.sv",
+    "rtl/einj_csr.sv",
+    "rtl/einj_mbist.sv",
+    "rtl/einj.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.888889, "target_ns": 0.888889},
+    {"port": "reg_clk", "period_ns": 8.0, "target_ns": 8.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "einj_tb",
+    "files": ["tb/einj_model.sv", "tb/einj_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/einj_model.sv",
+  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/einj_func.sdc"]},
+  "goal": {"figure": "throughput_gbyte_per_s", "claimed": 144.0},
+  "lineage": {"kind": "own", "documents": []}
+}

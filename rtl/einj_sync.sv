@@ -1,0 +1,25 @@
+module einj_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] stage1_q;
+  logic [WIDTH-1:0] stage2_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage1_q <= '0;
+      stage2_q <= '0;
+    end else begin
+      stage1_q <= async_in;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign sync_out = stage2_q;
+
+endmodule
