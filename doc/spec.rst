@@ -1,0 +1,469 @@
+==========================
+Itaugua-EINJ specification
+==========================
+
+Design
+======
+
+Itaugua-EINJ is the flit-mode error-injection engine of a PCIe 6.0 and CXL protocol exerciser.
+It sits in one direction of an x16 link at 64 GT/s, between the PHY's receive and transmit buses, and the exerciser chip carries two of them, one for each direction.
+Every 256-byte flit passes from rx_data to tx_data with the same latency of 9 core_clk cycles, whatever the flit, the injection mode and the link width, so the link's replay timers see no change.
+When its injection program selects a flit, the engine XORs one of 128 stored 2,048-bit masks onto it and patches the check fields as the injection mode requires.
+The error is then corrected by FEC, caught by the CRC or silent.
+
+The datapath runs on core_clk at 1.125 GHz and moves 128 bytes a cycle, which is half a flit at x16.
+At x8 it moves a quarter flit a cycle on eight lanes, so every byte has the same latency at both widths.
+A register port on reg_clk (125 MHz, asynchronous to core_clk) loads the masks and the program, reads the log and counters, and starts memory BIST.
+What is seen at the ports and registers, including the check code and every outcome where requests meet, is specified in Ports and registers.
+This document gives the structure, timing and budgets behind it.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 52
+
+   * - Clock
+     - Port
+     - Period
+     - Drives
+   * - core_clk
+     - core_clk
+     - 888.889 ps (1.125 GHz)
+     - datapath, aligner, scheduler, mask store, check delta, event log, memory BIST, the core side of the register crossing and all ten SRAMs
+   * - reg_clk
+     - reg_clk
+     - 8 ns (125 MHz)
+     - register port, ID register and the register side of the crossing
+   * - shift clock
+     - core_clk and reg_clk
+     - 10 ns (100 MHz)
+     - every scan flop, in shift mode only
+
+The two functional clocks are asynchronous.
+In shift mode the chip drives both clock ports with its 100 MHz shift clock, so the block contains no clock mux and no divider.
+
+Each domain has its own reset pin (core_rst_n, reg_rst_n), active low and asserted asynchronously.
+It enters einj_reset_sync, where it clears a two-flop synchronizer at once and is released through it.
+Two more flops in the same domain follow the synchronizer, and their output is the synchronous reset of all other logic in the domain.
+Assertion and release therefore both reach the logic as timed signals, and no register sees half a reset.
+Only the synchronizer flops have an asynchronous clear.
+In test mode (test_mode = 1) the reset pin drives the logic's reset directly in place of the synchronizer.
+What each reset clears and the minimum length of each are given in Ports and registers, section Resets.
+
+Accesses from the register port that reach core_clk state cross by a four-phase level handshake.
+A request level runs from reg_clk to core_clk and an acknowledge level runs back, each reset to 0 in its own domain and received through a two-flop synchronizer.
+The address and data are held from request to acknowledge.
+The core acts on a rising request, and the register side raises no new request until the acknowledge has fallen.
+A toggle handshake is not used, because a reset of one side alone changes the toggle parity and then either acknowledges a lost access or repeats the last one.
+Link configuration, injection enable and BIST start cross by the same handshake.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 34 28
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+     - Use
+   * - func
+     - core_clk 888.889 ps, reg_clk 8 ns
+     - scan_en = 0, test_mode = 0
+     - normal operation
+   * - shift
+     - core_clk 10 ns, reg_clk 10 ns
+     - scan_en = 1, test_mode = 1
+     - scan shift
+   * - mbist
+     - core_clk 888.889 ps, reg_clk 8 ns
+     - scan_en = 0, test_mode = 0, u_mbist active_q = 1
+     - memory BIST at speed
+
+In mbist mode the single flop active_q in u_mbist steers every SRAM input mux to the BIST controller, so its output pin is held at 1.
+Every clock in every mode gets 27 ps of setup and 8 ps of hold uncertainty, a 5% derate on cells and nets, and a 10% derate on the SRAMs, whose Liberty views are typical only.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 12 24
+
+   * - Module
+     - Function
+     - Cells (estimate)
+     - Region
+   * - einj_rx_xbar
+     - de-stripes 16 lanes of 64 bits into flit byte order, x16 or x8, normal or reversed
+     - 3,000
+     - lane band
+   * - einj_flit_align
+     - beat and flit position from rx_flit_start and rx_valid, alignment errors
+     - 300
+     - lane band, center
+   * - einj_sched
+     - program entries, flit-type match, repeat count, decision
+     - 1,500
+     - lane band center and program SRAM
+   * - einj_mask_store
+     - eight bank wrappers, read addressing, BIST muxes
+     - 600
+     - bank row
+   * - einj_mask_xor
+     - 1,024-bit mask XOR, gated by the decision and the mode
+     - 1,100
+     - lane band
+   * - einj_check_delta
+     - column partials, reduction, position correction, CRC and FEC delta, patch
+     - 18,000
+     - bank channels and lane band
+   * - einj_tx_xbar
+     - re-stripes flit byte order onto the lanes, the mirror of einj_rx_xbar
+     - 3,000
+     - lane band
+   * - einj_event_log
+     - log of injected flits and the counters
+     - 1,500
+     - beside the log SRAM
+   * - einj_csr
+     - register port, register file and the crossing
+     - 2,000
+     - north center
+   * - einj_mbist
+     - March C- on all ten macros
+     - 2,500
+     - north center and bank channels
+   * - stage registers
+     - nine stages of 1,024 bits, inside the units above
+     - 9,300
+     - lane band
+
+Every kit cell that the RTL names is held in a wrapper: einj_sram_256x128 (fakeram_256x128), einj_sram_256x32 (fakeram7_256x32), einj_clock_gate (ICGx1_ASAP7_75t_R), einj_sync and einj_reset_sync.
+The check code constants are generated into the package einj_code_pkg by scripts/gen_code_pkg.py.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 8 48
+
+   * - Memory
+     - Macro
+     - Count
+     - Content
+   * - mask banks
+     - fakeram_256x128 (16.72 x 84 um)
+     - 8
+     - 128 masks of 2,048 bits, at address 2 x mask + half
+   * - program
+     - fakeram7_256x32 (8.36 x 42 um)
+     - 1
+     - 256 program entries
+   * - log
+     - fakeram7_256x32
+     - 1
+     - one entry for each injected flit, up to 256
+
+All ten are single-port.
+Bank k holds, for each mask and half, the 16 bytes that travel on lanes 2k and 2k+1 at x16 normal, so the eight banks read together give the mask half in the same lane layout as rx_data, and each bank's read data lands in its own part of the lane band.
+The exact bit mapping is in Ports and registers, section Mask word mapping.
+The macros have no write mask, so the register port fills a 96-bit staging register with words 0 to 2 and writes the full 128-bit word when word 3 arrives.
+
+The scheduler reads the program SRAM and the event log writes the log SRAM only while injection is enabled.
+The register port reaches the program, log and mask SRAMs only while injection is disabled and BIST is idle, so a functional access and a register access never meet on one macro.
+
+The kit's simulation models OR a write into the old word and return unknown read data after a cycle with ce_in low.
+The project's own models in sim/ replace the word on a write, keep the unknown read data after a cycle with ce_in low, and are used in every simulation.
+The design uses read data only in the cycle right after a read with ce_in high.
+For that reason every valid beat in S3 reads all eight banks while injection is enabled, and at x8 each half is read twice, once for each of its quarters.
+
+Pipeline and latency
+====================
+
+Edge e below is the core_clk edge that captures a stage.
+Flit n's first beat is sampled into S0 at edge 0, and at x16 its second beat follows one edge behind it through every stage.
+S0 captures the receive pins directly and S8 drives the transmit pins directly.
+The crossbar sits between S0 and S1, the mask XOR between S4 and S5, and the patch of the check fields shares the last stage with the egress crossbar, between S7 and S8.
+
+.. list-table:: x16, back-to-back flits
+   :header-rows: 1
+   :widths: 8 18 22 52
+
+   * - Edge
+     - Beat 0
+     - Beat 1
+     - Decision, mask and check path
+   * - 0
+     - S0
+     -
+     - flit n-1's decision has set the current program entry, whose mask index flit n reads
+   * - 1
+     - S1
+     - S0
+     -
+   * - 2
+     - S2
+     - S1
+     - flit n's decision is registered from its DLP bytes, tapped from beat 1 in S0
+   * - 3
+     - S3
+     - S2
+     - half 0 address (2 x mask) presented to all eight banks in the following cycle
+   * - 4
+     - S4
+     - S3
+     - banks capture the half 0 read, half 1 address presented
+   * - 5
+     - S5 (mask XORed)
+     - S4
+     - banks capture the half 1 read, half 0 column partials registered
+   * - 6
+     - S6
+     - S5 (mask XORed)
+     - half 1 column partials registered, half 0 partials reduced and corrected
+   * - 7
+     - S7
+     - S6
+     - CRC delta (64 bits) and mask FEC partial (48 bits) registered
+   * - 8
+     - S8, on tx_data
+     - S7, patched in the following cycle
+     - FEC delta registered
+   * - 9
+     - sampled by the PHY
+     - S8, on tx_data
+     -
+   * - 10
+     -
+     - sampled by the PHY
+     -
+
+At x8 the four quarters of a flit enter S0 at edges 0 to 3, and the DLP bytes arrive with the last quarter.
+
+.. list-table:: x8, one flit
+   :header-rows: 1
+   :widths: 8 12 12 12 14 42
+
+   * - Edge
+     - Quarter 0
+     - Quarter 1
+     - Quarter 2
+     - Quarter 3
+     - Decision, mask and check path
+   * - 0
+     - S0
+     -
+     -
+     -
+     -
+   * - 1
+     - S1
+     - S0
+     -
+     -
+     -
+   * - 2
+     - S2
+     - S1
+     - S0
+     -
+     -
+   * - 3
+     - S3
+     - S2
+     - S1
+     - S0
+     -
+   * - 4
+     - S4
+     - S3
+     - S2
+     - S1
+     - decision registered, half 0 read for quarter 0
+   * - 5
+     - S5 (XORed)
+     - S4
+     - S3
+     - S2
+     - half 0 read again for quarter 1, half 0 partials registered
+   * - 6
+     - S6
+     - S5 (XORed)
+     - S4
+     - S3
+     - half 1 read for quarter 2
+   * - 7
+     - S7
+     - S6
+     - S5 (XORed)
+     - S4
+     - half 1 read again for quarter 3, half 1 partials registered
+   * - 8
+     - S8, on tx_data
+     - S7
+     - S6
+     - S5 (XORed)
+     - CRC delta registered
+   * - 9
+     - sampled by the PHY
+     - S8
+     - S7
+     - S6
+     - FEC delta registered
+   * - 10
+     -
+     - sampled by the PHY
+     - S8
+     - S7, patched in the following cycle
+     -
+   * - 11
+     -
+     -
+     - sampled by the PHY
+     - S8, on tx_data
+     -
+   * - 12
+     -
+     -
+     -
+     - sampled by the PHY
+     -
+
+The latency is 9 cycles from pin to pin.
+It is counted from the edge at which S0 samples a beat to the edge at which the PHY samples the same beat from tx_data, and it is the same for every beat, flit, mode and width.
+This equals the limit of 9 cycles, with no spare cycle, so no stage can be added anywhere on the path.
+
+The decision for flit n needs flit n's own DLP bytes, which arrive in its last beat.
+Its bank read therefore uses the mask index of the entry that is current after flit n-1's decision, which is the entry that flit n's decision then uses, and the decision is made in a single stage.
+Each beat carries a sideband through S1 to S8 (valid, flit start, its beat or quarter index, the link configuration it entered with and a 2-bit flit tag).
+The decisions (inject, mode, mask index) are kept in a four-entry table indexed by the flit tag and read at the XOR stage and at the patch, because at x16 up to four flits lie between a decision and its patch.
+The data stage registers are clock gated on the valid of the incoming beat, one gate for each bank column of 128 bits.
+
+CRC and FEC delta
+=================
+
+The CRC and the Reed-Solomon parity are linear over GF(2) in the flit data, so the change that a mask causes in each check field is the code of the mask alone.
+The flit data never enters the delta path, and the engine computes the deltas from the mask read data while the flit moves through S5 to S7.
+
+Column partials
+   Each bank column (128 bits, lanes 2k and 2k+1) computes a partial CRC of 64 bits and a partial FEC parity of 48 bits (three groups of two check bytes) of its own mask bits, with one matrix that serves both halves.
+   On half 1 the column inputs of bytes 242 to 255 are zeroed, so the partials cover mask bytes 0 to 241 only.
+   A dense 112 x 128 column matrix has about 5,200 ones, which is about 5,100 XOR2 unshared and 40,000 for eight columns.
+   The generator therefore emits a shared-term schedule, which brings one column to about 1,950 XOR2 at a depth of about 8 (estimate), and the RTL elaborates that schedule.
+
+Reduction and position correction
+   The eight column partials of a half are XORed together.
+   A fixed matrix for each half then moves the sum to the half's byte positions, 64 x 64 for the CRC and 48 x 48 for the FEC.
+   In the FEC matrix a byte's interleave group rotates by two between halves, because 128 mod 3 = 2.
+   Half 0 is reduced and corrected one edge after its partials, and half 1 is added to it in the next edge, giving the CRC delta and the mask FEC partial.
+   Only these 112 bits, and in mode 2 the mask's 64 CRC bits, cross the width of the block.
+
+CRC field contribution
+   The FEC also covers the CRC field, bytes 242 to 249.
+   Its contribution is one 64-to-48 matrix, fed with the CRC delta in mode 3 and with the mask's own bytes 242 to 249 in mode 2.
+   Its output is XORed with the mask FEC partial to give the FEC delta one edge after the CRC delta.
+
+Modes
+   Mode 1 uses no delta.
+   Mode 2 patches the FEC bytes with the FEC delta and leaves the CRC bytes with the mask XORed onto them.
+   Mode 3 patches the CRC bytes with the CRC delta and the FEC bytes with the FEC delta.
+   The XOR stage drops the mask bits on every field that the mode recomputes (bytes 250 to 255 in mode 2, bytes 242 to 255 in mode 3).
+   The patch XORs the deltas onto the last beat of the flit (beat 1 at x16, quarter 3 at x8) between S7 and S8.
+
+Both deltas stay registered until the flit's patch, which is before the next flit's CRC delta at x16 (every 2 cycles) and at x8 (every 4 cycles).
+The reference model computes the check fields from scratch by polynomial arithmetic, so the testbench checks this decomposition, and the generator checks it against a direct computation on random masks.
+
+Sizes and budgets
+=================
+
+Throughput
+   The datapath moves 1,024 bits a cycle, and 1,024 bits x 1.125 GHz = 1,152 Gb/s = 144 GB/s.
+   The link carries 16 lanes x 64 GT/s = 128 GB/s, so the PHY fills 8 of every 9 cycles and inserts idle cycles only between flits.
+
+Port budgets
+   The receive input delay is 355 ps, so 888.9 - 355 - 27 = 506.9 ps remain from the pin to the D input of S0, less setup and derate.
+   The transmit output delay is also 355 ps, which leaves the same 506.9 ps from the clock of S8 to the pin, less derate.
+   The minimum delays are 0, counted from the mean clock arrival at the port registers, so S0 and S8 must lie within 5% of the period (44 ps) of that mean arrival.
+   The register port has 4 ns in and out on reg_clk, half of its period.
+
+SRAM read stage
+   The macro's clock to output is 218 ps at SS (240 ps with the 10% derate), from a typical-only view, so these figures are estimates.
+   With 80 ps of skew and 27 ps of uncertainty, 888.9 - 240 - 80 - 27 = 541.9 ps remain, and flop setup and the 5% derate on the logic leave about 480 ps for the XOR and the column partials.
+
+Cells
+   The units sum to about 43,000 cells after synthesis (estimate).
+   The clock tree and repair add about 11,500 (estimate).
+   Hold buffers on the 1,188 SRAM inputs, which need about 50 ps each, take about 5,900 of them, scan hold about 3,000, and the tree and crossbar repeaters the rest.
+   About 55,000 cells are therefore placed.
+   The figures are corrected from the first synthesis and the first routed run.
+
+Threshold voltage
+   At most 35% of the cells are SLVT.
+   The share is counted on the final netlist by the project's own script.
+
+Clock skew
+   The core clock skew is at most 80 ps, measured by the project's own script.
+   The SRAM clock pins join the flops' tree and are balanced with it.
+
+Power virus
+   The virus toggles every mask bit every cycle, reads all eight banks each cycle and patches every flit in mode 3.
+   It draws about 80 mW in the logic and 21.6 mW in the macros (8 x 2.5 mW and 2 x 0.8 mW), all estimates because the macros have no characterized power.
+   That is about 2.4 W/mm2 at 1.0 times and 3.0 W/mm2 at 1.25 times.
+
+IR drop
+   The limit is 3% per rail at 1.25 times virus power, which is 18.9 mV at 0.63 V.
+   Static drop scales with current, so the limit at 1.0 times is 3% / 1.25 = 2.4% (15.1 mV), which is the figure that the sign-off analysis checks at SS.
+
+Test
+====
+
+The block has full scan with 16 chains of about 700 flops each, and no chain mixes the two clock domains.
+ASAP7's scan flops (SDFH) have no asynchronous reset, so only the reset synchronizers use asynchronous flops, and they are left off the chains.
+Every other register resets synchronously or not at all, and a register with a synchronous reset behind a clock gate has the reset in the gate's enable.
+The clock gates (ICG, test enable = scan_en) sit on each beat stage of each bank column and on idle logic, and scan_en opens all of them in shift.
+scan_out is tied to 0 in the RTL, and the scan stitch after placement connects scan_in and scan_out to the chains.
+
+Memory BIST runs March C- at speed on all ten macros together.
+The sequence is up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), which is ten accesses to each of the 256 words.
+It is started and read through the register port, runs while flits pass without injection, and records a fail bit for each macro.
+Its pass is shown by simulation on the final netlist, and the scan shift simulation flushes every chain.
+
+Crossbar sources
+================
+
+The sizing parameter XBAR_SOURCES sets the number of source bytes for each output byte of both crossbars.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - XBAR_SOURCES
+     - Link configurations
+   * - 4 (chosen)
+     - x16 normal, x16 reversed, x8 normal, x8 reversed
+   * - 2
+     - x16 normal and reversed only, with LINK_CFG.X8 ignored and read as 0
+   * - 5, 6
+     - not supported
+
+Values 5 and 6 would add x4, which cannot keep the fixed latency.
+At x4 a flit arrives in eighths at edges 0 to 7, and its DLP bytes come with the last eighth.
+The decision for the flit can therefore be registered at edge 8 at the earliest, after its first eighth has been XORed at edge 5.
+Moving the XOR behind the decision would add three stages.
+Each step of the parameter moves about 1,500 cells (estimate).
+
+Floorplan
+=========
+
+The outline is a rectangle of about 2.2:1, given by 48% utilization counting the macros, with margins for pins and halos.
+The eight mask banks stand against the north edge in mirrored pairs whose pin edges face a shared channel, and each bank sits above the lanes that its data serves (bank k above lanes 2k and 2k+1).
+The program SRAM stands west of the center and the log SRAM east of it, and the center gap is kept free of macros for the crossbars' reversal wires.
+The PHY pins run along the south edge in lane-major order, lane 0 at the west end, with each lane's receive bits next to its transmit bits.
+The register port, clocks, resets and test pins sit on the north edge.
+Signals route on M1 to M7, and M8 and M9 carry power from bumps at a 50 um pitch.
+The derivation of the outline, the pin pitch, the macro positions and the power grid is in Floorplan and power grid.
