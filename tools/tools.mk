@@ -1,0 +1,26 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+SYNTHESIS_TOOL = gatesyn
+LAYOUT_TOOL = /usr/local/bin/laypnr
+EQUIVALENCE_TOOL = eqcheck
+
+# synthesis
+SYNTHESIZE = NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" SYNTH_TOP=$(SYNTH_TOP) SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_STAGES=$(SYNTH_STAGES) SYNTH_REPORT=$(SYNTH_REPORT) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	$(SYNTHESIS_TOOL) tools/synth.tcl
+
+# layout, by the stock flow with the project's hooks
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(BUILD_DIR)/orfs \
+	BUILD_DIR=$(BUILD_DIR) \
+	OPENROAD_EXE=$(LAYOUT_TOOL) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*"
+
+# equivalence of a netlist with the rtl
+EQUIVALENCE = tools/equiv.sh
+
+# a script of the project's own on a saved layout
+LAYOUT_SCRIPT = NUM_CORES=$(NUM_CORES) $(LAYOUT_TOOL) -no_splash -exit
