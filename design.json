@@ -13,6 +13,8 @@
     "rtl/einj_flit_align.sv",
     "rtl/einj_mask_store.sv",
     "rtl/einj_mask_xor.sv",
+    "rtl/einj_beat_control.sv",
+    "rtl/einj_beat_stage.sv",
     "rtl/einj_sched.sv",
     "rtl/einj_event_log.sv",
     "rtl/einj_csr.sv",
@@ -21,25 +23,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.888889, "target_ns": 0.888889},
-    {"port": "reg_clk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "einj_tb",
-    "files": ["tb/einj_model.sv", "tb/einj_tb.sv"],
+    "files": [
+      "tb/einj_model.sv",
+      "tb/einj_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/einj_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/einj_func.sdc"]},
-  "goal": {"figure": "throughput_gbyte_per_s", "claimed": 144.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/einj_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_gbyte_per_s",
+    "claimed": 144.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

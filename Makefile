@@ -1,0 +1,104 @@
+BUILD_DIR ?= build/einj
+UNIT ?= einj_check_delta
+
+include tools/tools.mk
+
+# rtl as design.json lists it
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(wildcard rtl/*.sv))
+endif
+
+ORFS_RESULTS = $(BUILD_DIR)/orfs/results/asap7/einj/base
+SDC_FILES = $(wildcard constraints/*.sdc)
+FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/config.mk flow/scan_stitch.tcl flow/export.tcl
+
+# a stage runs again only when the content of its inputs, or the stamp of the stage before it, has changed.
+# stage name, inputs, commands
+define stage
+	@mkdir -p $(BUILD_DIR)
+	@key=$$(for file in $(2); do echo "$$file"; cat "$$file"; done | sha256sum | cut -c1-64); \
+	if [ -f $(BUILD_DIR)/$(1).stamp ] && [ "$$(cat $(BUILD_DIR)/$(1).stamp)" = "$$key" ]; then \
+		echo "$(1): inputs unchanged, kept"; \
+	else \
+		rm -f $(BUILD_DIR)/$(1).stamp; \
+		( $(3) ) && echo "$$key" > $(BUILD_DIR)/$(1).stamp; \
+	fi
+endef
+
+.PHONY: synth synth-unit floorplan place check-place check-floorplan equiv equiv-synth ci-flow clean
+
+synth:
+	$(call stage,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES),\
+		$(MAKE) --no-print-directory synth-run)
+
+.PHONY: synth-run
+synth-run: SYNTH_TOP = einj
+synth-run: SYNTH_SDC = constraints/einj_flow.sdc
+synth-run: SYNTH_STAGES = $(BUILD_DIR)/synth_stages
+synth-run: SYNTH_REPORT = $(BUILD_DIR)/synth_cells.rpt
+synth-run: SYNTH_NETLIST = $(BUILD_DIR)/synth.v
+synth-run:
+	mkdir -p $(BUILD_DIR)
+	$(SYNTHESIZE) > $(BUILD_DIR)/synth.log 2>&1 || { tail -30 $(BUILD_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|threshold mix' $(BUILD_DIR)/synth.log
+
+synth-unit: SYNTH_TOP = $(UNIT)
+synth-unit: SYNTH_SDC = constraints/einj_unit.sdc
+synth-unit: SYNTH_STAGES = $(BUILD_DIR)/units/$(UNIT)_stages
+synth-unit: SYNTH_REPORT = $(BUILD_DIR)/units/$(UNIT)_cells.rpt
+synth-unit: SYNTH_NETLIST = $(BUILD_DIR)/units/$(UNIT).v
+synth-unit:
+	mkdir -p $(BUILD_DIR)/units
+	$(SYNTHESIZE) > $(BUILD_DIR)/units/$(UNIT).log 2>&1 || { tail -30 $(BUILD_DIR)/units/$(UNIT).log; exit 1; }
+	grep -E 'FLOW-040|threshold mix' $(BUILD_DIR)/units/$(UNIT).log
+
+floorplan: synth
+	$(call stage,floorplan,$(BUILD_DIR)/synth.stamp $(FLOORPLAN_SCRIPTS) $(SDC_FILES),\
+		mkdir -p $(ORFS_RESULTS) && \
+		cp $(BUILD_DIR)/synth.v $(ORFS_RESULTS)/1_2_yosys.v && \
+		cp constraints/einj_flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc && \
+		$(LAYOUT_FLOW) do-1_synth do-floorplan && \
+		cp $(ORFS_RESULTS)/2_floorplan.odb $(BUILD_DIR)/floorplan.odb && \
+		cp $(ORFS_RESULTS)/outline.txt $(BUILD_DIR)/outline.txt)
+
+place: floorplan
+	$(call stage,place,$(BUILD_DIR)/floorplan.stamp $(PLACE_SCRIPTS),\
+		$(LAYOUT_FLOW) do-place && \
+		cp $(ORFS_RESULTS)/3_place.odb $(BUILD_DIR)/place.odb && \
+		cp $(ORFS_RESULTS)/scan_chains.txt $(BUILD_DIR)/scan_chains.txt && \
+		DESIGN_DB=$(BUILD_DIR)/place.odb DEF_OUT=$(BUILD_DIR)/place.def NETLIST_OUT=$(BUILD_DIR)/place.v \
+			$(LAYOUT_SCRIPT) flow/export.tcl > $(BUILD_DIR)/place_export.log 2>&1)
+	$(MAKE) --no-print-directory check-place
+
+# timing by mode at SS, unconstrained endpoints, constraints that match nothing, macros and supplies
+check-place:
+	@status=0; \
+	for mode in func shift mbist; do \
+		MODE=$$mode DESIGN_DB=$(BUILD_DIR)/place.odb REPORT_DIR=$(BUILD_DIR)/reports \
+			$(LAYOUT_SCRIPT) flow/check_place.tcl > $(BUILD_DIR)/check_place_$$mode.log 2>&1 || status=1; \
+		grep -E '^(mode|check|FAIL)' $(BUILD_DIR)/check_place_$$mode.log; \
+		if grep -E 'not found|does nothing|SDC-0|STA-0(349|366|471)' $(BUILD_DIR)/check_place_$$mode.log; then \
+			echo "FAIL: constraints in mode $$mode name objects that do not exist"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+check-floorplan:
+	DESIGN_DB=$(BUILD_DIR)/place.odb OUTLINE=$(BUILD_DIR)/outline.txt FLOW_CONFIG=flow/config.mk \
+		$(LAYOUT_SCRIPT) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan.log 2>&1; \
+		status=$$?; grep -E '^(check|floorplan|Error)' $(BUILD_DIR)/check_floorplan.log; exit $$status
+
+# the placed netlist against the rtl, in functional mode
+equiv: place
+	$(call stage,equiv,$(BUILD_DIR)/place.stamp tools/equiv.sh $(RTL_FILES),\
+		$(EQUIVALENCE) $(BUILD_DIR)/equiv $(BUILD_DIR)/place.v none $(RTL_FILES))
+
+equiv-synth: synth
+	$(EQUIVALENCE) $(BUILD_DIR)/equiv_synth $(BUILD_DIR)/synth.v $(BUILD_DIR)/synth_stages $(RTL_FILES)
+
+ci-flow: place check-floorplan equiv
+
+clean:
+	rm -rf $(BUILD_DIR)

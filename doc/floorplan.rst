@@ -1,0 +1,197 @@
+Floorplan and power grid
+========================
+
+The block is a rectangle of 297.648 x 139.860 um with the PHY bus on the long south
+edge, the register port and test pins on the north edge, and the ten SRAMs in a row
+against the north edge. The lane band below the SRAMs holds the beat stages, both
+crossbars, the XOR and the patch logic. The figures in this document come from the
+first placed run of the complete RTL (43,185 cells after synthesis), unless another
+run is named.
+
+Outline
+-------
+
+The outline follows from the synthesized area at the starting utilization of 48%,
+counting the macros:
+
+=============================== ==============
+Item                            Value
+=============================== ==============
+Logic after synthesis           6,969.8 um2
+Eight 256x128 and two 256x32    11,938.1 um2
+Core at 48%                     39,381 um2
+Core at 2.2:1 from the area     294.4 x 133.8 um
+South pin row                   295.5 um
+Core, snapped to sites and rows 295.488 x 134.460 um
+Die                             297.648 x 139.860 um
+=============================== ==============
+
+The 2,052 south pins need 295.5 um, slightly more than the width that the area
+gives, so the pin row sets the width and the height follows from the 2.2:1 ratio.
+The starting utilization is then 47.6%. The core is inset by 4.32 um (16 rows) from
+the south edge, which keeps the M5 straps and the rows clear of the pins and leaves
+room for their escape, and by 1.08 um on the other edges. The floorplan step
+computes the outline from the netlist it is given (``flow/outline.tcl``), and the
+figures above are to be fixed in the configuration at RTL freeze.
+
+After the scan swap, port buffers, taps and placement repair, the run placed 56,099
+instances (11,385 scan flip-flops, 6,439 taps and endcaps, ten macros), at 51.4% of
+the core.
+
+Pins
+----
+
+Every signal pin is an M5 rectangle of 0.024 x 0.240 um on every third M5 track
+(0.144 um), which is the densest spacing that leaves the router a free track on each
+side of a pin.
+
+South edge, west to east, in the PHY's lane-major order:
+
+* lanes 0 to 7, each as rx_data[64l] to rx_data[64l+63], then tx_data[64l] to tx_data[64l+63]
+* rx_valid, rx_flit_start, tx_valid, tx_flit_start
+* lanes 8 to 15, in the same order
+
+The row is 295.3 um long and centered, so each lane spans 18.43 um. The 121 north
+pins are centered on the north edge in the order scan_in, scan_en, test_mode,
+csr_addr, csr_req, csr_we, csr_wdata, core_rst_n, core_clk, reg_clk, reg_rst_n,
+csr_rdata, csr_ack and scan_out, over 17.3 um, above the center gap.
+
+Macros
+------
+
+The macros are found by master name, and each mask bank by the index of its
+``g_bank[k]`` instance. Bank k serves lanes 2k and 2k+1, so the pair of banks 2p
+and 2p+1 is placed over lanes 4p to 4p+3, whose span is 73.73 um. A pair is
+53.44 um wide: two banks of 16.72 um and a channel of 20 um between them. The west
+bank of a pair is mirrored (MY) and the east bank upright (R0), so that both pin
+edges, which are the banks' west edges on M4, face the channel that holds the pair's
+column partials and BIST comparators.
+
+The gap of 20.29 um between pairs 0 and 1 would leave rows of about 6 um beside the
+program SRAM, too narrow for taps. Pairs 0 and 1 therefore move 3.96 um toward each
+other, as do pairs 2 and 3, which closes the gap to the 8.36 um SRAM and its halos.
+Each pair's center then lies 3.96 um from the center of its lanes. The program SRAM
+stands between banks 1 and 2, west of the center, and the log SRAM between banks 5
+and 6, east of it. The center gap between banks 3 and 4 is 28.8 um wide and free of
+macros, because the crossbars' reversal wiring crosses the vertical center line
+there.
+
+================== ========== ======================== ===========
+Macro              Orient     Lower left (um)          Lanes
+================== ========== ======================== ===========
+bank 0             MY         15.174, 54.768           0, 1
+bank 1             R0         51.894, 54.768           2, 3
+program            R0         70.578, 96.768
+bank 2             MY         80.946, 54.768           4, 5
+bank 3             R0         117.666, 54.768          6, 7
+bank 4             MY         163.188, 54.768          8, 9
+bank 5             R0         199.908, 54.768          10, 11
+log                R0         218.592, 96.768
+bank 6             MY         228.960, 54.768          12, 13
+bank 7             R0         265.680, 54.768          14, 15
+================== ========== ======================== ===========
+
+The tops of the macros lie 12 nm below the core's top edge. Their bottom edges are
+on the 48 nm grid that puts the M4 pins on tracks, rounded down to stay inside the
+core.
+
+Keep-outs and taps
+------------------
+
+Each macro has a placement halo of 2 um on every side, and the rows are cut 2 um
+around each macro. Taps stand in every row at a distance of 25 um, with a tap cell
+at each end of every row piece, so no cell is farther than the kit's 30 um from a
+tap.
+
+Power grid
+----------
+
+The grid is a mesh of both supplies from M1 to M9:
+
+========= ======== ============ ========= ==============================
+Layer     Width    Pitch        Offset    Use
+========= ======== ============ ========= ==============================
+M1, M2    0.018    rows         rails     cell supply pins
+M5        0.120    5.4          0.300     over the cells
+M5        0.120    2.7          0.300     over the SRAMs, to their M4 pins
+M6        0.288    5.4          0.513     over the whole core
+M7        0.544    10.8         1.000     over the whole core
+M8        1.600    6.4          0.800     mesh under the bumps
+M9        1.600    6.4          0.800     mesh under the bumps, pins
+========= ======== ============ ========= ==============================
+
+Widths, pitches and offsets are in um, and each pitch holds one VDD and one VSS strap.
+Because the via arrays that the grid generator places above M6 break the cut spacing
+rules, the M6 to M7 and M7 to M8 connections use a cut pitch of 0.078 um and the M8
+to M9 connection one of 0.114 um. The M5 straps end at the core's south edge, 4.32 um
+above the pins, because the pins take every third M5 track.
+
+The specification allows 18.9 mV of static drop per rail (3% of 0.63 V) at 1.25
+times the power-virus power, about 127 mW, or 201 mA per rail. The drop is shared
+out by layer:
+
+============================== ========== ===================
+Part of the path               Budget     Estimate
+============================== ========== ===================
+M8 and M9 mesh from the bumps  9.0 mV     6.8 mV
+M7 straps, V6 and V7           2.5 mV
+M6 straps                      2.0 mV
+M5 straps and V5               2.0 mV
+V2 to V4 under each M5 strap   2.0 mV     0.6 mV
+M1 and M2 rails                1.4 mV     0.1 mV
+============================== ========== ===================
+
+The estimates are by hand. Each rail has a bump every 5,000 um2 (50 um pitch, VDD
+and VSS alternating), so about 8 bumps per rail carry 24 mA each. Per net, the M8 and
+M9 straps of 1.6 um at 6.4 um make a sheet of about 1.6 ohm per square in each
+direction at the 0.4 ohm per square of M9. A bump that feeds a disc of 40 um radius
+from a footprint of 8 um radius then drops I Rs / 2 pi (ln(R/r) - 1/2), or 6.8 mV. A
+rail piece between straps of 5.4 um, with M1 and M2 in parallel at about 28 ohm/um,
+drops 0.1 mV at 3.0 W/mm2, and the three cuts from M2 to M5 at each strap carry
+14 uA for 0.6 mV. The static IR analysis on the floorplan, with the virus power by
+region and the bumps as sources, has not been run yet, so the grid is not fixed.
+
+Scan
+----
+
+After the floorplan, every DFFHQN flip-flop is replaced by the SDFH flip-flop of the
+same drive and threshold, keeping its name and its clock, data and output nets, and
+its SE pin is tied to scan_en. The asynchronous flip-flops of the reset synchronizers
+have no scan twin and stay off the chains. After the first global placement the scan
+flip-flops are stitched by location into 16 chains, QN to SI, so the chains invert
+at every stage. Chains 0 to 14 hold the core_clk registers and chain 15 the reg_clk
+registers, and the constraints time scan_in[15] and scan_out[15] on reg_clk. Each
+domain's registers are cut by x into strips of equal count, and each strip is walked
+down its west half and back up its east half, so a chain starts and ends near the
+north edge. A chain never ends on the first stage of a synchronizer. The stitch
+writes each chain's order to ``scan_chains.txt`` beside the placed database.
+
+============ ================== ===========
+Chains       Clock              Registers
+============ ================== ===========
+0 to 14      core_clk           753 or 754
+15           reg_clk            89
+============ ================== ===========
+
+Placement repair builds the scan_en buffer tree. In this run it holds 681 buffers,
+and no net of the tree drives more than 64 loads.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7, with M1 for pin access, and the clock from M4 up. M8 and
+M9 carry only the supply mesh. All signal pins are on M5.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed design and the flow settings to this
+floorplan and fails on any miss: starting utilization within one point of 48% and
+placed utilization at most 65%, a 2 um halo on every macro with no row inside it, the
+pin order, layer, track and edge of every signal pin, the orientation, channel, lane
+offset and north alignment of each bank pair, the places of the two small SRAMs and
+the free center gap, the 16 chains traced through the netlist (one clock each, every
+scan flip-flop on one chain, no chain ending on a synchronizer's first stage), the
+scan_en tree, and the routing layers. On a placed DEF in which two south pins were
+swapped and bank 0 was turned upright, it reported the south pin row and bank pair 0
+as failed and exited with status 1.

@@ -1,0 +1,56 @@
+export DESIGN_NAME = einj
+export DESIGN_NICKNAME = einj
+export PLATFORM = asap7
+
+export FLOW_DIR ?= flow
+export CONSTRAINTS_DIR ?= constraints
+export BUILD_DIR ?= build/einj
+
+# netlist from synthesis
+export VERILOG_FILES = $(BUILD_DIR)/synth.v
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth.v
+export SDC_FILE = $(CONSTRAINTS_DIR)/einj_flow.sdc
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# floorplan
+export CORE_UTILIZATION_TARGET = 48
+export CORE_ASPECT = 2.2
+export CORE_MARGIN_SOUTH = 4.32
+export CORE_MARGIN_NORTH = 1.08
+export CORE_MARGIN_SIDE = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export BANK_CHANNEL = 20
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_REG_CHAINS = 1
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1

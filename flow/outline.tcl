@@ -1,0 +1,58 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# area to place
+set logic_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set logic_area [expr {$logic_area + $area}]
+    }
+}
+
+# core at the target utilization and aspect ratio
+set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
+set aspect $::env(CORE_ASPECT)
+set core_area [expr {($logic_area + $macro_area) / $utilization}]
+set core_width [expr {sqrt($core_area * $aspect)}]
+set core_height [expr {$core_width / $aspect}]
+
+# the south edge holds 2052 pins on every third M5 track
+set pin_row [expr {2052 * 3 * 0.048}]
+if {$core_width < $pin_row} {
+    puts [format "outline: the south pins need %.1f um, wider than the %.1f um that the area gives" $pin_row $core_width]
+    set core_width $pin_row
+    set core_height [expr {$core_width / $aspect}]
+}
+
+# rows and sites
+set site_width 0.054
+set row_height 0.270
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# die with margins for the pins
+set south $::env(CORE_MARGIN_SOUTH)
+set north $::env(CORE_MARGIN_NORTH)
+set side $::env(CORE_MARGIN_SIDE)
+set die_width [expr {$core_width + 2 * $side}]
+set die_height [expr {$core_height + $south + $north}]
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $side $south [expr {$side + $core_width}] [expr {$south + $core_height}]]
+unset -nocomplain ::env(CORE_UTILIZATION)
+
+# the areas behind the outline, for the floorplan check
+set record [open $::env(RESULTS_DIR)/outline.txt w]
+puts $record [format "logic_area_um2 %.3f" $logic_area]
+puts $record [format "macro_area_um2 %.3f" $macro_area]
+puts $record [format "core_area_um2 %.3f" [expr {$core_width * $core_height}]]
+close $record
+
+puts [format "outline: logic %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f%%), die %.3f x %.3f um" \
+    $logic_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height]
