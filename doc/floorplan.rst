@@ -114,10 +114,10 @@ Layer     Width    Pitch        Offset    Use
 M1, M2    0.018    rows         rails     cell supply pins
 M5        0.120    5.4          0.300     over the cells
 M5        0.120    2.7          0.300     over the SRAMs, to their M4 pins
-M6        0.288    5.4          0.513     over the whole core
+M6        0.288    5.4          1.857     over the whole core
 M7        0.544    10.8         1.000     over the whole core
-M8        1.600    6.4          0.800     mesh under the bumps
-M9        1.600    6.4          0.800     mesh under the bumps, pins
+M8        2.000    6.0          0.500     mesh under the bumps
+M9        2.000    6.0          0.500     mesh under the bumps, pins
 ========= ======== ============ ========= ==============================
 
 Widths, pitches and offsets are in um, and each pitch holds one VDD and one VSS strap.
@@ -142,14 +142,22 @@ M1 and M2 rails                1.4 mV     0.1 mV
 ============================== ========== ===================
 
 The estimates are by hand. Each rail has a bump every 5,000 um2 (50 um pitch, VDD
-and VSS alternating), so about 8 bumps per rail carry 24 mA each. Per net, the M8 and
-M9 straps of 1.6 um at 6.4 um make a sheet of about 1.6 ohm per square in each
-direction at the 0.4 ohm per square of M9. A bump that feeds a disc of 40 um radius
-from a footprint of 8 um radius then drops I Rs / 2 pi (ln(R/r) - 1/2), or 6.8 mV. A
+and VSS alternating), so about 8 bumps per rail carry 24 mA each. Per net, M8 and M9
+straps of 2.0 um at 6.0 um make a sheet of about 1.2 ohm per square in each direction
+at the 0.4 ohm per square of M9. A bump that feeds a disc of 40 um radius from a
+footprint of 8 um radius then drops I Rs / 2 pi (ln(R/r) - 1/2), or about 5 mV. A
 rail piece between straps of 5.4 um, with M1 and M2 in parallel at about 28 ohm/um,
 drops 0.1 mV at 3.0 W/mm2, and the three cuts from M2 to M5 at each strap carry
-14 uA for 0.6 mV. The static IR analysis on the floorplan, with the virus power by
-region and the bumps as sources, has not been run yet, so the grid is not fixed.
+14 uA for 0.6 mV.
+
+The static IR run on the placed trial netlist, with the virus power spread by region
+and the bump footprints as sources, showed that the layers below M8 take far more of
+the drop than these estimates: with M8 and M9 made ideal, the first grid still dropped
+7.4 mV on VDD and 10.8 mV on VSS. The worst VSS drop lay along the east edge of bank 3,
+where a VSS M5 strap fell inside the macro's halo. The M8 and M9 straps were widened to
+the 2 um that the technology allows, and the M6 pattern was moved so that a strap pair
+reaches the top rows. The run record Floorplan IR drop gives the figures before and
+after (16.8 mV and 12.6 mV on VSS at 1.25 times).
 
 Scan
 ----
