@@ -596,7 +596,7 @@ The four cycles are the two synchronizer flops of the release and the two timed 
 The pin clears the synchronizer flops at once, and the timed flops carry the reset to the logic at the second edge.
 Held for four cycles, the reset has reached the logic before the pin rises, whatever state the synchronizer started in, and every register then samples it at no fewer than six consecutive edges.
 Every register with a reset, every valid bit of the pipeline and one side of the register crossing clear at the first of them.
-The reset need not be longer for the other side of the crossing.
+A reset of one domain alone need not be longer for the other side of the crossing, which is already in a known state.
 After a register reset drops the request level, the core finishes any access it has started and lowers its acknowledge within a few core_clk cycles, long before the register logic leaves reset.
 After a core reset drops the acknowledge level, the register side keeps its request raised, and the core serves it when its reset ends.
 
@@ -631,5 +631,10 @@ A csr_req that the host holds high through the reset is taken as a new access wh
 Both resets
 -----------
 
-When both resets are asserted, each has the effect given above, and they can be asserted and released in any order.
+When both resets are asserted, each has the effect given above.
+From a known state they can be asserted and released in any order.
+
+From power-up, or from any state that no earlier reset has made known, both resets must be asserted and core_rst_n must stay low until at least 4 reg_clk cycles (32 ns) after reg_rst_n has fallen, so 36 core_clk cycles when both fall together.
+This is the minimum length of the two resets together.
+The register side's request level is cleared only when the register reset reaches its logic, at the third reg_clk edge, and a core that left its reset before then could take a request level of 1 left by the start state as an access that no host made.
 An access that the host starts after the register reset ends waits until the core reset has ended too, unless it reads ID.

@@ -1,0 +1,87 @@
+BUILD_DIR ?= build/einj
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_DIR ?= $(BUILD_DIR)/checks
+
+include tools/checks.mk
+
+# design under check
+CHECK_NETLIST ?= $(BUILD_DIR)/final.v
+CHECK_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+CHECK_LAYOUT ?= $(BUILD_DIR)/final.def
+CHECK_OUTLINE ?= $(BUILD_DIR)/outline.txt
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACRO_MODELS = sim/fakeram_256x128.sv sim/fakeram7_256x32.sv
+
+# targets of the specification
+SKEW_LIMIT_PS = 80
+SLVT_LIMIT_PCT = 35
+START_UTILIZATION_PCT = 48
+
+CHECK_CORNERS ?= slow typical fast
+CHECK_MODES ?= func shift mbist
+RESET_SEEDS ?= 1 2 3
+
+.PHONY: checks scan-shift reset-xcheck clock-skew clock-slew cell-mix
+
+checks: scan-shift reset-xcheck clock-skew clock-slew cell-mix
+
+# cell models at run time
+# the kit models only the R flavour, so the L and SL copies are renamed from it. The flops get
+# 10 ps from clock to output, so that the result does not hang on the order in which a
+# simulator updates zero-delay flops behind clock buffer chains of different depth.
+KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+CELL_MODELS = $(CHECK_DIR)/cells/cells.f
+
+$(CELL_MODELS): $(KIT_CELL_MODELS) scripts/checks.mk
+	@rm -rf $(dir $@)
+	@mkdir -p $(dir $@)
+	@for model in $(KIT_CELL_MODELS); do \
+		for flavour in R L SL; do \
+			copy=$(dir $@)$$(basename $$model .v)_$$flavour.v; \
+			sed -E -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
+				-e 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #(0.01) (\2, \3);/' $$model > $$copy; \
+			echo "-v $$(realpath $$copy)" >> $@; \
+		done; \
+	done
+
+scan-shift: $(CELL_MODELS)
+	SIMULATE="$(SIMULATE_NETLIST)" CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)" CHECK_DIR=$(CHECK_DIR) \
+		scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_CHAINS)
+
+reset-xcheck: $(CELL_MODELS)
+	@status=0; \
+	SIMULATE="$(SIMULATE_RTL)" CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)" CHECK_DIR=$(CHECK_DIR) \
+		SEEDS="$(RESET_SEEDS)" scripts/reset_xcheck.sh rtl $(RTL_FILES) || status=1; \
+	SIMULATE="$(SIMULATE_NETLIST)" CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)" CHECK_DIR=$(CHECK_DIR) \
+		SEEDS="$(RESET_SEEDS)" scripts/reset_xcheck.sh netlist $(CHECK_NETLIST) || status=1; \
+	exit $$status
+
+clock-skew:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+		LAYOUT=$(CHECK_LAYOUT) CORNER=$$corner SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+			$(CHECK_LAYOUT_SCRIPT) scripts/clock_skew.tcl > $(CHECK_DIR)/clock_skew_$$corner.log 2>&1 || status=1; \
+		grep -E '^skew|Error' $(CHECK_DIR)/clock_skew_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+clock-slew:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+		for mode in $(CHECK_MODES); do \
+			LAYOUT=$(CHECK_LAYOUT) CORNER=$$corner MODE=$$mode \
+				$(CHECK_LAYOUT_SCRIPT) scripts/clock_slew.tcl > $(CHECK_DIR)/clock_slew_$${corner}_$$mode.log 2>&1 || status=1; \
+			grep -E '^slew|Error' $(CHECK_DIR)/clock_slew_$${corner}_$$mode.log || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+cell-mix:
+	@mkdir -p $(CHECK_DIR)
+	@LAYOUT=$(CHECK_LAYOUT) OUTLINE=$(CHECK_OUTLINE) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+		START_UTILIZATION_PCT=$(START_UTILIZATION_PCT) \
+		$(CHECK_LAYOUT_SCRIPT) scripts/cell_mix.tcl > $(CHECK_DIR)/cell_mix.log 2>&1; \
+		status=$$?; grep -E '^cells|Error' $(CHECK_DIR)/cell_mix.log; exit $$status
