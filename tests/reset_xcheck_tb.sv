@@ -5,6 +5,7 @@ module reset_xcheck_tb;
   localparam real CORE_PERIOD_NS = 0.888889;
   localparam real REG_PERIOD_NS = 8.0;
   localparam int RESET_CYCLES = 4;
+  localparam int TOGETHER_CORE_CYCLES = 36;
   localparam int REACH_EDGE = 3;
   localparam int END_EDGE = 5;
   localparam int FLITS = 2;
@@ -81,7 +82,7 @@ module reset_xcheck_tb;
     forever #(REG_PERIOD_NS / 2) reg_clk = ~reg_clk;
   end
 
-  // both resets from an unknown level, each held for its minimum length
+  // both resets from an unknown level, at the minimum length of the two together
   initial begin
     #(3 * REG_PERIOD_NS + 0.2);
     core_rst_n = 1'b0;
@@ -90,7 +91,7 @@ module reset_xcheck_tb;
     reg_fallen = 1'b1;
     fork
       begin
-        #(RESET_CYCLES * CORE_PERIOD_NS);
+        #(TOGETHER_CORE_CYCLES * CORE_PERIOD_NS);
         core_rst_n = 1'b1;
         core_risen = 1'b1;
       end
