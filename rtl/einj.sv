@@ -39,11 +39,14 @@ module einj #(
   logic          log_req;
   logic          mem_we;
   logic [2:0]    mem_bank;
+  logic [1:0]    mem_word;
   logic [7:0]    mem_addr;
   logic [127:0]  mem_wdata;
-  logic [127:0]  mask_rdata;
+  logic [31:0]   mask_csr_rdata;
   logic [31:0]   program_rdata;
+  logic [31:0]   program_csr_rdata;
   logic [31:0]   log_rdata;
+  logic [31:0]   log_csr_rdata;
 
   logic          bist_active;
   logic          bist_ce;
@@ -166,11 +169,12 @@ module einj #(
     .log_req                 (log_req),
     .mem_we                  (mem_we),
     .mem_bank                (mem_bank),
+    .mem_word                (mem_word),
     .mem_addr                (mem_addr),
     .mem_wdata               (mem_wdata),
-    .mask_rdata              (mask_rdata),
-    .program_rdata           (program_rdata),
-    .log_rdata               (log_rdata)
+    .mask_rdata              (mask_csr_rdata),
+    .program_rdata           (program_csr_rdata),
+    .log_rdata               (log_csr_rdata)
   );
 
   // beat control and alignment
@@ -255,6 +259,7 @@ module einj #(
     .csr_addr        (mem_addr),
     .csr_wdata       (mem_wdata[31:0]),
     .program_rdata   (program_rdata),
+    .csr_rdata       (program_csr_rdata),
     .bist_active     (bist_active),
     .bist_ce         (bist_ce),
     .bist_we         (bist_we),
@@ -285,6 +290,7 @@ module einj #(
     .csr_req                 (log_req),
     .csr_addr                (mem_addr),
     .log_rdata               (log_rdata),
+    .csr_rdata               (log_csr_rdata),
     .bist_active             (bist_active),
     .bist_ce                 (bist_ce),
     .bist_we                 (bist_we),
@@ -320,9 +326,10 @@ module einj #(
     .csr_req     (mask_req),
     .csr_we      (mem_we),
     .csr_bank    (mem_bank),
+    .csr_word    (mem_word),
     .csr_addr    (mem_addr),
     .csr_wdata   (mem_wdata),
-    .csr_rdata   (mask_rdata),
+    .csr_rdata   (mask_csr_rdata),
     .bist_active (bist_active),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),

@@ -29,6 +29,12 @@ module einj_check_delta (
     logic [COLUMN_OUTPUTS-1:0]         partial_q;
     logic                              column_clk;
 
+    // one bank's schedule, selected once
+    localparam logic [COLUMN_OPS-1:0][COLUMN_SIGNAL_BITS-1:0] BANK_OP_A = COLUMN_OP_A[bank];
+    localparam logic [COLUMN_OPS-1:0][COLUMN_SIGNAL_BITS-1:0] BANK_OP_B = COLUMN_OP_B[bank];
+    localparam logic [COLUMN_OUTPUTS-1:0][COLUMN_SIGNAL_BITS-1:0] BANK_OUT = COLUMN_OUT[bank];
+    localparam int BANK_OP_COUNT = int'(COLUMN_OP_COUNT[bank]);
+
     // half 1 check-field bytes stay out of the column sums
     assign column_in = read_data[COLUMN_INPUTS*bank +: COLUMN_INPUTS]
                        & ~(CHECK_FIELD_BITS[bank] & {COLUMN_INPUTS{read_half}});
@@ -37,9 +43,9 @@ module einj_check_delta (
     assign term[COLUMN_INPUTS] = 1'b0;
 
     for (genvar op = 0; op < COLUMN_OPS; op++) begin : g_op
-      if (op < COLUMN_OP_COUNT[bank]) begin : g_xor
-        localparam int SOURCE_A = COLUMN_OP_A[bank][op];
-        localparam int SOURCE_B = COLUMN_OP_B[bank][op];
+      if (op < BANK_OP_COUNT) begin : g_xor
+        localparam int SOURCE_A = int'(BANK_OP_A[op]);
+        localparam int SOURCE_B = int'(BANK_OP_B[op]);
         assign term[COLUMN_INPUTS+1+op] = term[SOURCE_A] ^ term[SOURCE_B];
       end else begin : g_unused
         assign term[COLUMN_INPUTS+1+op] = 1'b0;
@@ -47,7 +53,7 @@ module einj_check_delta (
     end
 
     for (genvar row = 0; row < COLUMN_OUTPUTS; row++) begin : g_row
-      localparam int SOURCE = COLUMN_OUT[bank][row];
+      localparam int SOURCE = int'(BANK_OUT[row]);
       assign column_sum[row] = term[SOURCE];
     end
 
@@ -123,13 +129,22 @@ module einj_check_delta (
     logic [CRC_BITS+CRC_CORRECTION_OPS:0] crc_term /* verilator split_var */;
     logic [FEC_BITS+FEC_CORRECTION_OPS:0] fec_term /* verilator split_var */;
 
+    localparam logic [CRC_CORRECTION_OPS-1:0][CRC_CORRECTION_SIGNAL_BITS-1:0] CRC_OP_A = CRC_CORRECTION_OP_A[half];
+    localparam logic [CRC_CORRECTION_OPS-1:0][CRC_CORRECTION_SIGNAL_BITS-1:0] CRC_OP_B = CRC_CORRECTION_OP_B[half];
+    localparam logic [CRC_BITS-1:0][CRC_CORRECTION_SIGNAL_BITS-1:0] CRC_OUT = CRC_CORRECTION_OUT[half];
+    localparam int CRC_OP_COUNT = int'(CRC_CORRECTION_OP_COUNT[half]);
+    localparam logic [FEC_CORRECTION_OPS-1:0][FEC_CORRECTION_SIGNAL_BITS-1:0] FEC_OP_A = FEC_CORRECTION_OP_A[half];
+    localparam logic [FEC_CORRECTION_OPS-1:0][FEC_CORRECTION_SIGNAL_BITS-1:0] FEC_OP_B = FEC_CORRECTION_OP_B[half];
+    localparam logic [FEC_BITS-1:0][FEC_CORRECTION_SIGNAL_BITS-1:0] FEC_OUT = FEC_CORRECTION_OUT[half];
+    localparam int FEC_OP_COUNT = int'(FEC_CORRECTION_OP_COUNT[half]);
+
     assign crc_term[CRC_BITS-1:0] = reduced[CRC_BITS-1:0];
     assign crc_term[CRC_BITS] = 1'b0;
 
     for (genvar op = 0; op < CRC_CORRECTION_OPS; op++) begin : g_crc_op
-      if (op < CRC_CORRECTION_OP_COUNT[half]) begin : g_xor
-        localparam int SOURCE_A = CRC_CORRECTION_OP_A[half][op];
-        localparam int SOURCE_B = CRC_CORRECTION_OP_B[half][op];
+      if (op < CRC_OP_COUNT) begin : g_xor
+        localparam int SOURCE_A = int'(CRC_OP_A[op]);
+        localparam int SOURCE_B = int'(CRC_OP_B[op]);
         assign crc_term[CRC_BITS+1+op] = crc_term[SOURCE_A] ^ crc_term[SOURCE_B];
       end else begin : g_unused
         assign crc_term[CRC_BITS+1+op] = 1'b0;
@@ -137,7 +152,7 @@ module einj_check_delta (
     end
 
     for (genvar row = 0; row < CRC_BITS; row++) begin : g_crc_row
-      localparam int SOURCE = CRC_CORRECTION_OUT[half][row];
+      localparam int SOURCE = int'(CRC_OUT[row]);
       assign crc_corrected[half][row] = crc_term[SOURCE];
     end
 
@@ -145,9 +160,9 @@ module einj_check_delta (
     assign fec_term[FEC_BITS] = 1'b0;
 
     for (genvar op = 0; op < FEC_CORRECTION_OPS; op++) begin : g_fec_op
-      if (op < FEC_CORRECTION_OP_COUNT[half]) begin : g_xor
-        localparam int SOURCE_A = FEC_CORRECTION_OP_A[half][op];
-        localparam int SOURCE_B = FEC_CORRECTION_OP_B[half][op];
+      if (op < FEC_OP_COUNT) begin : g_xor
+        localparam int SOURCE_A = int'(FEC_OP_A[op]);
+        localparam int SOURCE_B = int'(FEC_OP_B[op]);
         assign fec_term[FEC_BITS+1+op] = fec_term[SOURCE_A] ^ fec_term[SOURCE_B];
       end else begin : g_unused
         assign fec_term[FEC_BITS+1+op] = 1'b0;
@@ -155,7 +170,7 @@ module einj_check_delta (
     end
 
     for (genvar row = 0; row < FEC_BITS; row++) begin : g_fec_row
-      localparam int SOURCE = FEC_CORRECTION_OUT[half][row];
+      localparam int SOURCE = int'(FEC_OUT[row]);
       assign fec_corrected[half][row] = fec_term[SOURCE];
     end
   end
@@ -212,8 +227,8 @@ module einj_check_delta (
 
   for (genvar op = 0; op < CRC_TO_FEC_OPS; op++) begin : g_field_op
     if (op < CRC_TO_FEC_OP_COUNT) begin : g_xor
-      localparam int SOURCE_A = CRC_TO_FEC_OP_A[op];
-      localparam int SOURCE_B = CRC_TO_FEC_OP_B[op];
+      localparam int SOURCE_A = int'(CRC_TO_FEC_OP_A[op]);
+      localparam int SOURCE_B = int'(CRC_TO_FEC_OP_B[op]);
       assign field_term[CRC_BITS+1+op] = field_term[SOURCE_A] ^ field_term[SOURCE_B];
     end else begin : g_unused
       assign field_term[CRC_BITS+1+op] = 1'b0;
@@ -221,7 +236,7 @@ module einj_check_delta (
   end
 
   for (genvar row = 0; row < FEC_BITS; row++) begin : g_field_row
-    localparam int SOURCE = CRC_TO_FEC_OUT[row];
+    localparam int SOURCE = int'(CRC_TO_FEC_OUT[row]);
     assign field_fec[row] = field_term[SOURCE];
   end
 

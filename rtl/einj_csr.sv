@@ -34,9 +34,10 @@ module einj_csr #(
   output logic         log_req,
   output logic         mem_we,
   output logic [2:0]   mem_bank,
+  output logic [1:0]   mem_word,
   output logic [7:0]   mem_addr,
   output logic [127:0] mem_wdata,
-  input  logic [127:0] mask_rdata,
+  input  logic [31:0]  mask_rdata,
   input  logic [31:0]  program_rdata,
   input  logic [31:0]  log_rdata
 );
@@ -52,7 +53,8 @@ module einj_csr #(
   localparam logic [2:0] CORE_DECODE = 3'd1;
   localparam logic [2:0] CORE_ISSUE = 3'd2;
   localparam logic [2:0] CORE_READ = 3'd3;
-  localparam logic [2:0] CORE_ACK = 3'd4;
+  localparam logic [2:0] CORE_LOAD = 3'd4;
+  localparam logic [2:0] CORE_ACK = 3'd5;
 
   logic [1:0]  reg_state_q;
   logic        req_level_q;
@@ -321,27 +323,18 @@ module einj_csr #(
   always_ff @(posedge core_clk) begin
     if (memory_access) begin
       mem_bank <= access_addr_q[4:2];
+      mem_word <= mask_word;
       mem_addr <= mask_window ? access_addr_q[12:5] : access_addr_q[7:0];
       mem_wdata <= mask_window ? {access_wdata_q, staging_q} : {96'b0, access_wdata_q};
     end
   end
 
-  // memory read data, valid in the cycle after the request
-  logic [31:0] mask_rdata_word;
+  // memory read data, registered by its unit two cycles after the request
   logic [31:0] memory_rdata;
 
   always_comb begin
-    case (mask_word)
-      2'd0: mask_rdata_word = mask_rdata[31:0];
-      2'd1: mask_rdata_word = mask_rdata[63:32];
-      2'd2: mask_rdata_word = mask_rdata[95:64];
-      default: mask_rdata_word = mask_rdata[127:96];
-    endcase
-  end
-
-  always_comb begin
     if (mask_window) begin
-      memory_rdata = mask_rdata_word;
+      memory_rdata = mask_rdata;
     end else if (program_window) begin
       memory_rdata = program_rdata;
     end else begin
@@ -377,6 +370,9 @@ module einj_csr #(
           core_state_q <= CORE_READ;
         end
         CORE_READ: begin
+          core_state_q <= CORE_LOAD;
+        end
+        CORE_LOAD: begin
           ack_level_q <= 1'b1;
           core_state_q <= CORE_ACK;
         end
@@ -394,7 +390,7 @@ module einj_csr #(
   always_ff @(posedge core_clk) begin
     if (decode && !issue_memory) begin
       ack_rdata_q <= access_we_q ? 32'h0 : register_rdata;
-    end else if (core_state_q == CORE_READ) begin
+    end else if (core_state_q == CORE_LOAD) begin
       ack_rdata_q <= access_we_q ? 32'h0 : memory_rdata;
     end
   end

@@ -21,6 +21,7 @@ module einj_event_log (
   input  logic        csr_req,
   input  logic [7:0]  csr_addr,
   output logic [31:0] log_rdata,
+  output logic [31:0] csr_rdata,
   input  logic        bist_active,
   input  logic        bist_ce,
   input  logic        bist_we,
@@ -146,5 +147,22 @@ module einj_event_log (
     .wdata (sram_wdata),
     .rdata (log_rdata)
   );
+
+  // register read back, taken in the cycle after the read
+  logic csr_read_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      csr_read_q <= 1'b0;
+    end else begin
+      csr_read_q <= csr_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (csr_read_q) begin
+      csr_rdata <= log_rdata;
+    end
+  end
 
 endmodule

@@ -17,6 +17,7 @@ module einj_sched (
   input  logic [7:0]  csr_addr,
   input  logic [31:0] csr_wdata,
   output logic [31:0] program_rdata,
+  output logic [31:0] csr_rdata,
   input  logic        bist_active,
   input  logic        bist_ce,
   input  logic        bist_we,
@@ -198,5 +199,22 @@ module einj_sched (
     .wdata (sram_wdata),
     .rdata (program_rdata)
   );
+
+  // register read back, taken in the cycle after the read
+  logic csr_read_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      csr_read_q <= 1'b0;
+    end else begin
+      csr_read_q <= csr_req && !csr_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (csr_read_q) begin
+      csr_rdata <= program_rdata;
+    end
+  end
 
 endmodule

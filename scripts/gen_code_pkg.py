@@ -493,18 +493,40 @@ def sv_list(values, indent, per_line=16):
     return ",\n".join(lines)
 
 
-def sv_ints(values, indent):
-    return "'{\n" + sv_list(values, indent + "  ") + "\n" + indent + "}"
+def field_width(values):
+    return max(1, max(values).bit_length())
 
 
-def sv_hex_rows(rows, width, indent):
-    digits = (width + 3) // 4
-    items = [f"{width}'h{row:0{digits}x}" for row in rows]
-    return "'{\n" + sv_list(items, indent + "  ", per_line=2 if width > 64 else 4) + "\n" + indent + "}"
+def sv_fields(groups, width, indent):
+    """Concatenation for a packed array, so groups[i][j] lands in field [i][j].
+
+    Each literal packs about 350 bits of whole fields, because a long
+    concatenation of single fields takes minutes to elaborate in Verilator.
+    """
+    per_literal = max(1, 352 // width)
+    literals = []
+    for group in reversed(groups):
+        for start in reversed(range(0, len(group), per_literal)):
+            fields = group[start:start + per_literal]
+            value = 0
+            for index, field in enumerate(fields):
+                value |= field << (width * index)
+            bits = width * len(fields)
+            literals.append(f"{indent}  {bits}'h{value:0{(bits + 3) // 4}x}")
+    return "{\n" + ",\n".join(literals) + "\n" + indent + "}"
 
 
-def sv_nested(parts, indent):
-    return "'{\n" + ",\n".join(indent + "  " + part for part in parts) + "\n" + indent + "}"
+def sv_table(name, groups, width, size):
+    """Packed constant [group][index][field], or [index][field] for a single group.
+
+    Unpacked constant arrays indexed by two genvars are not constant to every
+    tool, but a select of a packed constant is.
+    """
+    if len(groups) == 1:
+        shape = f"[{size}-1:0][{width - 1}:0]"
+    else:
+        shape = f"[{len(groups) - 1}:0][{size}-1:0][{width - 1}:0]"
+    return f"  localparam logic {shape} {name} = {sv_fields(groups, width, '  ')};"
 
 
 def schedule_block(prefix, schedules, inputs, outputs, matrices, width, comment):
@@ -514,31 +536,21 @@ def schedule_block(prefix, schedules, inputs, outputs, matrices, width, comment)
     lines.append(f"  localparam int {prefix}_INPUTS = {inputs};")
     lines.append(f"  localparam int {prefix}_OUTPUTS = {outputs};")
     lines.append(f"  localparam int {prefix}_OPS = {op_limit};")
-    count = len(schedules)
-    if count == 1:
-        schedule = schedules[0]
-        pad = op_limit - len(schedule.ops)
-        first = [a for a, _ in schedule.ops] + [inputs] * pad
-        second = [b for _, b in schedule.ops] + [inputs] * pad
-        lines.append(f"  localparam int {prefix}_OP_COUNT = {len(schedule.ops)};")
-        lines.append(f"  localparam int {prefix}_OP_A [{prefix}_OPS] = {sv_ints(first, '  ')};")
-        lines.append(f"  localparam int {prefix}_OP_B [{prefix}_OPS] = {sv_ints(second, '  ')};")
-        lines.append(f"  localparam int {prefix}_OUT [{prefix}_OUTPUTS] = {sv_ints(schedule.outputs, '  ')};")
-        lines.append(f"  localparam logic [{width - 1}:0] {prefix}_MATRIX [{prefix}_OUTPUTS] = "
-                     f"{sv_hex_rows(matrices[0], width, '  ')};")
-        return "\n".join(lines)
-    lines.append(f"  localparam int {prefix}_OP_COUNT [{count}] = '{{{', '.join(str(len(s.ops)) for s in schedules)}}};")
-    for name, pick in (("OP_A", 0), ("OP_B", 1)):
-        parts = []
-        for schedule in schedules:
-            pad = op_limit - len(schedule.ops)
-            parts.append(sv_ints([op[pick] for op in schedule.ops] + [inputs] * pad, "    "))
-        lines.append(f"  localparam int {prefix}_{name} [{count}][{prefix}_OPS] = {sv_nested(parts, '  ')};")
-    parts = [sv_ints(s.outputs, "    ") for s in schedules]
-    lines.append(f"  localparam int {prefix}_OUT [{count}][{prefix}_OUTPUTS] = {sv_nested(parts, '  ')};")
-    parts = [sv_hex_rows(m, width, "    ") for m in matrices]
-    lines.append(f"  localparam logic [{width - 1}:0] {prefix}_MATRIX [{count}][{prefix}_OUTPUTS] = "
-                 f"{sv_nested(parts, '  ')};")
+    counts = [len(s.ops) for s in schedules]
+    if len(schedules) == 1:
+        lines.append(f"  localparam int {prefix}_OP_COUNT = {counts[0]};")
+    else:
+        lines.append(f"  localparam logic [{len(counts) - 1}:0][{field_width(counts) - 1}:0] {prefix}_OP_COUNT = "
+                     f"{{{', '.join(f'{field_width(counts)}' + chr(39) + f'd{c}' for c in reversed(counts))}}};")
+    firsts = [[a for a, _ in s.ops] + [inputs] * (op_limit - len(s.ops)) for s in schedules]
+    seconds = [[b for _, b in s.ops] + [inputs] * (op_limit - len(s.ops)) for s in schedules]
+    signals = [value for group in firsts + seconds for value in group]
+    signal_width = field_width(signals + [v for s in schedules for v in s.outputs])
+    lines.append(f"  localparam int {prefix}_SIGNAL_BITS = {signal_width};")
+    lines.append(sv_table(f"{prefix}_OP_A", firsts, signal_width, f"{prefix}_OPS"))
+    lines.append(sv_table(f"{prefix}_OP_B", seconds, signal_width, f"{prefix}_OPS"))
+    lines.append(sv_table(f"{prefix}_OUT", [s.outputs for s in schedules], signal_width, f"{prefix}_OUTPUTS"))
+    lines.append(sv_table(f"{prefix}_MATRIX", matrices, width, f"{prefix}_OUTPUTS"))
     return "\n".join(lines)
 
 
@@ -560,9 +572,9 @@ def package_text(design):
         f"  localparam int BANKS = {BANKS};",
         f"  localparam int CRC_BITS = {CRC_BITS};",
         f"  localparam int FEC_BITS = {FEC_BITS};",
-        f"  localparam logic [{COLUMN_INPUTS - 1}:0] CHECK_FIELD_BITS [BANKS] = "
-        f"{sv_hex_rows(check_fields, COLUMN_INPUTS, '  ')};",
-        f"  localparam int CRC_FIELD_SOURCE [CRC_BITS] = {sv_ints(design['crc_field_sources'], '  ')};",
+        sv_table("CHECK_FIELD_BITS", [check_fields], COLUMN_INPUTS, "BANKS"),
+        sv_table("CRC_FIELD_SOURCE", [design["crc_field_sources"]], field_width(design["crc_field_sources"]),
+                 "CRC_BITS"),
         "",
         schedule_block("COLUMN", design["column_schedules"], COLUMN_INPUTS, COLUMN_OUTPUTS,
                        design["column_matrices"], COLUMN_INPUTS,

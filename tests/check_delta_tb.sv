@@ -181,6 +181,9 @@ module check_delta_tb;
     run(1'b0);
     run(1'b1);
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed == 0) begin
+      $fatal(1, "check delta patch differs from the check fields computed from scratch");
+    end
     $finish;
   end
 
