@@ -17,7 +17,12 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	BUILD_DIR=$(BUILD_DIR) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) \
 	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*"
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*" \
+	CTS_ARGS="$(CTS_ARGS)"
+
+# the tree builder's own bounds: skew with its reserve for routing and slew at the register pins (ps),
+# and the span of a leaf cluster (um), which keeps the clock gates' pins within the slew limit too
+CTS_ARGS = -max_skew 50 -max_slew 60 -sink_clustering_max_diameter 20
 
 # equivalence of a netlist with the rtl
 EQUIVALENCE = tools/equiv.sh
