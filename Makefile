@@ -13,6 +13,11 @@ ORFS_RESULTS = $(BUILD_DIR)/orfs/results/asap7/einj/base
 SDC_FILES = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/config.mk flow/scan_stitch.tcl flow/export.tcl
+CTS_SCRIPTS = flow/config.mk tools/tools.mk flow/cts_before.tcl flow/cts_after.tcl
+ROUTE_SCRIPTS = flow/config.mk tools/tools.mk flow/fastroute.tcl
+ECO_SCRIPTS = flow/libraries.tcl flow/eco.tcl
+FINAL_SCRIPTS = flow/config.mk tools/tools.mk flow/libraries.tcl flow/final.tcl
+VIEW_SCRIPTS = flow/libraries.tcl flow/views.tcl
 
 # a stage runs again only when the content of its inputs, or the stamp of the stage before it, has changed.
 # stage name, inputs, commands
@@ -27,7 +32,8 @@ define stage
 	fi
 endef
 
-.PHONY: synth synth-unit floorplan place check-place check-floorplan equiv equiv-synth ci-flow clean
+.PHONY: synth synth-unit floorplan place check-place check-floorplan equiv equiv-synth ci-flow clean \
+	congestion pictures cts route eco final views report-stage
 
 synth:
 	$(call stage,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES),\
@@ -99,6 +105,82 @@ equiv-synth: synth
 	$(EQUIVALENCE) $(BUILD_DIR)/equiv_synth $(BUILD_DIR)/synth.v $(BUILD_DIR)/synth_stages $(RTL_FILES)
 
 ci-flow: place check-floorplan equiv
+
+# global route of the placed design, without timing, for the congestion map
+congestion: place
+	mkdir -p $(BUILD_DIR)/congestion
+	DESIGN_DB=$(BUILD_DIR)/place.odb REPORT_DIR=$(BUILD_DIR)/congestion \
+		$(LAYOUT_SCRIPT) flow/congestion.tcl > $(BUILD_DIR)/congestion.log 2>&1 || { tail -20 $(BUILD_DIR)/congestion.log; exit 1; }
+	sed -n '/GRT-0096/,/^Total/p' $(BUILD_DIR)/congestion.log
+	grep -E '^(congestion|crossing)|GRT-9011' $(BUILD_DIR)/congestion.log
+	$(MAKE) --no-print-directory pictures
+
+# placement and overflow pictures, drawn by the open tools
+pictures:
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/place.def IMAGE_DIR=$(BUILD_DIR) \
+		CONGESTION_REPORT=$(BUILD_DIR)/congestion/congestion.rpt \
+		openroad -gui -no_splash flow/pictures.tcl > $(BUILD_DIR)/pictures.log 2>&1 || { tail -20 $(BUILD_DIR)/pictures.log; exit 1; }
+	! grep -E 'GUI-0078|Error' $(BUILD_DIR)/pictures.log
+	ls $(BUILD_DIR)/*.png
+
+# timing by mode, setup and hold at both corners, with the clock and cell figures of the stage
+report-stage:
+	@mkdir -p $(BUILD_DIR)/reports
+	@for corner in slow fast; do for mode in func shift mbist; do \
+		STAGE=$(STAGE) CORNER=$$corner MODE=$$mode DESIGN_DB=$(BUILD_DIR)/$(STAGE).odb REPORT_DIR=$(BUILD_DIR)/reports \
+			PARASITICS=$(PARASITICS) CLOCK_TREE_BUILT=1 $(if $(SPEF),SPEF_OUT=$(BUILD_DIR)/$(STAGE)_$$corner.spef) \
+			$(LAYOUT_SCRIPT) flow/stage_report.tcl > $(BUILD_DIR)/reports/$(STAGE)_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(BUILD_DIR)/reports/$(STAGE)_$${mode}_$$corner.log; exit 1; }; \
+		grep -E '^stage' $(BUILD_DIR)/reports/$(STAGE)_$${mode}_$$corner.log; \
+	done; done
+
+cts: place
+	$(call stage,cts,$(BUILD_DIR)/place.stamp $(CTS_SCRIPTS) $(SDC_FILES),\
+		$(LAYOUT_FLOW) do-cts && \
+		cp $(ORFS_RESULTS)/4_cts.odb $(BUILD_DIR)/cts.odb && \
+		cp $(ORFS_RESULTS)/4_cts.sdc $(BUILD_DIR)/cts.sdc && \
+		$(MAKE) --no-print-directory report-stage STAGE=cts PARASITICS=placement)
+
+# global route with repair and antenna repair, detailed route and filler cells
+route: cts
+	$(call stage,route,$(BUILD_DIR)/cts.stamp $(ROUTE_SCRIPTS),\
+		$(LAYOUT_FLOW) do-route && \
+		cp $(ORFS_RESULTS)/5_route.odb $(BUILD_DIR)/route.odb && \
+		cp $(ORFS_RESULTS)/5_route.sdc $(BUILD_DIR)/route.sdc && \
+		$(MAKE) --no-print-directory report-stage STAGE=route PARASITICS=extraction)
+
+# last setup and hold repair on the routed layout
+eco: route
+	$(call stage,eco,$(BUILD_DIR)/route.stamp $(ECO_SCRIPTS) $(SDC_FILES),\
+		mkdir -p $(BUILD_DIR)/reports && \
+		DESIGN_DB=$(BUILD_DIR)/route.odb DESIGN_OUT=$(BUILD_DIR)/eco.odb REPORT_DIR=$(BUILD_DIR)/reports FLOW_SDC=constraints/einj_flow.sdc \
+			$(LAYOUT_SCRIPT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 && grep -E '^eco' $(BUILD_DIR)/eco.log && \
+		$(MAKE) --no-print-directory report-stage STAGE=eco PARASITICS=extraction)
+
+# fill, netlist, DEF, parasitics per corner and the merged GDS
+final: eco
+	$(call stage,final,$(BUILD_DIR)/eco.stamp $(FINAL_SCRIPTS),\
+		DESIGN_DB=$(BUILD_DIR)/eco.odb RESULTS=$(ORFS_RESULTS) \
+			$(LAYOUT_SCRIPT) flow/final.tcl > $(BUILD_DIR)/final.log 2>&1 && grep -E '^final' $(BUILD_DIR)/final.log && \
+		$(LAYOUT_FLOW) do-gds && \
+		cp $(ORFS_RESULTS)/6_final.def $(BUILD_DIR)/final.def && \
+		cp $(ORFS_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds && \
+		cp $(ORFS_RESULTS)/6_final.v $(BUILD_DIR)/final.v && \
+		cp $(ORFS_RESULTS)/6_final.odb $(BUILD_DIR)/final.odb && \
+		$(MAKE) --no-print-directory report-stage STAGE=final PARASITICS=extraction SPEF=1)
+
+# hand-off views, each corner in a session of its own
+views: final
+	$(call stage,views,$(BUILD_DIR)/final.stamp $(VIEW_SCRIPTS) $(SDC_FILES),\
+		mkdir -p $(BUILD_DIR)/views && \
+		for corner in slow fast; do \
+			CORNER=$$corner DESIGN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final_$$corner.spef VIEW_DIR=$(BUILD_DIR)/views \
+				$(LAYOUT_SCRIPT) flow/views.tcl > $(BUILD_DIR)/views_$$corner.log 2>&1 || exit 1; \
+		done && \
+		cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/einj.v && \
+		cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/einj.gds && \
+		cp $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/views/einj_slow.spef && \
+		cp $(BUILD_DIR)/final_fast.spef $(BUILD_DIR)/views/einj_fast.spef)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -54,3 +54,15 @@ export SCAN_CHAINS = 16
 export SCAN_REG_CHAINS = 1
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_before.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_after.tcl
+export FLOW_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0
+
+# global and detailed routing
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

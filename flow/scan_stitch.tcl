@@ -129,6 +129,7 @@ proc release {net} {
 }
 
 # stitch
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set moved 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -156,11 +157,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [$inst findITerm SI] connect $net
         set net [output_net $block $inst]
     }
+    # a buffer of its own before the port, beside the pin
     set output [$block findBTerm "scan_out\[$chain\]"]
     set old [$output getNet]
     $output disconnect
     release $old
-    $output connect $net
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm Y] connect $port_net
+    $output connect $port_net
+    set pin [[lindex [$output getBPins] 0] getBBox]
+    $buffer setLocation [$pin xMin] [expr {[[$block getCoreArea] yMax] - [$port_buffer getHeight]}]
+    $buffer setPlacementStatus PLACED
 
     puts $record "chain $chain $domain [llength $names]"
     foreach name $names { puts $record "  $name" }
@@ -168,3 +177,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $record
 puts "scan: [dict size $domains] registers in $chain_count chains, $moved chain ends moved off a synchronizer"
+
+global_connect

@@ -1,0 +1,67 @@
+set reports $::env(REPORT_DIR)
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set_thread_count $::env(NUM_CORES)
+
+source flow/libraries.tcl
+define_corners slow fast
+read_corner_libraries slow slow
+read_corner_libraries fast fast
+read_db $::env(DESIGN_DB)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+proc extract_wires {name} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $::reports/$name.spef
+    read_spef $::reports/$name.spef
+}
+
+# the flow's constraints leave scan_en and test_mode free, so that shift and functional
+# paths are judged together
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+extract_wires eco_before
+
+proc report_slack {step} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "eco %s: setup wns %.1f ps (%d ends), hold wns %.1f ps (%d ends), both corners" \
+        $step $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min]]
+    return [expr {$setup < 0 || $hold < 0}]
+}
+
+if {![report_slack routed]} {
+    puts "eco: nothing fails, layout kept"
+    write_db $::env(DESIGN_OUT)
+    exit
+}
+report_checks -path_delay max -group_path_count 20 > $reports/eco_before_setup.rpt
+report_checks -path_delay min -group_path_count 20 > $reports/eco_before_hold.rpt
+
+# repair on the routed layout
+# only new and resized cells may move, so that the rest of the routing stands
+remove_fillers
+global_route -start_incremental
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+repair_timing -setup_margin 0 -hold_margin 10 -verbose
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+filler_placement {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+global_connect
+check_placement
+
+extract_wires eco_after
+report_slack repaired
+report_checks -path_delay max -group_path_count 20 > $reports/eco_after_setup.rpt
+report_checks -path_delay min -group_path_count 20 > $reports/eco_after_hold.rpt
+write_db $::env(DESIGN_OUT)
