@@ -57,7 +57,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=modes",
+      "+test=program",
+      "+test=lanes",
+      "+test=link_change",
+      "+test=alignment",
+      "+test=bist",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_timing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -22,13 +22,13 @@ The state column is open until a run covers the row.
      - At x8 the DLP bytes reach S0 with the last quarter at edge 3, so a decision taking separate decode and decide stages is registered at edge 5. Quarters 0 and 1 have then been XORed under the previous flit's decision, and a mode 3 flit leaves with half its mask and a full-mask patch, which also corrupts the next flit.
      - serious
      - Decode and decide in one stage (edge 2 at x16, edge 4 at x8), bank read at edge 4, XOR between S4 and S5, patch with the egress crossbar between S7 and S8. The decision, mode and configuration travel with the beats.
-     - +test=x8, +test=modes, +test=workload, with every byte checked and the latency asserted on every flit. SS timing of the decision stage and of the patch and egress stage.
+     - +test=lanes, +test=modes, +test=workload, with every byte checked and the latency asserted on every flit. SS timing of the decision stage and of the patch and egress stage.
      - open
    * - R2
      - With toggle handshakes, a core reset returns the core toggle to 0, so the next write finds the toggles equal, is acknowledged during the reset and is lost. A register reset alone returns the request toggle to 0 and the core repeats the last access.
      - serious
      - Four-phase level handshake, each level reset in its own domain. The core acts on a rising request, and the register side waits for the acknowledge to fall.
-     - +test=core_reset, +test=reg_reset, +test=both_reset, at the minimum reset length after odd and even numbers of accesses. The sign-off crossing check.
+     - +test=resets and +test=reset_timing, at the minimum reset length after odd and even numbers of accesses. The sign-off crossing check.
      - open
    * - R3
      - Nothing refuses a BIST start while injection runs. For about 2,560 cycles the scheduler reads March words as program entries and the XOR applies them as masks, and injection then goes on over March data.
@@ -46,7 +46,7 @@ The state column is open until a run covers the row.
      - A link configuration write reaches both crossbars in the same cycle. Switching from normal to reversed under back-to-back traffic sends beats de-striped in normal order out reversed, and switching from x16 to x8 changes the aligner from two beats a flit to four in mid-flit.
      - serious
      - The configuration is written only while injection is disabled, taken at the next flit start in S0 and carried with each beat to S8.
-     - +test=config, with the configuration changed at each cycle of a flit.
+     - +test=link_change, with the configuration changed at each cycle of a flit.
      - open
    * - R6
      - At x16 reversed each crossbar sends 512 bits each way across the center line, so about 2,048 crossbar wires and 112 partial bits cross x = 153 um, against about 1,145 M4 and 727 free M6 tracks in the 55 um lane band. A small SRAM at the center would also block M4 there over 84 um.
@@ -100,7 +100,7 @@ The state column is open until a run covers the row.
      - An early flit start or an idle cycle inside a flit has no stated outcome.
      - lesser
      - The aligner counts alignment errors, and Ports and registers states what the egress carries.
-     - +test=align.
+     - +test=alignment.
      - open
    * - L6
      - A register with a synchronous reset behind a clock gate misses the reset while the gate is closed.
@@ -124,13 +124,13 @@ The state column is open until a run covers the row.
      - At x8 the plan read each half once and used the read data again for the second quarter, a cycle after ce was low, when the macro's read data is unknown.
      - serious
      - Every quarter reads its half again. The project's macro models return unknown read data after a cycle with ce low, so a reuse fails in simulation.
-     - +test=x8.
+     - +test=lanes.
      - open
    * - S3
      - The asynchronous assertion of a reset reached logic with a synchronous reset untimed, so registers could take it in different cycles or go metastable.
      - serious
      - Two timed flops follow the synchronizer, so assertion and release both reach the logic on a clock edge.
-     - The four-state reset simulation, +test=core_reset and +test=reg_reset at the minimum length, and sign-off timing of the reset paths.
+     - The four-state reset simulation, +test=resets and +test=reset_timing at the minimum length, and sign-off timing of the reset paths.
      - open
    * - S4
      - Clock slew was judged at TT only, and the tree can exceed the slew limit at SS.
@@ -142,11 +142,11 @@ The state column is open until a run covers the row.
      - A register access to the mask, program or log memory while injection or BIST runs had no stated outcome.
      - serious
      - Such accesses are refused. They are acknowledged, leave the memory untouched, read 0 and set STATUS.REFUSED.
-     - +test=regs, +test=bist.
+     - +test=registers, +test=bist.
      - open
    * - X1
      - XBAR_SOURCES of 5 or 6 would add x4, whose decision can be registered only after the flit's first eighth has passed the XOR, so x4 cannot keep the fixed latency.
      - lesser
      - XBAR_SOURCES is limited to 2 or 4.
-     - +test=x8 at the chosen value 4.
+     - +test=lanes at the chosen value 4.
      - open
