@@ -406,6 +406,8 @@ Every access is a four-phase handshake on reg_clk.
 3. The host sees csr_ack and lowers csr_req.
 4. The block lowers csr_ack, and the host can raise csr_req for the next access once it has seen csr_ack low.
 
+Once raised, csr_ack stays high until the host lowers csr_req, whatever the core does in between, unless the register reset is asserted.
+
 From the edge that raises csr_ack to the next such edge, csr_rdata holds the read data of the access, or 0 for a write.
 A register reset sets csr_rdata to 0.
 An access to ID is answered on the reg_clk side, so it completes while the core is in reset.
@@ -517,6 +519,7 @@ STATUS
    ENABLE mirrors INJ_CTRL.ENABLE.
    REFUSED is set by every refused access and stays set until a write with bit 4 set clears it.
    PROGRAM_END is 1 while the current entry has mode 0 or the program has passed entry 255, and 0 from the time ENABLE goes from 0 to 1 until then.
+   While ENABLE is 0 after a program write or a BIST run, PROGRAM_END is undefined until ENABLE next goes from 0 to 1.
    LOG_FULL is 1 while LOG_COUNT is 256.
 
 Refused accesses
