@@ -2,3 +2,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,record
 trial-synthesis,ec329a6,synthesis,+4 (estimate),0,,,,43185,18665,trial-placement.rst
 trial-placement,ec329a6,detailed placement,-60.7,-332.1,,,,49660 + 6439 taps,19927,trial-placement.rst
 floorplan-ir,9153e29,placement (IR),-70.2,-1058,,,,,,floorplan-ir.rst
+congestion,a9b5225,global route (no timing),,,,5017 tracks (derated),,,,congestion.rst
+first-route,a9b5225,GDS,+34.9,0,+3.2 (FF),0,0,60026 + taps,,first-route.rst
