@@ -184,3 +184,19 @@ views: final
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# the project's own checks and the static IR script
+include scripts/checks.mk
+include scripts/ir.mk
+
+# everything from a clean checkout: GDS and views, the sign-off command, then the own checks.
+# every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	signoff run signoff/einj.toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory ir || status=1; \
+	exit $$status

@@ -25,6 +25,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # floorplan
 export CORE_UTILIZATION_TARGET = 48
+# outline frozen with the rtl: 48% of the frozen netlist's area at 2.2:1, widened to the south pin row
+export FROZEN_CORE_WIDTH = 295.488
+export FROZEN_CORE_HEIGHT = 134.460
 export CORE_ASPECT = 2.2
 export CORE_MARGIN_SOUTH = 4.32
 export CORE_MARGIN_NORTH = 1.08

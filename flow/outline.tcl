@@ -35,6 +35,14 @@ set row_height 0.270
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
+# the outline frozen with the rtl, and what the current netlist alone would give
+if {[info exists ::env(FROZEN_CORE_WIDTH)]} {
+    puts [format "outline: the netlist gives a core of %.3f x %.3f um, the frozen core is %s x %s um" \
+        $core_width $core_height $::env(FROZEN_CORE_WIDTH) $::env(FROZEN_CORE_HEIGHT)]
+    set core_width $::env(FROZEN_CORE_WIDTH)
+    set core_height $::env(FROZEN_CORE_HEIGHT)
+}
+
 # die with margins for the pins
 set south $::env(CORE_MARGIN_SOUTH)
 set north $::env(CORE_MARGIN_NORTH)

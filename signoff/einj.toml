@@ -88,3 +88,8 @@ scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_reset.stage1_q", "u_reg_reset.stage2_q"]
 reason = "register reset pin into its synchronizer"
+
+# the outline frozen with the rtl: die 297.648 x 139.860 um
+[[goal]]
+figure = "die_area_um2"
+max = 41630.0
