@@ -4,3 +4,4 @@ trial-placement,ec329a6,detailed placement,-60.7,-332.1,,,,49660 + 6439 taps,199
 floorplan-ir,9153e29,placement (IR),-70.2,-1058,,,,,,floorplan-ir.rst
 congestion,a9b5225,global route (no timing),,,,5017 tracks (derated),,,,congestion.rst
 first-route,a9b5225,GDS,+34.9,0,+3.2 (FF),0,0,60026 + taps,,first-route.rst
+check-delta-alone,65dde37,synthesis (unit),-55.1 (estimate),,,,,15192,,check-delta-alone.rst
