@@ -64,6 +64,7 @@
       "+test=link_change",
       "+test=alignment",
       "+test=bist",
+      "+test=bist_fault +bist_result=140 +sram_coupling=g_bank[6]:126:129:100:0 +sram_stuck=u_sched:255:31:0",
       "+test=registers",
       "+test=resets",
       "+test=reset_timing"
