@@ -34,7 +34,7 @@ The state column is open until a run covers the row.
      - Nothing refuses a BIST start while injection runs. For about 2,560 cycles the scheduler reads March words as program entries and the XOR applies them as masks, and injection then goes on over March data.
      - serious
      - BIST starts only while injection is disabled, ENABLE is refused while BIST runs, STATUS.REFUSED records a refusal, and BIST leaves the memories undefined.
-     - +test=bist, with every egress flit checked while the refused start is made.
+     - +test=bist, with every egress flit checked while the refused start is made, and +test=bist_fault with a failing macro.
      - open
    * - R4
      - The kit's macro models OR a write into the old word, so writing 0 over 1 leaves 1 and the March read of 0 fails on all ten macros. A mask rewritten with fewer ones keeps the old ones.

@@ -25,9 +25,13 @@ extract_wires eco_before
 proc report_slack {step} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    set fanout [sta::max_fanout_violation_count]
     puts [format "eco %s: setup wns %.1f ps (%d ends), hold wns %.1f ps (%d ends), both corners" \
         $step $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min]]
-    return [expr {$setup < 0 || $hold < 0}]
+    puts [format "eco %s: %d slew, %d capacitance, %d fanout violations" $step $slew $capacitance $fanout]
+    return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0 || $fanout > 0}]
 }
 
 if {![report_slack routed]} {
@@ -49,6 +53,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend held $inst
     }
 }
+repair_design -verbose
 repair_timing -setup_margin 0 -hold_margin 10 -verbose
 detailed_placement
 foreach inst $held {

@@ -23,7 +23,8 @@ module fakeram_256x128 (
   logic       coupled_value;
 
   // the text names whole scopes of the instance path, such as g_bank[6] or u_sched; the backslash
-  // and space of an escaped netlist name are dropped, so one text names the macro in RTL and netlist
+  // and space of an escaped netlist name are dropped, and a scope may carry a prefix ending in an
+  // underscore, as a netlist flattener can add, so one text names the macro in RTL and netlist
   function automatic bit names_instance(string path, string text);
     string clean;
     int last;
@@ -35,7 +36,7 @@ module fakeram_256x128 (
     end
     for (int first = 0; first + text.len() <= clean.len(); first++) begin
       last = first + text.len() - 1;
-      if (text.len() > 0 && clean.substr(first, last) == text && (first == 0 || clean[first - 1] == ".") &&
+      if (text.len() > 0 && clean.substr(first, last) == text && (first == 0 || clean[first - 1] == "." || clean[first - 1] == "_") &&
           (last == clean.len() - 1 || clean[last + 1] == ".")) begin
         return 1'b1;
       end
