@@ -22,7 +22,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # the tree builder's own bounds: skew with its reserve for routing and slew at the register pins (ps),
 # and the span of a leaf cluster (um), which keeps the clock gates' pins within the slew limit too
-CTS_ARGS = -max_skew 50 -max_slew 60 -sink_clustering_max_diameter 20
+CTS_ARGS = -max_skew 50 -max_slew 45 -sink_clustering_max_diameter 20
 
 # equivalence of a netlist with the rtl
 EQUIVALENCE = tools/equiv.sh
