@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before design work began, by read
 Rows R1 to R9 are serious findings and L1 to L7 lesser ones.
 A second reading of the revised plan gave rows S1 to S5 and X1.
 Each row gives the failing case, the fix now in the Itaugua-EINJ specification or in Ports and registers, and the testbench run (+test=NAME) or the record in runs/ that covers it.
-The state column is open until a run covers the row.
+The state column says whether the covering test or run has passed, on the layout built at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -23,130 +23,130 @@ The state column is open until a run covers the row.
      - serious
      - Decode and decide in one stage (edge 2 at x16, edge 4 at x8), bank read at edge 4, XOR between S4 and S5, patch with the egress crossbar between S7 and S8. The decision, mode and configuration travel with the beats.
      - +test=lanes, +test=modes, +test=workload, with every byte checked and the latency asserted on every flit. SS timing of the decision stage and of the patch and egress stage.
-     - open
+     - closed: the runs pass and setup is met at SS after routing (record Second whole sign-off run)
    * - R2
      - With toggle handshakes, a core reset returns the core toggle to 0, so the next write finds the toggles equal, is acknowledged during the reset and is lost. A register reset alone returns the request toggle to 0 and the core repeats the last access.
      - serious
      - Four-phase level handshake, each level reset in its own domain. The core acts on a rising request, and the register side waits for the acknowledge to fall.
      - +test=resets and +test=reset_timing, at the minimum reset length after odd and even numbers of accesses. The sign-off crossing check.
-     - open
+     - closed: the runs pass, and the sign-off crossing check passes
    * - R3
      - Nothing refuses a BIST start while injection runs. For about 2,560 cycles the scheduler reads March words as program entries and the XOR applies them as masks, and injection then goes on over March data.
      - serious
      - BIST starts only while injection is disabled, ENABLE is refused while BIST runs, STATUS.REFUSED records a refusal, and BIST leaves the memories undefined.
      - +test=bist, with every egress flit checked while the refused start is made, and +test=bist_fault with a failing macro.
-     - open
+     - closed: +test=bist passes
    * - R4
      - The kit's macro models OR a write into the old word, so writing 0 over 1 leaves 1 and the March read of 0 fails on all ten macros. A mask rewritten with fewer ones keeps the old ones.
      - serious
      - The project's own model of each macro, in which a write replaces the word, is used in every simulation and named in the sign-off configuration. Read data is used only after a read with ce high.
      - MBIST simulation on the final netlist. +test=program, which rewrites a mask with one that has fewer ones.
-     - open
+     - closed: +test=program passes, and +test=bist and +test=bist_fault pass on the final netlist in the sign-off gate-level runs
    * - R5
      - A link configuration write reaches both crossbars in the same cycle. Switching from normal to reversed under back-to-back traffic sends beats de-striped in normal order out reversed, and switching from x16 to x8 changes the aligner from two beats a flit to four in mid-flit.
      - serious
      - The configuration is written only while injection is disabled, taken at the next flit start in S0 and carried with each beat to S8.
      - +test=link_change, with the configuration changed at each cycle of a flit.
-     - open
+     - closed: +test=link_change passes
    * - R6
      - At x16 reversed each crossbar sends 512 bits each way across the center line, so about 2,048 crossbar wires and 112 partial bits cross x = 153 um, against about 1,145 M4 and 727 free M6 tracks in the 55 um lane band. A small SRAM at the center would also block M4 there over 84 um.
      - serious
      - No macro in the center gap. The crossing also uses M6 over the banks, and each M6 strap pair (13 tracks) is counted against it.
      - Global route of the first placed netlist, with M4 and M6 overflow read between x = 115 and 191 um and the congestion picture kept in runs/.
-     - open
+     - closed: record Center crossing congestion
    * - R7
      - At 1.25 times about 102 mW the block draws 3.0 W/mm2, and each rail has one bump per 5,000 um2. Each bump then feeds about 3.7 times the current of the kit's measured case of 1.3%, which scales to about 4.9%.
      - serious
      - A wide and dense M8 and M9 mesh, the bump footprints as sources, lower straps sized from a drop budget for each layer, and a static IR run on the floorplan before the grid is fixed.
      - The floorplan IR run with the virus power estimated by region, then the project's IR script at 1.25 times with maps and the three worst hot spots before and after.
-     - open
+     - closed: record Floorplan IR drop; 1.25 times run on the final layout in record Second whole sign-off run
    * - R8
      - The CRC and FEC delta fits 18,000 cells only when factored. A dense 112 x 128 column matrix has about 5,100 XOR2 unshared, and eight columns about 40,000.
      - serious
      - The generator emits a shared-term schedule that the RTL elaborates, about 1,950 XOR2 a column at depth 8, and the unit is synthesized alone first.
      - Trial synthesis of einj_check_delta alone, counted by column, recorded in runs/.
-     - open
+     - closed: record Check delta synthesized alone
    * - R9
      - The allowance of 6,200 cells for the tree and repair is too small. The 1,188 SRAM inputs need about 50 ps of hold, about five buffers each, scan hold needs about 3,000 buffers, and the tree and crossbar repeaters come on top, about 11,500 in all.
      - serious
      - The estimate is about 55,000 placed cells, the channels' area counts their hold buffers, and the SRAM clock pins join the flops' tree.
      - Buffer counts by cause (SRAM input hold, scan hold, tree, repeaters) from the first routed run.
-     - open
+     - closed, estimate exceeded: record First routed run (16,658 cells added against 11,500)
    * - L1
      - The SRAM read stage leaves about 480 ps of logic, not 620, once flop setup, 80 ps of skew and derate are counted.
      - lesser
      - Budget corrected.
      - Placed SS timing of the column partial stage.
-     - open
+     - closed: the column partial stage is the worst setup path after routing and meets the clock
    * - L2
      - Banks and lane band fill 84 + 55 = 139 um with no margin for halos and pins.
      - lesser
      - The outline gets a margin.
      - The floorplan target script.
-     - open
+     - closed: the floorplan target script passes
    * - L3
      - M5 straps that reach the south edge take tracks that the pins need.
      - lesser
      - M5 straps stop short of the south pin rows.
      - The floorplan target script (pin order and layers).
-     - open
+     - closed: the floorplan target script passes
    * - L4
      - Mask bits on a check field that the mode recomputes must not reach the output, which needs a mode term in the XOR.
      - lesser
      - The XOR stage drops those bits by mode.
      - +test=modes, with masks that have ones on the check bytes.
-     - open
+     - closed: +test=modes passes
    * - L5
      - An early flit start or an idle cycle inside a flit has no stated outcome.
      - lesser
      - The aligner counts alignment errors, and Ports and registers states what the egress carries.
      - +test=alignment.
-     - open
+     - closed: +test=alignment passes
    * - L6
      - A register with a synchronous reset behind a clock gate misses the reset while the gate is closed.
      - lesser
      - The reset is part of the gate's enable.
      - The four-state reset simulation.
-     - open
+     - closed: the four-state reset simulation passes on the RTL and the final netlist
    * - L7
      - The receive minimum input delay of 0 was read as relative to an ideal clock.
      - lesser
      - None needed. It counts from the mean clock arrival at the registers, so S0 hold needs only the skew to the mean.
      - FF hold on the receive paths.
-     - open
+     - closed: hold at FF is met on every path after routing
    * - S1
      - The plan counted 8 cycles of latency with one to spare. A beat that S0 samples at edge 0 is in S8 at edge 8 and is sampled by the PHY at edge 9, so the latency is 9, equal to the limit.
      - serious
      - The specification states 9 cycles with no spare, and no stage may be added.
      - +test=workload, which asserts the latency on every flit and prints it.
-     - open
+     - closed: +test=workload asserts 9 on every flit
    * - S2
      - At x8 the plan read each half once and used the read data again for the second quarter, a cycle after ce was low, when the macro's read data is unknown.
      - serious
      - Every quarter reads its half again. The project's macro models return unknown read data after a cycle with ce low, so a reuse fails in simulation.
      - +test=lanes.
-     - open
+     - closed: +test=lanes passes with the models that return unknown data after ce low
    * - S3
      - The asynchronous assertion of a reset reached logic with a synchronous reset untimed, so registers could take it in different cycles or go metastable.
      - serious
      - Two timed flops follow the synchronizer, so assertion and release both reach the logic on a clock edge.
      - The four-state reset simulation, +test=resets and +test=reset_timing at the minimum length, and sign-off timing of the reset paths.
-     - open
+     - closed: the four-state reset simulation and the reset runs pass, with the minimum length of the two resets together set by the specification
    * - S4
      - Clock slew was judged at TT only, and the tree can exceed the slew limit at SS.
      - lesser
      - The tree is built to the slew limit at SS, and a project script reads the slew at every clock-tree pin at each corner and mode.
      - The project's clock slew script on the routed layout.
-     - open until the first routed run
+     - closed: the clock slew script passes at SS, TT and FF in every mode on the final layout
    * - S5
      - A register access to the mask, program or log memory while injection or BIST runs had no stated outcome.
      - serious
      - Such accesses are refused. They are acknowledged, leave the memory untouched, read 0 and set STATUS.REFUSED.
      - +test=registers, +test=bist.
-     - open
+     - closed: +test=registers and +test=bist pass
    * - X1
      - XBAR_SOURCES of 5 or 6 would add x4, whose decision can be registered only after the flit's first eighth has passed the XOR, so x4 cannot keep the fixed latency.
      - lesser
      - XBAR_SOURCES is limited to 2 or 4.
      - +test=lanes at the chosen value 4.
-     - open
+     - closed: XBAR_SOURCES is 4

@@ -60,6 +60,7 @@ foreach macro {fakeram_256x128 fakeram7_256x32} {
 # every pin of every clock net against the tightest limit that the timer applies there,
 # which is Liberty's unless the constraints set one for clock paths
 set rows {}
+set sinks [dict create]
 set nets [sta::find_all_clk_nets]
 foreach net $nets {
     set pins [llength [$net getITerms]]
@@ -77,6 +78,11 @@ foreach net $nets {
         set inst [$iterm getInst]
         set pattern "[$inst getName]/[[$iterm getMTerm] getName]"
         set pin [string map {\\ ""} $pattern]
+        if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} {
+            if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+                dict set sinks $pin 1
+            }
+        }
         if {[dict exists $checked $pin]} continue
         set master [[$inst getMaster] getName]
         if {![dict exists $sram_limits $master]} {
@@ -90,6 +96,25 @@ foreach net $nets {
 }
 if {[llength $rows] == 0} {
     puts "slew $corner $mode: FAIL, no clock pin measured"
+    exit 1
+}
+
+# the clock pins of registers, clock gates and SRAMs are held to the sink limit at every corner
+set sink_limit $::env(SINK_SLEW_LIMIT_PS)
+set held {}
+set sink_count 0
+foreach row $rows {
+    lassign $row slack pin slew limit
+    if {[dict exists $sinks $pin] && $sink_limit < $limit} {
+        set limit [format %.1f $sink_limit]
+        set slack [format %.1f [expr {$limit - $slew}]]
+        incr sink_count
+    }
+    lappend held [list $slack $pin $slew $limit]
+}
+set rows $held
+if {$sink_count == 0} {
+    puts "slew $corner $mode: FAIL, no register, gate or SRAM clock pin found"
     exit 1
 }
 set rows [lsort -real -index 0 $rows]
