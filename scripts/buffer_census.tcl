@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
     } elseif {[string match hold* $name]} {
         set cause "data hold"
         foreach sink [sinks $inst] {
-            if {[string match *BTerm* [$sink getObjectType]]} continue
+            if {[$sink getTypeName] ne "dbITerm"} continue
             set sink_master [[$sink getInst] getMaster]
             set pin [[$sink getMTerm] getName]
             if {[string match fakeram* [$sink_master getName]]} {
