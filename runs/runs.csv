@@ -5,3 +5,7 @@ floorplan-ir,9153e29,placement (IR),-70.2,-1058,,,,,,floorplan-ir.rst
 congestion,a9b5225,global route (no timing),,,,5017 tracks (derated),,,,congestion.rst
 first-route,a9b5225,GDS,+34.9,0,+3.2 (FF),0,0,60026 + taps,,first-route.rst
 check-delta-alone,65dde37,synthesis (unit),-55.1 (estimate),,,,,15192,,check-delta-alone.rst
+freeze-route,412d39d,GDS and whole sign-off (FAIL: gatesim),+29.8,0,+7.7,0,0,60590,9234,signoff-1.rst
+eco-slew,b51fed2,GDS and whole sign-off (PASS),+29.8,0,+7.8,0,0,62812,9363,signoff-2.rst
+clock-slew,4ef35f4,GDS and whole sign-off (PASS),+66.3,0,+11.1,0,0,63193,9454,signoff-3.rst
+placement (CI build),8155dd9,detailed placement,-16.4,-29.2,,,,,,

@@ -3,17 +3,17 @@ einj,bench_egress_bytes_per_cycle,128
 einj,bench_latency_cycles,9
 einj,bench_virus_end_ns,6117.4
 einj,bench_virus_start_ns,4299.7
-einj,cell_area_um2,9363.17
+einj,cell_area_um2,9454.42
 einj,core_area_um2,39731.3
 einj,die_area_um2,41629
 einj,excepted_endpoints,1096
 einj,exceptions,15
-einj,hold_slack_ns,0.007779
+einj,hold_slack_ns,0.011124
 einj,max_delays_ns,0.888889
 einj,period_ns,0.888889
-einj,power_mw,73.0804
-einj,setup_slack_ns,0.029803
-einj,synth_cells,43539
+einj,power_mw,73.9195
+einj,setup_slack_ns,0.066277
+einj,synth_cells,43587
 einj,throughput_gbyte_per_s,144
 einj,timed_endpoints,76001
-einj,wire_length_um,821176
+einj,wire_length_um,828815
