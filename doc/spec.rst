@@ -396,19 +396,25 @@ SRAM read stage
    With 80 ps of skew and 27 ps of uncertainty, 888.9 - 240 - 80 - 27 = 541.9 ps remain, and flop setup and the 5% derate on the logic leave about 480 ps for the XOR and the column partials.
 
 Cells
-   The units sum to about 43,000 cells after synthesis (estimate).
-   The clock tree and repair add about 11,500 (estimate).
-   Hold buffers on the 1,188 SRAM inputs, which need about 50 ps each, take about 5,900 of them, scan hold about 3,000, and the tree and crossbar repeaters the rest.
-   About 55,000 cells are therefore placed.
-   The figures are corrected from the first synthesis and the first routed run.
+   The units sum to 43,587 cells after synthesis at RTL freeze, against the plan's 43,000.
+   The plan allowed about 11,500 for the clock tree and repair, most of them hold buffers on the 1,188 SRAM inputs.
+   The routed layout has 63,193 logic cells instead: the flow added about 19,800, of which 7,536 are hold buffers on scan inputs, 3,458 on data inputs and only 39 on SRAM inputs, 4,958 are repeaters and repair, 1,938 port buffers, 1,293 the clock tree and 569 the scan enable tree.
+   The SRAM inputs need few hold buffers because the SRAM clock pins sit at register depth on the tree, and the scan hops need many because the chains are stitched by location, so that neighbouring flops share a leaf.
+   The placed count lies 26% over the estimate of about 50,000, with XBAR_SOURCES at its least value of 4.
 
 Threshold voltage
    At most 35% of the cells are SLVT.
    The share is counted on the final netlist by the project's own script.
 
 Clock skew
-   The core clock skew is at most 80 ps, measured by the project's own script.
+   The core clock skew is at most 80 ps, measured by the project's own script as the spread of the clock arrival over every register and SRAM clock pin at SS, TT and FF.
    The SRAM clock pins join the flops' tree and are balanced with it.
+   The clock gates' own clock pins sit upstream of their registers and are not counted; their enables are timed as setup and hold.
+
+Clock slew
+   The clock pins of registers, clock gates and SRAMs see at most 60 ps of slew at every corner, SS included, where the sign-off judges the same limit at TT.
+   The flow's constraints ask the tree builder for 60 ps on every clock path at SS, and the project's own script reads every clock-tree pin in every corner and mode.
+   The tree's inner pins are held to the library's limit.
 
 Power virus
    The virus toggles every mask bit every cycle, reads all eight banks each cycle and patches every flit in mode 3.
