@@ -58,3 +58,10 @@ Checks
 The early sign-off run on the placed DEF gave SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc passing (75,383 timed endpoints, 15 exceptions).
 The placed netlist was proven equal to the RTL with scan_en held at 0.
 The floorplan target script passed every item.
+On a copy of the placed database with bank 0 turned upright (R0 in place of MY), it failed, as it should::
+
+   check keep_outs: FAIL, 319 row pieces inside a macro or its halo
+   check bank_pair_0: FAIL, R0 0 and R0 1, channel 3.28 um, 12.35 um from lanes 0 to 3, flush with the north edge
+   floorplan check: 2 failed
+
+That copy was made on the placed database of commit 4ef35f4.
