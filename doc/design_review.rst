@@ -23,7 +23,7 @@ The state column says whether the covering test or run has passed, on the layout
      - serious
      - Decode and decide in one stage (edge 2 at x16, edge 4 at x8), bank read at edge 4, XOR between S4 and S5, patch with the egress crossbar between S7 and S8. The decision, mode and configuration travel with the beats.
      - +test=lanes, +test=modes, +test=workload, with every byte checked and the latency asserted on every flit. SS timing of the decision stage and of the patch and egress stage.
-     - closed: the runs pass and setup is met at SS after routing (record Second whole sign-off run)
+     - closed: the runs pass and setup is met at SS after routing (record Third whole sign-off run)
    * - R2
      - With toggle handshakes, a core reset returns the core toggle to 0, so the next write finds the toggles equal, is acknowledged during the reset and is lost. A register reset alone returns the request toggle to 0 and the core repeats the last access.
      - serious
@@ -59,7 +59,7 @@ The state column says whether the covering test or run has passed, on the layout
      - serious
      - A wide and dense M8 and M9 mesh, the bump footprints as sources, lower straps sized from a drop budget for each layer, and a static IR run on the floorplan before the grid is fixed.
      - The floorplan IR run with the virus power estimated by region, then the project's IR script at 1.25 times with maps and the three worst hot spots before and after.
-     - closed: record Floorplan IR drop; 1.25 times run on the final layout in record Second whole sign-off run
+     - closed: record Floorplan IR drop; 1.25 times run on the final layout in record Third whole sign-off run
    * - R8
      - The CRC and FEC delta fits 18,000 cells only when factored. A dense 112 x 128 column matrix has about 5,100 XOR2 unshared, and eight columns about 40,000.
      - serious
