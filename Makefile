@@ -170,11 +170,12 @@ final: eco
 		$(MAKE) --no-print-directory report-stage STAGE=final PARASITICS=extraction SPEF=1)
 
 # hand-off views, each corner in a session of its own
+# the extraction rules are the same at every corner, so the typical view reads the slow corner's parasitics
 views: final
 	$(call stage,views,$(BUILD_DIR)/final.stamp $(VIEW_SCRIPTS) $(SDC_FILES),\
 		mkdir -p $(BUILD_DIR)/views && \
-		for corner in slow fast; do \
-			CORNER=$$corner DESIGN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final_$$corner.spef VIEW_DIR=$(BUILD_DIR)/views \
+		for corner in slow typical fast; do \
+			CORNER=$$corner DESIGN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final_$$(if [ $$corner = typical ]; then echo slow; else echo $$corner; fi).spef VIEW_DIR=$(BUILD_DIR)/views \
 				$(LAYOUT_SCRIPT) flow/views.tcl > $(BUILD_DIR)/views_$$corner.log 2>&1 || exit 1; \
 		done && \
 		cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/einj.v && \

@@ -1,7 +1,7 @@
 # the kit's cells in every threshold and the SRAM views, at one corner
 proc read_corner_libraries {corner {scene ""}} {
     set libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-    set code [dict get {slow SS fast FF} $corner]
+    set code [dict get {slow SS typical TT fast FF} $corner]
     set files {}
     foreach flavour {LVT RVT SLVT} {
         foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
