@@ -9,3 +9,4 @@ freeze-route,412d39d,GDS and whole sign-off (FAIL: gatesim),+29.8,0,+7.7,0,0,605
 eco-slew,b51fed2,GDS and whole sign-off (PASS),+29.8,0,+7.8,0,0,62812,9363,signoff-2.rst
 clock-slew,4ef35f4,GDS and whole sign-off (PASS),+66.3,0,+11.1,0,0,63193,9454,signoff-3.rst
 placement (CI build),c95ee90,detailed placement,-16.4,-29.2,,,,,,
+clean-rebuild,903cf0d,GDS and whole sign-off (PASS),+66.3,0,+11.1,0,0,63193,9454,clean-rebuild.rst
