@@ -27,9 +27,17 @@ sdc = ["constraints/einj_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/einj_mbist.sdc"]
 
-# scan pins sit beside the tester's shift clock, 30% of its 10 ns
+# scan pins take 30% of the period of their chain's clock: 3 ns of the 10 ns shift clock in shift mode,
+# and 0.2667 ns of the core clock in the other modes, where the chains stand still
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
 input_ns = [0.0, 0.2667]
 output_ns = [0.0, 0.2667]
 
@@ -88,8 +96,3 @@ scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_reset.stage1_q", "u_reg_reset.stage2_q"]
 reason = "register reset pin into its synchronizer"
-
-# the outline frozen with the rtl: die 297.648 x 139.860 um
-[[goal]]
-figure = "die_area_um2"
-max = 41630.0
