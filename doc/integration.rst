@@ -129,7 +129,7 @@ Known limits
 ============
 
 * The latency is 9 cycles, equal to the limit, with no spare.
-* The engine's check code is the CRC with the ECMA-182 polynomial and the Reed-Solomon code of Ports and registers, not the coefficients of the PCI Express specification. Modes 2 and 3 have their stated effect on a link only when the generated package holds the link's own code.
+* The CRC reading (the byte order of the message and the placement of the remainder in bytes 242 to 249) follows Ports and registers, section Check code, and has not been compared with the generator matrix in Appendix K of PCI Express Base Specification, Revision 6.3.
 * Link widths are x16 and x8, normal and reversed. x4 is not supported.
 * The log holds 256 entries. Later injections are counted but not logged.
 * The SRAM timing views are typical only and carry a 10% derate, and the macro power figures are estimates.

@@ -214,42 +214,36 @@ Flit format
    * - 250 to 255
      - FEC check bytes of three interleaved groups
 
-The layout is that of the flit in PCI Express Base Specification, Revision 6.0.
+The layout is that of the flit in PCI Express Base Specification, Revision 6.3, section 4.2.3.4.2 (Flit Mode).
 The engine reads only bytes 236 to 238 and gives them no further meaning.
 The flit type is byte 236, and the sequence field is the 16 bits {byte 237, byte 238}, with byte 237 in the upper 8 bits.
 
 Check code
 ==========
 
-The engine's check code is defined below.
-The CRC generator is the 64-bit polynomial of ECMA-182, and the FEC is the Reed-Solomon code given here.
-The CRC and FEC coefficients of PCI Express Base Specification, Revision 6.0, are not reproduced in this document.
-The engine takes the constants below from the generated package einj_code_pkg, and a regenerated package can replace them, because the delta method holds for any linear code.
-An initial value or a final inversion of a CRC does not change a delta either.
-Note that modes 2 and 3 have their stated effect on a link only when the package holds the code that the link uses.
-
-CRC
-   The CRC covers flit bytes 0 to 241 as a message of 1,936 bits.
-   The message is taken byte 0 first and, within each byte, bit 7 first, and the first bit is the coefficient of the highest power of M(x).
-   CRC(x) = M(x) * x^64 mod G(x), with no initial value and no final inversion.
-   G(x) = x^64 + the polynomial whose coefficients are 0x42F0E1EBA9EA3693, bit c being the coefficient of x^c.
-   The coefficient of x^c of the CRC is stored in byte 242 + floor((63 - c) / 8), bit c mod 8, so x^63 is byte 242 bit 7 and x^0 is byte 249 bit 0.
+The check code is that of PCI Express Base Specification, Revision 6.3, sections 4.2.3.4.2.3 (CRC Bytes in Flit) and 4.2.3.4.2.4 (ECC Bytes in Flit).
+The figures below are the ones that the engine and its tests use.
+Both codes are linear over GF(2), so the change that a mask makes to a check field is the code of the mask alone.
+In both fields, bit k of a byte is the coefficient of alpha^k.
 
 FEC
-   The field is GF(2^8) with the polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha = x (0x02).
-   A field element's bit 7 is the coefficient of x^7 in the polynomial basis and is stored as bit 7 of its byte.
-   Byte b belongs to group b mod 3.
-   Data bytes 0 to 249 give 84 data bytes to group 0 and 83 each to groups 1 and 2.
-   For group g with data bytes d_0 to d_(k-1) in increasing byte index, D(x) = sum of d_j * x^(k-1-j).
-   The parity is P(x) = D(x) * x^2 mod gen(x), with gen(x) = (x + alpha^0)(x + alpha^1) = x^2 + 3x + 2, and P(x) = p1 * x + p0.
+---
 
-.. list-table:: FEC check bytes
+The FEC works in GF(2^8) with the polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha = 0x02.
+Flit byte i (0 to 249) belongs to interleave group i mod 3, at offset floor(i/3).
+Group 0 holds 84 flit bytes (offsets 0 to 83), and groups 1 and 2 hold 83 each, with a zero byte at offset 83.
+With the group's bytes B0 to B83, the group's check byte and parity byte are:
+
+- B84 = sum over i = 0 to 83 of B_i * alpha^(84 - i), in GF(2^8);
+- B85 = B0 xor B1 xor ... xor B83. The parity does not cover B84.
+
+.. list-table:: FEC bytes
    :header-rows: 1
    :widths: 20 40 40
 
    * - Group
-     - Lower byte, holds p1
-     - Higher byte, holds p0
+     - Check byte B84
+     - Parity byte B85
    * - 0
      - 252
      - 255
@@ -259,6 +253,28 @@ FEC
    * - 2
      - 251
      - 254
+
+A receiver decodes each group by two syndromes.
+Synd_Parity is B0 xor ... xor B83 xor B85, and Synd_Check is B84 recomputed from the received B0 to B83, xor B84 as received.
+A single byte error e at offset j (0 to 83) gives Synd_Parity = e and Synd_Check = e * alpha^(84 - j), so j = 84 - (log Synd_Check - log Synd_Parity) mod 255.
+An error in B84 alone gives Synd_Parity = 0, and one in B85 alone gives Synd_Check = 0.
+
+CRC
+---
+
+The CRC works in GF(2^8) with the polynomial x^8 + x^5 + x^3 + x + 1 (0x12B) and alpha = 0x02.
+Its generator has the roots alpha to alpha^8:
+
+g(x) = (x + alpha)(x + alpha^2) ... (x + alpha^8) = x^8 + a^172 x^7 + a^116 x^6 + a^186 x^5 + a^172 x^4 + a^195 x^3 + a^134 x^2 + a^199 x + a^36, with a = alpha.
+
+The message a(x) holds flit bytes 0 to 241, byte 0 as the coefficient of x^241 and byte 241 as that of x^0.
+The CRC is r(x) = x^8 * a(x) mod g(x), with no initial value and no final inversion, and flit byte 242 + k holds the coefficient of x^(7 - k) of r(x).
+A flit whose bytes 0 to 249, read as one polynomial of degree 249 in the same order, are divisible by g(x) passes the CRC.
+
+The normative form of the CRC is the 1,936 x 64 generator matrix in the specification's Appendix K, which this document does not reproduce.
+The byte order of a(x) and the placement of r(x) in bytes 242 to 249 above follow the order of the FEC, in which byte 0 also carries the highest weight.
+They have not been compared with Appendix K.
+The engine takes every constant of both codes from the generated package einj_code_pkg, so a confirmed matrix replaces them by regeneration.
 
 Injection
 =========

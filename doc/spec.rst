@@ -347,11 +347,11 @@ The data stage registers are clock gated on the valid of the incoming beat, one 
 CRC and FEC delta
 =================
 
-The CRC and the Reed-Solomon parity are linear over GF(2) in the flit data, so the change that a mask causes in each check field is the code of the mask alone.
+The CRC and the FEC bytes are linear over GF(2) in the flit data, so the change that a mask causes in each check field is the code of the mask alone.
 The flit data never enters the delta path, and the engine computes the deltas from the mask read data while the flit moves through S5 to S7.
 
 Column partials
-   Each bank column (128 bits, lanes 2k and 2k+1) computes a partial CRC of 64 bits and a partial FEC parity of 48 bits (three groups of two check bytes) of its own mask bits, with one matrix that serves both halves.
+   Each bank column (128 bits, lanes 2k and 2k+1) computes a partial CRC of 64 bits and a partial FEC of 48 bits (a check byte and a parity byte for each of the three groups) of its own mask bits, with one matrix that serves both halves.
    On half 1 the column inputs of bytes 242 to 255 are zeroed, so the partials cover mask bytes 0 to 241 only.
    A dense 112 x 128 column matrix has about 5,200 ones, which is about 5,100 XOR2 unshared and 40,000 for eight columns.
    The generator therefore emits a shared-term schedule, which brings one column to about 1,950 XOR2 at a depth of about 8 (estimate), and the RTL elaborates that schedule.
@@ -359,7 +359,8 @@ Column partials
 Reduction and position correction
    The eight column partials of a half are XORed together.
    A fixed matrix for each half then moves the sum to the half's byte positions, 64 x 64 for the CRC and 48 x 48 for the FEC.
-   In the FEC matrix a byte's interleave group rotates by two between halves, because 128 mod 3 = 2.
+   In the FEC matrix a byte's interleave group rotates by two between halves, because 128 mod 3 = 2, and its offset in the group moves by 42 or 43, which scales the check byte by a power of alpha and leaves the parity byte as it is.
+   In the CRC matrix the move is a multiplication by x^128 mod g(x).
    Half 0 is reduced and corrected one edge after its partials, and half 1 is added to it in the next edge, giving the CRC delta and the mask FEC partial.
    Only these 112 bits, and in mode 2 the mask's 64 CRC bits, cross the width of the block.
 
