@@ -256,8 +256,11 @@ With the group's bytes B0 to B83, the group's check byte and parity byte are:
 
 A receiver decodes each group by two syndromes.
 Synd_Parity is B0 xor ... xor B83 xor B85, and Synd_Check is B84 recomputed from the received B0 to B83, xor B84 as received.
-A single byte error e at offset j (0 to 83) gives Synd_Parity = e and Synd_Check = e * alpha^(84 - j), so j = 84 - (log Synd_Check - log Synd_Parity) mod 255.
-An error in B84 alone gives Synd_Parity = 0, and one in B85 alone gives Synd_Check = 0.
+A single byte error e at offset j (0 to 83) gives Synd_Parity = e and Synd_Check = e * alpha^(84 - j), so j = 84 - ((log Synd_Check - log Synd_Parity) mod 255).
+The receiver then corrects byte j by e.
+With exactly one syndrome zero, only a check or parity byte is in error (B84 gives Synd_Parity = 0, B85 gives Synd_Check = 0), and the data is accepted as it is.
+A j outside 0 to 83, or j = 83 in group 1 or 2, is uncorrectable.
+Two or more byte errors in one group are not corrected and can be taken for one of the cases above.
 
 CRC
 ---
@@ -272,8 +275,8 @@ The CRC is r(x) = x^8 * a(x) mod g(x), with no initial value and no final invers
 A flit whose bytes 0 to 249, read as one polynomial of degree 249 in the same order, are divisible by g(x) passes the CRC.
 
 The normative form of the CRC is the 1,936 x 64 generator matrix in the specification's Appendix K, which this document does not reproduce.
-The byte order of a(x) and the placement of r(x) in bytes 242 to 249 above follow the order of the FEC, in which byte 0 also carries the highest weight.
-They have not been compared with Appendix K.
+Three choices of this reading follow the FEC: byte 0 carries the highest power of a(x), r(x) is placed in bytes 242 to 249 from its highest coefficient down, and bit k of each CRC byte is the coefficient of alpha^k.
+None of the three has been compared with Appendix K.
 The engine takes every constant of both codes from the generated package einj_code_pkg, so a confirmed matrix replaces them by regeneration.
 
 Injection
@@ -298,13 +301,13 @@ All operations are bytewise XOR.
      -
    * - 1
      - out[0..255] = in[0..255] ^ mask[0..255]
-     - FEC corrects the error, if the mask hits at most one byte of each group
+     - FEC corrects the error if the mask hits at most one byte of each group, and the CRC then passes. Two or more bytes in one group are not corrected, and the CRC then fails if at most 8 bytes of 0 to 249 remain wrong.
    * - 2
      - out[0..249] = in[0..249] ^ mask[0..249]. out[250..255] = in[250..255] ^ FEC(mask[0..249]). Mask bytes 250 to 255 are dropped.
-     - FEC sees a clean codeword and the CRC fails
+     - FEC sees a clean codeword and the CRC fails, unless mask bytes 0 to 249 are zero or form a multiple of g(x), which takes at least 9 nonzero bytes. A mask on bytes 250 to 255 alone changes nothing.
    * - 3
      - D = CRC(mask[0..241]). out[0..241] = in[0..241] ^ mask[0..241]. out[242..249] = in[242..249] ^ D. out[250..255] = in[250..255] ^ FEC(mask[0..241] followed by D). Mask bytes 242 to 255 are dropped.
-     - silent error
+     - silent error. A mask on bytes 242 to 255 alone changes nothing.
 
 A flit that is not injected leaves the engine unchanged on the lanes in use.
 

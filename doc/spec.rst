@@ -352,15 +352,16 @@ The flit data never enters the delta path, and the engine computes the deltas fr
 
 Column partials
    Each bank column (128 bits, lanes 2k and 2k+1) computes a partial CRC of 64 bits and a partial FEC of 48 bits (a check byte and a parity byte for each of the three groups) of its own mask bits, with one matrix that serves both halves.
+   The column matrix is the code of the column's mask bits at their half 1 byte positions, taken as positions of the code also where they fall on bytes 242 to 255.
    On half 1 the column inputs of bytes 242 to 255 are zeroed, so the partials cover mask bytes 0 to 241 only.
    A dense 112 x 128 column matrix has about 5,200 ones, which is about 5,100 XOR2 unshared and 40,000 for eight columns.
    The generator therefore emits a shared-term schedule, which brings one column to about 1,950 XOR2 at a depth of about 8 (estimate), and the RTL elaborates that schedule.
 
 Reduction and position correction
    The eight column partials of a half are XORed together.
-   A fixed matrix for each half then moves the sum to the half's byte positions, 64 x 64 for the CRC and 48 x 48 for the FEC.
-   In the FEC matrix a byte's interleave group rotates by two between halves, because 128 mod 3 = 2, and its offset in the group moves by 42 or 43, which scales the check byte by a power of alpha and leaves the parity byte as it is.
-   In the CRC matrix the move is a multiplication by x^128 mod g(x).
+   A fixed matrix for half 0 then moves the sum from half 1 positions to half 0 positions, 64 x 64 for the CRC and 48 x 48 for the FEC, and the matrix of half 1 is the identity.
+   From half 1 to half 0 the FEC matrix moves interleave group g to group (g + 1) mod 3, because 128 mod 3 = 2, and multiplies its check byte by alpha^42 (from group 2) or alpha^43 (from groups 0 and 1), since the byte's offset falls by 42 or 43, and leaves the parity byte as it is.
+   The CRC matrix multiplies by x^128 mod g(x), since byte p is one of x^(249 - p).
    Half 0 is reduced and corrected one edge after its partials, and half 1 is added to it in the next edge, giving the CRC delta and the mask FEC partial.
    Only these 112 bits, and in mode 2 the mask's 64 CRC bits, cross the width of the block.
 
