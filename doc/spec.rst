@@ -354,8 +354,9 @@ Column partials
    Each bank column (128 bits, lanes 2k and 2k+1) computes a partial CRC of 64 bits and a partial FEC of 48 bits (a check byte and a parity byte for each of the three groups) of its own mask bits, with one matrix that serves both halves.
    The column matrix is the code of the column's mask bits at their half 1 byte positions, taken as positions of the code also where they fall on bytes 242 to 255.
    On half 1 the column inputs of bytes 242 to 255 are zeroed, so the partials cover mask bytes 0 to 241 only.
-   A dense 112 x 128 column matrix has about 5,200 ones, which is about 5,100 XOR2 unshared and 40,000 for eight columns.
-   The generator therefore emits a shared-term schedule, which brings one column to about 1,950 XOR2 at a depth of about 8 (estimate), and the RTL elaborates that schedule.
+   A dense 112 x 128 column matrix has about 4,400 ones (3,992 to 4,716), which is about 4,300 XOR2 unshared and 34,300 for eight columns.
+   The generator therefore emits a shared-term schedule, which brings one column to about 1,730 XOR2 (1,635 to 1,826) at a depth of 7 or 8, and the RTL elaborates that schedule.
+   These figures are from the generator run in the record Check delta synthesized alone, section New check code.
 
 Reduction and position correction
    The eight column partials of a half are XORed together.
@@ -378,7 +379,7 @@ Modes
    The patch XORs the deltas onto the last beat of the flit (beat 1 at x16, quarter 3 at x8) between S7 and S8.
 
 Both deltas stay registered until the flit's patch, which is before the next flit's CRC delta at x16 (every 2 cycles) and at x8 (every 4 cycles).
-The reference model computes the check fields from scratch by polynomial arithmetic, so the testbench checks this decomposition, and the generator checks it against a direct computation on random masks.
+The reference model computes the check fields from scratch by polynomial arithmetic, so the testbench checks this decomposition, and the generator checks it against a direct computation on random masks, and that computation against the receiver's syndromes.
 
 Sizes and budgets
 =================

@@ -215,7 +215,7 @@ module einj_check_delta (
     fec_partial_q <= half0_fec_q ^ fec_corrected[1];
   end
 
-  // fec parity of the crc field
+  // fec bytes of the crc field
   logic [CRC_BITS-1:0]                 crc_field;
   logic [CRC_BITS+CRC_TO_FEC_OPS:0]    field_term /* verilator split_var */;
   logic [FEC_BITS-1:0]                 field_fec;

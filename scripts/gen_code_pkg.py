@@ -1,12 +1,9 @@
 #!/usr/bin/env python3
 """Generates rtl/einj_code_pkg.sv, the check-code constants of einj_check_delta.
 
-The CRC and FEC parity of a flit are linear in its bytes, so the delta of a mask
-is computed in parts: a matrix for each bank column, a reduction over the banks,
-a position correction for each half and a matrix from the CRC field into the FEC
-bytes. The script factors each matrix into a schedule of shared XOR2 terms under
-a depth bound, and checks the whole decomposition, schedules included, against
-the CRC and Reed-Solomon parity computed by polynomial division.
+The delta of a mask is computed in parts (bank columns, reduction, position
+correction by half, CRC field into FEC), each part factored into shared XOR2
+terms, and the whole is checked against the code computed from its definition.
 """
 
 import argparse
@@ -18,11 +15,6 @@ from pathlib import Path
 
 import numpy as np
 
-CRC_POLY = 0x42F0E1EBA9EA3693
-CRC_WIDTH = 64
-FIELD_POLY = 0x11D
-RS_GEN = (0x03, 0x02)
-
 FLIT_BYTES = 256
 HALF_BYTES = 128
 CRC_FIRST = 242
@@ -33,120 +25,206 @@ CRC_BITS = 64
 FEC_BITS = 48
 COLUMN_OUTPUTS = CRC_BITS + FEC_BITS
 
+# fec: check byte B84 and parity byte B85 of each interleave group
+FEC_FIELD_POLY = 0x11D
+GROUP_SIZE = 84
+GROUP_CHECK_BYTE = {0: 252, 1: 250, 2: 251}
+GROUP_PARITY_BYTE = {0: 255, 1: 253, 2: 254}
+
+# crc: g(x) with the roots alpha to alpha^8
+CRC_FIELD_POLY = 0x12B
+CRC_ROOTS = range(1, 9)
+CRC_DEGREE = 8
+# logarithms of the coefficients of x^7 down to x^0 that g(x) must have
+CRC_GENERATOR_LOGS = (172, 116, 186, 172, 195, 134, 199, 36)
+
 # the column matrices are referred to half 1 byte positions, so half 1 needs no correction
 REFERENCE_HALF = 1
-
-# lower and higher check byte of each interleave group
-GROUP_HIGH_BYTE = {0: 252, 1: 250, 2: 251}
-GROUP_LOW_BYTE = {0: 255, 1: 253, 2: 254}
 
 COLUMN_DEPTH = 8
 CORRECTION_DEPTH = 7
 CRC_TO_FEC_DEPTH = 6
 
 
-# polynomial arithmetic over GF(2)
+# GF(2^8) with alpha = 0x02
 
-def poly_mod(value, modulus):
-    width = modulus.bit_length()
-    while value.bit_length() >= width:
-        value ^= modulus << (value.bit_length() - width)
-    return value
+class Field:
+
+    def __init__(self, poly):
+        self.poly = poly
+        self.exp = [0] * 255
+        self.log = {}
+        value = 1
+        for power in range(255):
+            if value in self.log:
+                raise ValueError(f"alpha is not primitive in 0x{poly:03X}")
+            self.exp[power] = value
+            self.log[value] = power
+            value = self.mul(value, 2)
+
+    def mul(self, a, b):
+        product = 0
+        while b:
+            if b & 1:
+                product ^= a
+            a <<= 1
+            if a & 0x100:
+                a ^= self.poly
+            b >>= 1
+        return product
+
+    def power(self, exponent):
+        return self.exp[exponent % 255]
+
+    def inverse(self, value):
+        return self.exp[-self.log[value] % 255]
+
+    def slow_power(self, exponent):
+        """alpha^exponent by repeated multiplication, for the reference."""
+        value = 1
+        for _ in range(exponent % 255):
+            value = self.mul(value, 2)
+        return value
 
 
-def poly_mulmod(a, b, modulus):
-    product = 0
-    while b:
-        if b & 1:
-            product ^= a
-        a <<= 1
-        b >>= 1
-    return poly_mod(product, modulus)
+FEC_FIELD = Field(FEC_FIELD_POLY)
+CRC_FIELD = Field(CRC_FIELD_POLY)
 
 
-CRC_MODULUS = (1 << CRC_WIDTH) | CRC_POLY
-# x^-1 exists because the generator has a constant term
-CRC_X_INVERSE = (CRC_MODULUS ^ 1) >> 1
+# crc generator, [i] the coefficient of x^i
+
+def generator_from_roots():
+    generator = [1]
+    for root in CRC_ROOTS:
+        shifted = [0] + generator
+        scaled = [CRC_FIELD.mul(c, CRC_FIELD.power(root)) for c in generator] + [0]
+        generator = [a ^ b for a, b in zip(shifted, scaled)]
+    return generator
 
 
-def crc_power(exponent):
-    """x^exponent mod G(x), also for negative exponents."""
-    base = 0b10 if exponent >= 0 else CRC_X_INVERSE
-    result = 1
-    count = abs(exponent)
-    while count:
-        if count & 1:
-            result = poly_mulmod(result, base, CRC_MODULUS)
-        base = poly_mulmod(base, base, CRC_MODULUS)
-        count >>= 1
-    return result
+def expected_generator():
+    return [CRC_FIELD.power(log) for log in reversed(CRC_GENERATOR_LOGS)] + [1]
+
+
+CRC_GENERATOR = generator_from_roots()
+
+
+# The byte reading of the crc is kept in this one function: flit byte 0 is the highest
+# coefficient of a(x), and byte 242 + k holds the coefficient of x^(7 - k) of r(x). A reading
+# confirmed against the specification's generator matrix changes it and regenerates the package.
+def codeword_degree(byte):
+    """Degree that flit byte 0 to 249 holds in the codeword x^8 a(x) + r(x)."""
+    return FEC_FIRST - 1 - byte
 
 
 def crc_vector(remainder):
-    """CRC remainder to field bits: byte 242 in bits 7:0, its bit 7 the x^63 coefficient."""
-    return int.from_bytes(remainder.to_bytes(8, "big"), "little")
-
-
-# GF(2^8) and the Reed-Solomon code
-
-def gf_mul(a, b):
-    product = 0
-    while b:
-        if b & 1:
-            product ^= a
-        a <<= 1
-        if a & 0x100:
-            a ^= FIELD_POLY
-        b >>= 1
-    return product
-
-
-def rs_group_data_count(group):
-    return len([b for b in range(FEC_FIRST) if b % 3 == group])
-
-
-def rs_power(exponent):
-    """x^exponent mod gen(x) as (coefficient of x, constant), for exponent >= 0."""
-    high, low = 0, 1
-    for _ in range(exponent):
-        # multiply by x, then reduce x^2 = 3x + 2 (characteristic 2)
-        high, low = gf_mul(high, RS_GEN[0]) ^ low, gf_mul(high, RS_GEN[1])
-    return high, low
-
-
-def fec_place(vector, group, high, low):
-    for value, byte in ((high, GROUP_HIGH_BYTE[group]), (low, GROUP_LOW_BYTE[group])):
-        vector ^= value << (8 * (byte - FEC_FIRST))
+    """Remainder coefficients ([d] for x^d) to field bits, byte 242 in bits 7:0."""
+    vector = 0
+    for byte in range(CRC_FIRST, FEC_FIRST):
+        vector |= remainder[codeword_degree(byte)] << (8 * (byte - CRC_FIRST))
     return vector
 
 
-def fec_byte_vector(flit_byte, value):
+# arithmetic modulo g(x), for the matrices
+
+def ring_mul(a, b):
+    product = [0] * (2 * CRC_DEGREE - 1)
+    for i, x in enumerate(a):
+        for j, y in enumerate(b):
+            product[i + j] ^= CRC_FIELD.mul(x, y)
+    for degree in range(len(product) - 1, CRC_DEGREE - 1, -1):
+        lead = product[degree]
+        if lead:
+            for i in range(CRC_DEGREE + 1):
+                product[degree - CRC_DEGREE + i] ^= CRC_FIELD.mul(lead, CRC_GENERATOR[i])
+    return product[:CRC_DEGREE]
+
+
+RING_POWERS = {}
+
+
+def ring_x_power(exponent):
+    """x^exponent mod g(x), also for negative exponents, since g(0) is not zero."""
+    if exponent not in RING_POWERS:
+        RING_POWERS[exponent] = ring_x_power_uncached(exponent)
+    return RING_POWERS[exponent]
+
+
+def ring_x_power_uncached(exponent):
+    if exponent >= 0:
+        base = [0, 1] + [0] * (CRC_DEGREE - 2)
+    else:
+        # x * (g(x) + g0) / (x g0) = 1
+        scale = CRC_FIELD.inverse(CRC_GENERATOR[0])
+        base = [CRC_FIELD.mul(c, scale) for c in CRC_GENERATOR[1:]]
+    result = [1] + [0] * (CRC_DEGREE - 1)
+    for _ in range(abs(exponent)):
+        result = ring_mul(result, base)
+    return result
+
+
+def ring_scale(a, value):
+    return [CRC_FIELD.mul(c, value) for c in a]
+
+
+# fec bits: byte 250 in bits 7:0
+
+def fec_place(vector, group, check, parity):
+    vector ^= check << (8 * (GROUP_CHECK_BYTE[group] - FEC_FIRST))
+    vector ^= parity << (8 * (GROUP_PARITY_BYTE[group] - FEC_FIRST))
+    return vector
+
+
+def fec_byte_vector(byte, value):
     """FEC bits contributed by one data byte."""
-    group = flit_byte % 3
-    exponent = rs_group_data_count(group) + 1 - flit_byte // 3
-    high, low = rs_power(exponent)
-    return fec_place(0, group, gf_mul(value, high), gf_mul(value, low))
+    group, offset = byte % 3, byte // 3
+    check = FEC_FIELD.mul(value, FEC_FIELD.power(GROUP_SIZE - offset))
+    return fec_place(0, group, check, value)
 
 
 # from-scratch reference
 
-def crc_scratch(data):
-    message = int.from_bytes(bytes(data), "big")
-    return crc_vector(poly_mod(message << CRC_WIDTH, CRC_MODULUS))
+def poly_remainder(coefficients):
+    """Remainder of a polynomial ([d] for x^d) by g(x), by long division."""
+    work = list(coefficients)
+    for degree in range(len(work) - 1, CRC_DEGREE - 1, -1):
+        lead = work[degree]
+        if lead:
+            for i in range(CRC_DEGREE + 1):
+                work[degree - CRC_DEGREE + i] ^= CRC_FIELD.mul(lead, CRC_GENERATOR[i])
+    return work[:CRC_DEGREE]
 
 
-def rs_scratch(data):
-    vector = 0
+def crc_scratch(message):
+    """r(x) = x^8 a(x) mod g(x) of flit bytes 0 to 241, as flit bytes 242 to 249."""
+    coefficients = [0] * FEC_FIRST
+    for byte in range(CRC_FIRST):
+        coefficients[codeword_degree(byte)] = message[byte]
+    remainder = poly_remainder(coefficients)
+    return [remainder[codeword_degree(byte)] for byte in range(CRC_FIRST, FEC_FIRST)]
+
+
+def group_symbols(data, group):
+    """B0 to B83 of a group, zero where the flit has no byte."""
+    return [data[3 * offset + group] if 3 * offset + group < len(data) else 0 for offset in range(GROUP_SIZE)]
+
+
+def fec_scratch(data):
+    """B84 and B85 of each group from flit bytes 0 to 249, as flit bytes 250 to 255."""
+    fields = [0] * (FLIT_BYTES - FEC_FIRST)
     for group in range(3):
-        symbols = [data[b] for b in range(len(data)) if b % 3 == group]
-        work = symbols + [0, 0]
-        for index in range(len(symbols)):
-            coefficient = work[index]
-            if coefficient:
-                work[index + 1] ^= gf_mul(coefficient, RS_GEN[0])
-                work[index + 2] ^= gf_mul(coefficient, RS_GEN[1])
-        vector = fec_place(vector, group, work[-2], work[-1])
-    return vector
+        check = 0
+        parity = 0
+        for offset, symbol in enumerate(group_symbols(data, group)):
+            check ^= FEC_FIELD.mul(symbol, FEC_FIELD.slow_power(GROUP_SIZE - offset))
+            parity ^= symbol
+        fields[GROUP_CHECK_BYTE[group] - FEC_FIRST] = check
+        fields[GROUP_PARITY_BYTE[group] - FEC_FIRST] = parity
+    return fields
+
+
+def field_bits(values):
+    return int.from_bytes(bytes(values), "little")
 
 
 # bank layout
@@ -203,52 +281,52 @@ def rows_from_columns(columns, row_count):
 
 
 def column_matrix(bank):
+    # half 1 bytes 250 to 255 get a degree below zero and an offset above 83; they are zeroed
+    # in half 1 but stand for bytes 122 to 127 after the half 0 correction
     columns = []
     for bit in range(COLUMN_INPUTS):
         position, bit_in_byte = bank_bit_position(bank, bit)
         byte = HALF_BYTES * REFERENCE_HALF + position
-        exponent = 8 * (CRC_FIRST - 1 - byte) + bit_in_byte + CRC_WIDTH
-        crc = crc_vector(crc_power(exponent))
+        remainder = ring_scale(ring_x_power(codeword_degree(byte)), 1 << bit_in_byte)
+        crc = crc_vector(remainder)
         fec = fec_byte_vector(byte, 1 << bit_in_byte)
         columns.append(crc | (fec << CRC_BITS))
     return rows_from_columns(columns, COLUMN_OUTPUTS)
 
 
+def half_shift(half):
+    """Degree step from the reference half to this one, the same for every position."""
+    shifts = {codeword_degree(HALF_BYTES * half + p) - codeword_degree(HALF_BYTES * REFERENCE_HALF + p)
+              for p in range(HALF_BYTES)}
+    assert len(shifts) == 1
+    return shifts.pop()
+
+
 def crc_correction(half):
-    shift = 8 * HALF_BYTES * (REFERENCE_HALF - half)
+    factor = ring_x_power(half_shift(half))
     columns = []
     for bit in range(CRC_BITS):
         byte, bit_in_byte = divmod(bit, 8)
-        remainder = 1 << (56 - 8 * byte + bit_in_byte)
-        columns.append(crc_vector(poly_mulmod(remainder, crc_power(shift), CRC_MODULUS)))
+        remainder = [0] * CRC_DEGREE
+        remainder[codeword_degree(CRC_FIRST + byte)] = 1 << bit_in_byte
+        columns.append(crc_vector(ring_mul(remainder, factor)))
     return rows_from_columns(columns, CRC_BITS)
 
 
 def fec_correction(half):
-    """Moves each reference group to its group in this half and scales it by its exponent step."""
+    """Moves each reference group to its group in this half and scales its check byte."""
     columns = [0] * FEC_BITS
     for group in range(3):
-        # a reference-half byte of this group sits at these positions in the beat
-        position = next(p for p in range(HALF_BYTES) if (HALF_BYTES * REFERENCE_HALF + p) % 3 == group)
-        reference_byte = HALF_BYTES * REFERENCE_HALF + position
-        target_byte = HALF_BYTES * half + position
-        target_group = target_byte % 3
-        step = ((rs_group_data_count(target_group) - target_byte // 3)
-                - (rs_group_data_count(group) - reference_byte // 3))
-        assert step >= 0
-        factor_high, factor_low = rs_power(step)
+        positions = [p for p in range(HALF_BYTES) if (HALF_BYTES * REFERENCE_HALF + p) % 3 == group]
+        moves = {((HALF_BYTES * half + p) % 3, (HALF_BYTES * REFERENCE_HALF + p) // 3 - (HALF_BYTES * half + p) // 3)
+                 for p in positions}
+        assert len(moves) == 1
+        target_group, step = moves.pop()
         for bit in range(8):
-            for byte, is_high in ((GROUP_HIGH_BYTE[group], True), (GROUP_LOW_BYTE[group], False)):
-                value = 1 << bit
-                if is_high:
-                    # (v x) * (fh x + fl) = v fh x^2 + v fl x, then x^2 = 3x + 2
-                    product_high = gf_mul(value, factor_low) ^ gf_mul(gf_mul(value, factor_high), RS_GEN[0])
-                    product_low = gf_mul(gf_mul(value, factor_high), RS_GEN[1])
-                else:
-                    product_high = gf_mul(value, factor_high)
-                    product_low = gf_mul(value, factor_low)
-                vector = fec_place(0, target_group, product_high, product_low)
-                columns[8 * (byte - FEC_FIRST) + bit] = vector
+            value = 1 << bit
+            check = FEC_FIELD.mul(value, FEC_FIELD.power(step))
+            columns[8 * (GROUP_CHECK_BYTE[group] - FEC_FIRST) + bit] = fec_place(0, target_group, check, 0)
+            columns[8 * (GROUP_PARITY_BYTE[group] - FEC_FIRST) + bit] = fec_place(0, target_group, 0, value)
     return rows_from_columns(columns, FEC_BITS)
 
 
@@ -440,48 +518,115 @@ def decomposition_check(design, trials, seed):
             design["crc_to_fec_schedule"].evaluate(bit_slices([field], CRC_BITS)), 1)[0]
 
         flit = flit_from_words(masks[t])
-        expected_crc = crc_scratch(flit[:CRC_FIRST])
+        crc_bytes = crc_scratch(flit[:CRC_FIRST])
         if modes[t] == 3:
-            data = flit[:CRC_FIRST] + list(expected_crc.to_bytes(8, "little"))
+            data = flit[:CRC_FIRST] + crc_bytes
         else:
             data = flit[:FEC_FIRST]
-        expected_fec = rs_scratch(data)
-        if mask_crc != int.from_bytes(bytes(flit[CRC_FIRST:FEC_FIRST]), "little"):
+        if mask_crc != field_bits(flit[CRC_FIRST:FEC_FIRST]):
             failures += 1
-        elif crc_delta != expected_crc:
+        elif crc_delta != field_bits(crc_bytes):
             failures += 1
-        elif fec_delta != expected_fec:
+        elif fec_delta != field_bits(fec_scratch(data)):
             failures += 1
     return failures
 
 
-def scratch_sanity():
-    """The division-based reference itself: linearity and a codeword that checks."""
+def horner(coefficients, point, field):
+    """Value at point of a polynomial given highest coefficient first."""
+    value = 0
+    for coefficient in coefficients:
+        value = field.mul(value, point) ^ coefficient
+    return value
+
+
+def receiver_syndromes(flit, group):
+    """Synd_Parity and Synd_Check of one group, as a receiver computes them."""
+    symbols = group_symbols(flit[:FEC_FIRST], group)
+    check = flit[GROUP_CHECK_BYTE[group]]
+    parity = flit[GROUP_PARITY_BYTE[group]]
+    synd_parity = parity
+    for symbol in symbols:
+        synd_parity ^= symbol
+    # sum of B_i alpha^(84 - i) is alpha times B0..B83 evaluated at alpha
+    synd_check = FEC_FIELD.mul(horner(symbols, 2, FEC_FIELD), 2) ^ check
+    return synd_parity, synd_check
+
+
+def codeword_remainder(flit):
+    coefficients = [0] * FEC_FIRST
+    for byte in range(FEC_FIRST):
+        coefficients[codeword_degree(byte)] = flit[byte]
+    return poly_remainder(coefficients)
+
+
+def code_check(log):
+    """The reference against the receiver's decode: clean codewords and single byte errors."""
+    ok = True
     rng = random.Random(7)
+
+    for attempt in range(4):
+        message = [rng.randrange(256) for _ in range(CRC_FIRST)]
+        flit = message + crc_scratch(message)
+        flit = flit + fec_scratch(flit)
+
+        # crc: no remainder, and zero at every root
+        if any(codeword_remainder(flit)):
+            log("mismatch: a codeword leaves a crc remainder")
+            ok = False
+        in_order = [0] * FEC_FIRST
+        for byte in range(FEC_FIRST):
+            in_order[FEC_FIRST - 1 - codeword_degree(byte)] = flit[byte]
+        for root in CRC_ROOTS:
+            if horner(in_order, CRC_FIELD.power(root), CRC_FIELD):
+                log(f"mismatch: a codeword is not zero at alpha^{root}")
+                ok = False
+
+        # fec: both syndromes zero on a clean codeword
+        for group in range(3):
+            if receiver_syndromes(flit, group) != (0, 0):
+                log(f"mismatch: group {group} of a codeword has a syndrome")
+                ok = False
+
+        # a single byte error in bytes 0 to 249 is located by its group and fails the crc
+        for byte in range(FEC_FIRST):
+            error = rng.randrange(1, 256)
+            received = list(flit)
+            received[byte] ^= error
+            group, offset = byte % 3, byte // 3
+            synd_parity, synd_check = receiver_syndromes(received, group)
+            located = None
+            if synd_parity and synd_check:
+                located = GROUP_SIZE - (FEC_FIELD.log[synd_check] - FEC_FIELD.log[synd_parity]) % 255
+            if synd_parity != error or located != offset:
+                log(f"mismatch: error at byte {byte} decoded as offset {located}, not {offset}")
+                ok = False
+            if not any(codeword_remainder(received)):
+                log(f"mismatch: error at byte {byte} passes the crc")
+                ok = False
+
+        # an error in B84 or B85 alone
+        for group in range(3):
+            for byte, expected_zero in ((GROUP_CHECK_BYTE[group], 0), (GROUP_PARITY_BYTE[group], 1)):
+                received = list(flit)
+                received[byte] ^= rng.randrange(1, 256)
+                syndromes = receiver_syndromes(received, group)
+                if syndromes[expected_zero] != 0 or syndromes[1 - expected_zero] == 0:
+                    log(f"mismatch: error in byte {byte} gives syndromes {syndromes}")
+                    ok = False
+
+    # linearity of the reference
     a = [rng.randrange(256) for _ in range(FEC_FIRST)]
     b = [rng.randrange(256) for _ in range(FEC_FIRST)]
     both = [x ^ y for x, y in zip(a, b)]
-    if crc_scratch(both[:CRC_FIRST]) != crc_scratch(a[:CRC_FIRST]) ^ crc_scratch(b[:CRC_FIRST]):
-        return False
-    if rs_scratch(both) != rs_scratch(a) ^ rs_scratch(b):
-        return False
-
-    # a full codeword has zero syndromes at alpha^0 and alpha^1
-    parity = rs_scratch(a)
-    flit = a + [(parity >> (8 * n)) & 0xFF for n in range(6)]
-    for group in range(3):
-        symbols = [flit[b] for b in range(FLIT_BYTES) if b % 3 == group]
-        for root in (1, 2):
-            syndrome = 0
-            for symbol in symbols:
-                syndrome = gf_mul(syndrome, root) ^ symbol
-            if syndrome:
-                return False
-
-    # the CRC field appended to its message leaves no remainder
-    crc = crc_scratch(a[:CRC_FIRST])
-    message = a[:CRC_FIRST] + list(crc.to_bytes(8, "little"))
-    return poly_mod(int.from_bytes(bytes(message), "big"), CRC_MODULUS) == 0
+    if field_bits(crc_scratch(both)) != field_bits(crc_scratch(a)) ^ field_bits(crc_scratch(b)):
+        log("mismatch: the crc reference is not linear")
+        ok = False
+    if field_bits(fec_scratch(both)) != field_bits(fec_scratch(a)) ^ field_bits(fec_scratch(b)):
+        log("mismatch: the fec reference is not linear")
+        ok = False
+    log(f"code check: {'passed' if ok else 'failed'} (codewords, syndromes, single byte errors at every offset)")
+    return ok
 
 
 # package text
@@ -556,15 +701,16 @@ def schedule_block(prefix, schedules, inputs, outputs, matrices, width, comment)
 
 def package_text(design):
     check_fields = design["check_field_mask"]
+    generator = ", ".join(f"8'h{c:02X}" for c in reversed(CRC_GENERATOR[:CRC_DEGREE]))
     blocks = [
         "// generated by scripts/gen_code_pkg.py; do not edit",
         "package einj_code_pkg;",
         "",
         "  // code definition",
-        f"  localparam logic [63:0] CRC_POLY = 64'h{CRC_POLY:016X};",
-        f"  localparam logic [8:0] FIELD_POLY = 9'h{FIELD_POLY:03X};",
-        f"  localparam logic [7:0] RS_GEN_1 = 8'h{RS_GEN[0]:02X};",
-        f"  localparam logic [7:0] RS_GEN_0 = 8'h{RS_GEN[1]:02X};",
+        f"  localparam logic [8:0] FEC_FIELD_POLY = 9'h{FEC_FIELD_POLY:03X};",
+        f"  localparam logic [8:0] CRC_FIELD_POLY = 9'h{CRC_FIELD_POLY:03X};",
+        "  // crc generator, [i] the coefficient of x^i below the leading x^8",
+        f"  localparam logic [7:0][7:0] CRC_GENERATOR = {{{generator}}};",
         f"  localparam int CRC_FIRST_BYTE = {CRC_FIRST};",
         f"  localparam int FEC_FIRST_BYTE = {FEC_FIRST};",
         "",
@@ -587,7 +733,7 @@ def package_text(design):
                        design["fec_correction_matrices"], FEC_BITS, "fec position correction by half"),
         "",
         schedule_block("CRC_TO_FEC", [design["crc_to_fec_schedule"]], CRC_BITS, FEC_BITS,
-                       [design["crc_to_fec_matrix"]], CRC_BITS, "fec parity of the crc field bytes"),
+                       [design["crc_to_fec_matrix"]], CRC_BITS, "fec bytes of the crc field"),
         "",
         "endpackage",
         "",
@@ -622,7 +768,8 @@ def build(tries, seed, log):
         schedules = []
         for index, rows in enumerate(matrices):
             schedule = best_schedule(rows, inputs, depth, tries, seed + 100 + index)
-            log(f"{name} {index}: {len(schedule.ops)} xor2, depth {schedule.depth}")
+            ones = sum(bin(row).count("1") for row in rows)
+            log(f"{name} {index}: {ones} ones, {len(schedule.ops)} xor2, depth {schedule.depth}")
             schedules.append(schedule)
         key = name + "_schedules" if len(schedules) > 1 else name + "_schedule"
         design[key] = schedules if len(schedules) > 1 else schedules[0]
@@ -630,9 +777,7 @@ def build(tries, seed, log):
 
 
 def self_check(design, trials, seed, log):
-    ok = scratch_sanity()
-    if not ok:
-        log("mismatch: the from-scratch reference fails its own checks")
+    ok = code_check(log)
     pairs = [(f"column {b}", design["column_matrices"][b], COLUMN_INPUTS, design["column_schedules"][b])
              for b in range(BANKS)]
     for half in range(2):
@@ -657,6 +802,15 @@ def main():
     parser.add_argument("--trials", type=int, default=400, help="random masks in the self-check")
     parser.add_argument("--check-only", action="store_true", help="write nothing")
     args = parser.parse_args()
+
+    if CRC_GENERATOR != expected_generator():
+        found = " ".join(str(CRC_FIELD.log[c]) for c in reversed(CRC_GENERATOR[:CRC_DEGREE]))
+        print(f"crc generator from its roots has the logarithms {found}, "
+              f"not {' '.join(str(v) for v in CRC_GENERATOR_LOGS)}; package not written")
+        return 1
+    print("crc generator: x^8 + " + " + ".join(
+        f"a^{CRC_FIELD.log[c]} x^{d}" if d > 1 else (f"a^{CRC_FIELD.log[c]} x" if d else f"a^{CRC_FIELD.log[c]}")
+        for d, c in reversed(list(enumerate(CRC_GENERATOR[:CRC_DEGREE])))))
 
     design = build(args.tries, args.seed, print)
     total = sum(len(s.ops) for s in design["column_schedules"])

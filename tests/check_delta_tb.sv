@@ -37,44 +37,44 @@ module check_delta_tb;
   always #0.444 clk = ~clk;
 
   // from-scratch code
-  function automatic logic [7:0] gf_mul(logic [7:0] a, logic [7:0] b);
+  function automatic logic [7:0] gf_mul(logic [7:0] a, logic [7:0] b, logic [8:0] poly);
     logic [8:0] shifted = {1'b0, a};
     logic [7:0] product = '0;
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
       if (b[bit_index]) product ^= shifted[7:0];
       shifted = shifted << 1;
-      if (shifted[8]) shifted ^= FIELD_POLY;
+      if (shifted[8]) shifted ^= poly;
     end
     return product;
   endfunction
 
   function automatic logic [63:0] crc_of(logic [7:0] data [256]);
-    logic [63:0] remainder = '0;
+    logic [7:0] remainder [8];
+    logic [63:0] result;
+    for (int d = 0; d < 8; d++) remainder[d] = '0;
     for (int byte_index = 0; byte_index < CRC_FIRST_BYTE; byte_index++) begin
-      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
-        logic feedback;
-        feedback = remainder[63] ^ data[byte_index][bit_index];
-        remainder = remainder << 1;
-        if (feedback) remainder ^= CRC_POLY;
-      end
+      logic [7:0] feedback;
+      feedback = remainder[7] ^ data[byte_index];
+      for (int d = 7; d > 0; d--) remainder[d] = remainder[d-1] ^ gf_mul(feedback, CRC_GENERATOR[d], CRC_FIELD_POLY);
+      remainder[0] = gf_mul(feedback, CRC_GENERATOR[0], CRC_FIELD_POLY);
     end
-    return remainder;
+    for (int k = 0; k < 8; k++) result[8*k +: 8] = remainder[7 - k];
+    return result;
   endfunction
 
   function automatic logic [47:0] fec_of(logic [7:0] data [256]);
     logic [47:0] check = '0;
     for (int group = 0; group < 3; group++) begin
-      logic [7:0] high = '0;
-      logic [7:0] low = '0;
-      for (int byte_index = group; byte_index < FEC_FIRST_BYTE; byte_index += 3) begin
-        // shift register division by x^2 + 3x + 2
-        logic [7:0] feedback;
-        feedback = high ^ data[byte_index];
-        high = low ^ gf_mul(feedback, RS_GEN_1);
-        low = gf_mul(feedback, RS_GEN_0);
+      logic [7:0] acc = '0;
+      logic [7:0] parity = '0;
+      for (int offset = 0; offset < 84; offset++) begin
+        logic [7:0] symbol;
+        symbol = (3*offset + group < FEC_FIRST_BYTE) ? data[3*offset + group] : 8'h00;
+        acc = gf_mul(acc, 8'h02, FEC_FIELD_POLY) ^ symbol;
+        parity ^= symbol;
       end
-      check[8*((group + 2) % 3) +: 8] = high;
-      check[8*((group + 2) % 3 + 3) +: 8] = low;
+      check[8*((group + 2) % 3) +: 8] = gf_mul(acc, 8'h02, FEC_FIELD_POLY);
+      check[8*((group + 2) % 3 + 3) +: 8] = parity;
     end
     return check;
   endfunction
@@ -99,8 +99,8 @@ module check_delta_tb;
     if (mode[flit] == 2'd3) begin
       crc = crc_of(data);
       for (int byte_index = 0; byte_index < 8; byte_index++) begin
-        data[CRC_FIRST_BYTE + byte_index] = crc[63 - 8*byte_index -: 8];
-        result[8*byte_index +: 8] ^= crc[63 - 8*byte_index -: 8];
+        data[CRC_FIRST_BYTE + byte_index] = crc[8*byte_index +: 8];
+        result[8*byte_index +: 8] ^= crc[8*byte_index +: 8];
       end
     end
     if (mode[flit] >= 2'd2) begin
