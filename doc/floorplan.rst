@@ -56,6 +56,14 @@ pins are centered on the north edge in the order scan_in, scan_en, test_mode,
 csr_addr, csr_req, csr_we, csr_wdata, core_rst_n, core_clk, reg_clk, reg_rst_n,
 csr_rdata, csr_ack and scan_out, over 17.3 um, above the center gap.
 
+The order rule is exact. Counted from the west end of the south edge, the pins fall
+into 33 runs: for each lane from 0 to 15, its 64 rx_data bits and then its 64 tx_data
+bits, each in ascending bit order, with the run of the four control pins after lane
+7. Every rx_ and tx_ pin is on the south edge, and every other signal pin is on the
+north edge. ``scripts/pin_order.tcl`` reads the final DEF and writes the pin table
+``einj_pins.csv`` into the views (name, direction, edge, layer, center in um, and
+the index along the edge from the west end).
+
 Macros
 ------
 
@@ -200,6 +208,10 @@ pin order, layer, track and edge of every signal pin, the orientation, channel, 
 offset and north alignment of each bank pair, the places of the two small SRAMs and
 the free center gap, the 16 chains traced through the netlist (one clock each, every
 scan flip-flop on one chain, no chain ending on a synchronizer's first stage), the
-scan_en tree, and the routing layers. On a placed DEF in which two south pins were
-swapped and bank 0 was turned upright, it reported the south pin row and bank pair 0
-as failed and exited with status 1.
+scan_en tree, and the routing layers. It also checks the south edge against the
+run rule above, each pin against its side, and, when it is given the pin table
+(``PIN_TABLE``), every row of the table against the edge and index of the placed pin.
+On a placed DEF in which two south pins were swapped and bank 0 was turned upright, it
+reported the south pin row and bank pair 0 as failed and exited with status 1. On a
+placed DEF with the pins of lanes 0 and 1 exchanged, it reported the south pin row, the
+lane order (lane 1 first from the west) and 256 rows of the pin table as failed.

@@ -153,6 +153,84 @@ foreach bterm [$block getBTerms] {
 set placed_pins [expr {[llength $south] + [llength $north]}]
 result pin_count [expr {$signal_ports == $placed_pins}] "$signal_ports signal ports, $placed_pins on the north and south edges"
 
+# lane-major rule, from the pins as placed
+set edges [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMin] == [$die yMin]} {
+        set edge south
+    } elseif {[$box yMax] == [$die yMax]} {
+        set edge north
+    } else {
+        set edge other
+    }
+    dict lappend edges $edge [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set runs {}
+set previous ""
+foreach pin [lsort -integer -index 1 [dict get $edges south]] {
+    set name [lindex $pin 0]
+    if {[regexp {^(rx|tx)_data\[(\d+)\]$} $name -> kind bit]} {
+        set key "lane [expr {$bit / 64}] $kind"
+    } elseif {[regexp {^(rx|tx)_} $name]} {
+        set key control
+    } else {
+        set key $name
+    }
+    if {$key ne $previous} {
+        lappend runs [list $key 0]
+        set previous $key
+    }
+    lset runs end 1 [expr {[lindex $runs end 1] + 1}]
+}
+set expected {}
+for {set lane 0} {$lane < 16} {incr lane} {
+    lappend expected [list "lane $lane rx" 64] [list "lane $lane tx" 64]
+    if {$lane == 7} { lappend expected [list control 4] }
+}
+set first_miss ""
+for {set i 0} {$i < max([llength $runs], [llength $expected])} {incr i} {
+    if {[lindex $runs $i] ne [lindex $expected $i]} {
+        set first_miss "run $i from the west is [lindex $runs $i 1] pins of [lindex $runs $i 0] where [lindex $expected $i 1] of [lindex $expected $i 0] are planned"
+        break
+    }
+}
+result lane_order [expr {$first_miss eq ""}] [expr {$first_miss eq "" ? \
+    "16 lanes west to east from lane 0, each 64 rx_data bits then its 64 tx_data bits, control pins between lanes 7 and 8" : $first_miss}]
+set wrong_side 0
+foreach {edge pattern} {south {^(rx|tx)_} north {^(csr_|scan_|test_mode|core_|reg_)}} {
+    foreach pin [dict get $edges $edge] {
+        if {![regexp $pattern [lindex $pin 0]]} { incr wrong_side }
+    }
+}
+if {[dict exists $edges other]} { incr wrong_side [llength [dict get $edges other]] }
+result pin_sides [expr {$wrong_side == 0}] "$wrong_side pins off their side (PHY pins south, register port, clocks, resets and test pins north)"
+
+# pin table of the hand-off views against the layout
+if {[info exists ::env(PIN_TABLE)]} {
+    set placed [dict create]
+    foreach edge {south north} {
+        set order 0
+        foreach pin [lsort -integer -index 1 [dict get $edges $edge]] {
+            dict set placed [lindex $pin 0] [list $edge $order]
+            incr order
+        }
+    }
+    set table [open $::env(PIN_TABLE)]
+    gets $table header
+    set rows 0
+    set differ 0
+    while {[gets $table line] >= 0} {
+        lassign [split $line ,] name direction edge layer x y order
+        incr rows
+        if {![dict exists $placed $name] || [dict get $placed $name] ne [list $edge $order]} { incr differ }
+    }
+    close $table
+    result pin_table [expr {$header eq "pin,direction,edge,layer,x_um,y_um,order" && $rows == [dict size $placed] && $differ == 0}] \
+        "$rows rows for [dict size $placed] placed pins, $differ with another edge or order"
+}
+
 # mirrored bank pairs under the north edge
 proc lane_centre {block pair} {
     set west [lindex [pin_box $block "rx_data\[[expr {256 * $pair}]\]"] 1]
