@@ -37,5 +37,11 @@ Each of the project's own scripts was run once on an input made bad on purpose, 
    * - floorplan targets
      - the placed database with bank 0 turned upright
      - ``check bank_pair_0: FAIL`` and ``check keep_outs: FAIL`` (record Trial synthesis and placement)
+   * - floorplan targets, pin order
+     - a copy of the placed DEF with the pins of lanes 0 and 1 exchanged, and the pin table of the final DEF
+     - ``check lane_order: FAIL, run 0 from the west is 64 pins of lane 1 rx where 64 of lane 0 rx are planned``, ``check pin_table: FAIL, 2173 rows for 2173 placed pins, 256 with another edge or order`` and ``check south_pins: FAIL``
+   * - Liberty views against the flat layout
+     - the fast Liberty view copied in place of the slow one
+     - ``views slow csr setup: FAIL, flat 3387.0 ps, liberty 3687.0 ps, difference +300.0 ps, limit 5 ps`` and every other group failed (record Liberty views against the flat layout)
 
 A missing netlist or layout also fails each of them.

@@ -25,7 +25,7 @@ RESET_SEEDS ?= 1 2 3
 
 .PHONY: checks scan-shift reset-xcheck clock-skew clock-slew cell-mix
 
-checks: scan-shift reset-xcheck clock-skew clock-slew cell-mix
+checks: scan-shift reset-xcheck clock-skew clock-slew cell-mix check-views
 
 # cell models at run time
 # the kit models only the R flavour, so the L and SL copies are renamed from it. The flops get
@@ -87,3 +87,27 @@ cell-mix:
 		START_UTILIZATION_PCT=$(START_UTILIZATION_PCT) \
 		$(CHECK_LAYOUT_SCRIPT) scripts/cell_mix.tcl > $(CHECK_DIR)/cell_mix.log 2>&1; \
 		status=$$?; grep -E '^cells|Error' $(CHECK_DIR)/cell_mix.log; exit $$status
+
+# port slack of the Liberty views in a chip top against the flat layout, one corner a session.
+# the typical corner reads the slow corner's parasitics, as the views do.
+VIEW_DIR ?= $(BUILD_DIR)/views
+VIEW_CORNERS ?= slow fast
+VIEW_LIMIT_PS = 5
+
+.PHONY: check-views
+
+check-views:
+	@mkdir -p $(CHECK_DIR)/views
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+		for view in flat liberty; do \
+			CORNER=$$corner VIEW=$$view VIEW_DIR=$(VIEW_DIR) DESIGN_DB=$(BUILD_DIR)/final.odb \
+				SPEF=$(BUILD_DIR)/final_$$(if [ $$corner = typical ]; then echo slow; else echo $$corner; fi).spef WORK_DIR=$(CHECK_DIR)/views/chip \
+				$(CHECK_LAYOUT_SCRIPT) scripts/port_slack.tcl > $(CHECK_DIR)/views/$${view}_$$corner.log 2>&1 || status=1; \
+			grep -E '^(ports|insertion)|Error' $(CHECK_DIR)/views/$${view}_$$corner.log; \
+		done; \
+	done; \
+	VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_LIMIT_PS=$(VIEW_LIMIT_PS) \
+		tclsh scripts/compare_port_slack.tcl $(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/views/flat_$(corner).log $(CHECK_DIR)/views/liberty_$(corner).log) \
+		|| status=1; \
+	exit $$status
