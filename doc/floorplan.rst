@@ -58,9 +58,9 @@ csr_rdata, csr_ack and scan_out, over 17.3 um, above the center gap.
 
 The order rule is exact. Counted from the west end of the south edge, the pins fall
 into 33 runs: for each lane from 0 to 15, its 64 rx_data bits and then its 64 tx_data
-bits, each in ascending bit order, with the run of the four control pins after lane
-7. Every rx_ and tx_ pin is on the south edge, and every other signal pin is on the
-north edge. ``scripts/pin_order.tcl`` reads the final DEF and writes the pin table
+bits, each in ascending bit order, with the run of the four control pins after the
+run of lane 7. Every ``rx_`` and ``tx_`` pin is on the south edge, and every other
+signal pin is on the north edge. ``scripts/pin_order.tcl`` reads the final DEF and writes the pin table
 ``einj_pins.csv`` into the views (name, direction, edge, layer, center in um, and
 the index along the edge from the west end).
 
