@@ -17,7 +17,7 @@ CTS_SCRIPTS = flow/config.mk tools/tools.mk flow/cts_before.tcl flow/cts_after.t
 ROUTE_SCRIPTS = flow/config.mk tools/tools.mk flow/fastroute.tcl
 ECO_SCRIPTS = flow/libraries.tcl flow/eco.tcl
 FINAL_SCRIPTS = flow/config.mk tools/tools.mk flow/libraries.tcl flow/final.tcl
-VIEW_SCRIPTS = flow/libraries.tcl flow/views.tcl
+VIEW_SCRIPTS = flow/libraries.tcl flow/views.tcl scripts/pin_order.tcl
 
 # a stage runs again only when the content of its inputs, or the stamp of the stage before it, has changed.
 # stage name, inputs, commands
@@ -92,7 +92,7 @@ check-place:
 	exit $$status
 
 check-floorplan:
-	DESIGN_DB=$(BUILD_DIR)/place.odb OUTLINE=$(BUILD_DIR)/outline.txt FLOW_CONFIG=flow/config.mk \
+	$(if $(wildcard $(BUILD_DIR)/views/einj_pins.csv),PIN_TABLE=$(BUILD_DIR)/views/einj_pins.csv) DESIGN_DB=$(BUILD_DIR)/place.odb OUTLINE=$(BUILD_DIR)/outline.txt FLOW_CONFIG=flow/config.mk \
 		$(LAYOUT_SCRIPT) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E '^(check|floorplan|Error)' $(BUILD_DIR)/check_floorplan.log; exit $$status
 
@@ -181,7 +181,8 @@ views: final
 		cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/einj.v && \
 		cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/einj.gds && \
 		cp $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/views/einj_slow.spef && \
-		cp $(BUILD_DIR)/final_fast.spef $(BUILD_DIR)/views/einj_fast.spef)
+		cp $(BUILD_DIR)/final_fast.spef $(BUILD_DIR)/views/einj_fast.spef && \
+		tclsh scripts/pin_order.tcl $(BUILD_DIR)/final.def $(BUILD_DIR)/views/einj_pins.csv)
 
 clean:
 	rm -rf $(BUILD_DIR)
