@@ -42,6 +42,7 @@ export MACRO_ROWS_HALO_Y = 2
 export BANK_CHANNEL = 20
 export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_edges.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,100 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set m5 [$tech findLayer M5]
+
+# vertical straps on a layer, as {center low high}
+proc vertical_straps {block layer} {
+    set straps {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    return $straps
+}
+
+proc add_strap {block net layer left low right high} {
+    set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    odb::dbSBox_create $swire $layer $left $low $right $high STRIPE
+}
+
+# M5 pairs at the macros' edges
+# The rows beside a macro end at its halo, and the core straps inside the halo are cut, so
+# the rail ends in the channels beside each macro hang up to one strap pitch from their last
+# via stack. A pair of straps just outside each vertical edge of the halo feeds those ends.
+set halo [expr {2 * $dbu}]
+set width 120
+set spacing 72
+set margin 300
+set straps [vertical_straps $block $m5]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+}
+set added 0
+foreach box $macros {
+    set low [expr {max([$core yMin], [$box yMin] - $halo)}]
+    set high [expr {min([$core yMax], [$box yMax] + $halo)}]
+    foreach side {west east} {
+        if {$side eq "west"} {
+            set edge [expr {[$box xMin] - $halo}]
+            set first [expr {$edge - $margin - $width / 2}]
+            set second [expr {$first - $width - $spacing}]
+        } else {
+            set edge [expr {[$box xMax] + $halo}]
+            set first [expr {$edge + $margin + $width / 2}]
+            set second [expr {$first + $width + $spacing}]
+        }
+        if {$second - $width < [$core xMin] || $second + $width > [$core xMax]} continue
+
+        # skip an edge that a core strap already feeds
+        set reach [expr {abs($second - $edge) + $dbu}]
+        set fed 0
+        foreach strap $straps {
+            lassign $strap center strap_low strap_high
+            set offset [expr {($center - $edge) * ($side eq "west" ? -1 : 1)}]
+            set overlap [expr {min($high, $strap_high) - max($low, $strap_low)}]
+            if {$offset > 0 && $offset < $reach && $overlap > ($high - $low) / 2} { set fed 1 }
+        }
+        if {$fed} continue
+
+        # stop short of a neighbouring macro's halo
+        set pieces [list [list $low $high]]
+        set left [expr {min($first, $second) - $width}]
+        set right [expr {max($first, $second) + $width}]
+        foreach other $macros {
+            if {$other eq $box} continue
+            if {[$other xMax] + $halo < $left || [$other xMin] - $halo > $right} continue
+            set kept {}
+            foreach piece $pieces {
+                lassign $piece piece_low piece_high
+                set cut_low [expr {[$other yMin] - $halo - $margin}]
+                set cut_high [expr {[$other yMax] + $halo + $margin}]
+                if {$cut_low > $piece_low} { lappend kept [list $piece_low [expr {min($piece_high, $cut_low)}]] }
+                if {$cut_high < $piece_high} { lappend kept [list [expr {max($piece_low, $cut_high)}] $piece_high] }
+            }
+            set pieces $kept
+        }
+        foreach piece $pieces {
+            lassign $piece piece_low piece_high
+            if {$piece_high - $piece_low < 2 * $dbu} continue
+            add_strap $block VDD $m5 [expr {$first - $width / 2}] $piece_low [expr {$first + $width / 2}] $piece_high
+            add_strap $block VSS $m5 [expr {$second - $width / 2}] $piece_low [expr {$second + $width / 2}] $piece_high
+            incr added
+        }
+    }
+}
+puts "pdn_edges: $added M5 strap pairs beside the macros"
+
+# vias from the new straps to the rails and to M6
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name edges -existing
+add_pdn_connect -grid edges -layers {M2 M5}
+add_pdn_connect -grid edges -layers {M5 M6}
+pdngen
