@@ -532,6 +532,8 @@ BIST_CTRL.START
    Writing 1 starts BIST unless ENABLE is 1 or BIST is busy, in which case it is refused.
    Starting BIST clears BIST_DONE, BIST_FAIL and BIST_RESULT and sets BIST_BUSY.
    When the test ends, BIST_BUSY falls, BIST_DONE is set, and BIST_FAIL is the OR of BIST_RESULT.
+   The test takes exactly 2,560 core_clk cycles, one for each access of March C- on 256 words.
+   A STATUS read whose core's action comes k core_clk cycles after that of the START write sees BIST_BUSY = 1 and BIST_DONE = 0 for k < 2,560, and BIST_BUSY = 0 and BIST_DONE = 1 for k of 2,560 and more.
    Flits pass without injection while BIST runs, and BIST leaves the contents of every macro undefined.
 
 STATUS
@@ -632,7 +634,10 @@ The contents of the mask, program and log SRAMs and the staging register are kep
 
 The register side goes on working.
 ID reads are answered, and every other access waits with csr_ack low until the core leaves reset.
-An access that the core performed just before its reset is performed a second time after the reset if the register side had not yet seen the acknowledge and lowered its request, and whether this happens depends on the timing.
+An access that the core performed just before its reset is performed a second time after the reset if the register side had not yet seen the acknowledge and lowered its request when the reset ended.
+At the pins, the access is performed again when csr_ack has not risen for it by one reg_clk cycle after the core reset ends, and it is performed once when csr_ack rose more than one reg_clk cycle before the reset ended.
+Within one reg_clk cycle of the end of the reset either outcome can occur, because csr_ack can rise up to a reg_clk cycle after the request level falls.
+When a register reset meets the access as well, the outcome given in Register reset applies.
 The repeat acts on the reset state.
 Every register write gives the same state whether it is performed once or twice, apart from the following effects, which happen again.
 

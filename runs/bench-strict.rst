@@ -1,0 +1,109 @@
+Testbench held to the specification
+===================================
+
+The testbench was brought in line with the link's own check code and made stricter in four places where it had been lenient.
+
+Check code and receiver decode
+------------------------------
+
+The reference model now encodes the flit code of Ports and registers, section Check code, from its definitions: the CRC by long division of x^8 a(x) by g(x) over GF(2^8) with 0x12B, and each FEC group's check and parity bytes by their sums over GF(2^8) with 0x11D.
+At start-up the model builds g(x) from its roots alpha to alpha^8 and compares its coefficients with the logarithms printed in the specification, and the run stops if one differs.
+Every ingress flit is a sum of codewords made by this encoder.
+
+Every complete egress flit whose ingress was a codeword is decoded from tx_data.
+A flit that is not injected, and one injected in mode 3, must have both syndromes zero in every group and pass the CRC.
+In mode 2 the syndromes must be zero, and the CRC must fail unless the mask's own bytes 0 to 249 pass it.
+In mode 1 with a mask of one byte per group, each group locates its byte from the two logarithms, and the corrected flit must have zero syndromes and pass the CRC.
+A wrong value is an ``$error``.
+The modes run adds masks of one data byte per group, one of the check byte, parity byte and a CRC byte, and one on bytes 242 to 255 alone, and fails unless the decode saw at least 3 plain, 4 corrected, 5 mode 2 and 5 mode 3 flits.
+Flits that the aligner completes from beats of two flits (the alignment and link change runs) are no codewords and are counted but not decoded.
+
+With the package of commit 44b54bd in place of the regenerated one, taken into a scratch file list, the modes run fails at the first mode 2 flit, on the FEC bytes:
+
+.. code-block:: text
+
+   egress mismatch at core edge 21081: tx_valid 1 expected 1, tx_flit_start 0 expected 0
+     lane 10 byte 7: seen d8 expected 9a
+     lane 15 byte 7: seen 14 expected e6
+   BENCH FAIL modes: egress differs from the model (1 hypotheses)
+
+Latency at the pins
+-------------------
+
+The workload printed ``FIGURE latency_cycles`` from a constant.
+Every run now measures, for each flit, the core_clk edges from the edge that samples rx_flit_start with rx_valid to the edge at which the PHY samples tx_flit_start with tx_valid.
+A flit start sampled while the core logic is in reset, or lost in a core reset, is dropped, and a start left over at the end of the run is an error.
+A latency that differs from the first flit's, or exceeds 9, is an ``$error``, and the run prints the largest.
+
+BIST, repeated accesses and BIST results
+----------------------------------------
+
+Ports and registers now states that BIST takes exactly 2,560 core_clk cycles from the core's action of the START write, and the model ends the test at that edge instead of accepting any end after 2,560 cycles.
+It also states that an access performed before a core reset is performed again when csr_ack has not risen within one reg_clk cycle after the reset ends, and only once when csr_ack rose more than a reg_clk cycle before the reset ended.
+The model now requires or forbids the repeat accordingly, where before it allowed one at any time until the host had seen csr_ack low.
+The bist run now also reads BIST_RESULT after its second test.
+
+Bad inputs
+----------
+
+Each new check was run once on a bad input, from a scratch copy of the testbench outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Check
+     - Bad input
+     - Output
+   * - latency
+     - tx_flit_start seen one cycle late from the 40th flit of the workload
+     - ``flit latency 8 cycles at core edge 4922, the first flit took 9`` (the first late strobe repeats the one before)
+   * - decode
+     - one bit of byte 100 flipped in every 50th decoded flit of the modes run
+     - ``mode 3 flit at core edge 21092 is no codeword: group 0 check 00 parity 00 group 1 check 0a parity 01 ...``
+   * - code
+     - the package of commit 44b54bd
+     - modes fails at the first mode 2 flit, above
+   * - BIST length
+     - the model's length set to 2,400, 2,530, 2,590, 2,700 cycles
+     - 2,700 fails with ``read of 0004 gave 00000004, expected 00000002``; 2,530 and 2,590 pass
+   * - repeat
+     - no repeat ever after a core reset, in reset_timing
+     - passes
+
+Two checks are weaker than the specification they hold to.
+The core's action of an access is known at the pins only as some edge between the rise of csr_req and the rise of csr_ack, about 30 core_clk cycles, so the bench brackets the BIST length to within that window of 2,560 cycles and not to the cycle.
+The polls of STATUS run back to back from 400 cycles before the expected end for that reason.
+The reset_timing run of seed 1 also passes when the model never repeats, so no reset in it falls after a performed access whose repeat changes the state.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - sign-off bench (``--only bench``), runs passed
+     - 11 of 11
+     - 11 of 11
+   * - bench_latency_cycles
+     - 9 (the constant)
+     - 9 (measured, every run)
+   * - bench_egress_bytes_per_cycle
+     - 128
+     - 128
+   * - simulation time of the 11 runs
+     - 7.4 s
+     - 16.9 s
+   * - coverage, lines and branches
+     - 100%, 98.0%
+     - 100%, 98.0% (241 of 246)
+   * - mutants caught
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+The figures after are from ``signoff run signoff/einj.toml --only bench`` and ``--only coverage,mutants`` on the working tree with the regenerated package of commit 37786a3.
+The simulation time more than doubled, mostly in the two BIST runs, where the exact test length keeps one hypothesis for each possible edge of the START write, and in reset_timing.
