@@ -11,7 +11,7 @@ endif
 
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/asap7/einj/base
 SDC_FILES = $(wildcard constraints/*.sdc)
-FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_edges.tcl
 PLACE_SCRIPTS = flow/config.mk flow/scan_stitch.tcl flow/export.tcl
 CTS_SCRIPTS = flow/config.mk tools/tools.mk flow/cts_before.tcl flow/cts_after.tcl
 ROUTE_SCRIPTS = flow/config.mk tools/tools.mk flow/fastroute.tcl
@@ -33,7 +33,7 @@ define stage
 endef
 
 .PHONY: synth synth-unit floorplan place check-place check-floorplan equiv equiv-synth ci-flow clean \
-	congestion pictures cts route eco final views report-stage
+	congestion pictures cts route eco final views views-layout report-stage
 
 synth:
 	$(call stage,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES),\
@@ -169,9 +169,13 @@ final: eco
 		cp $(ORFS_RESULTS)/6_final.odb $(BUILD_DIR)/final.odb && \
 		$(MAKE) --no-print-directory report-stage STAGE=final PARASITICS=extraction SPEF=1)
 
-# hand-off views, each corner in a session of its own
+# hand-off views: the layout's views, then the IR maps, which need the sign-off's power table
+views: views-layout
+	$(MAKE) --no-print-directory ir-views
+
+# each corner in a session of its own
 # the extraction rules are the same at every corner, so the typical view reads the slow corner's parasitics
-views: final
+views-layout: final
 	$(call stage,views,$(BUILD_DIR)/final.stamp $(VIEW_SCRIPTS) $(SDC_FILES),\
 		mkdir -p $(BUILD_DIR)/views && \
 		for corner in slow typical fast; do \
@@ -191,14 +195,14 @@ clean:
 include scripts/checks.mk
 include scripts/ir.mk
 
-# everything from a clean checkout: GDS and views, the sign-off command, then the own checks.
-# every step runs, and the target fails if any of them failed.
+# everything from a clean checkout: GDS and the layout's views, the floorplan check, the sign-off command,
+# the IR maps from its power table, then the own checks. every step runs, and the target fails if any of them failed.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-layout || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	signoff run signoff/einj.toml || status=1; \
+	$(MAKE) --no-print-directory ir-views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory ir || status=1; \
 	exit $$status
