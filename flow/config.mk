@@ -54,6 +54,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export SCAN_CHAINS = 16
 export SCAN_REG_CHAINS = 1
 export HOLD_SLACK_MARGIN = 10
