@@ -33,6 +33,8 @@ Hand-off views
      - the extracted parasitics at SS and FF (the rules are the same at every corner, so TT uses the SS file)
    * - einj_func.sdc, einj_shift.sdc, einj_mbist.sdc
      - the block's constraints for each mode, as the views were timed with them
+   * - einj_insertion_slow.csv, einj_insertion_typical.csv, einj_insertion_fast.csv
+     - the clock arrival that the port budgets count from, for each clock at that corner (section Clock insertion delay)
    * - einj_pins.csv
      - the pin table: name, direction, edge, layer, center (um) and index along the edge
    * - IR maps
@@ -95,43 +97,53 @@ The PHY should start no flit before the core reset has ended, at the edge given 
 Clock insertion delay
 =====================
 
-The port budgets count from the mean clock arrival at the block's registers, so the chip balances the PHY's flops to the block's clock pin plus this mean.
-The views give the early and late insertion over the whole register tree as min_clock_tree_path and max_clock_tree_path on each clock pin.
+The port budgets count from the clock arrival at one reference register for each clock, the register whose arrival lies nearest the mean of the register tree.
+The chip therefore balances the PHY's flops to the early and late arrival of that register.
+Each ``einj_insertion_CORNER.csv`` beside the Liberty view of its corner names the register and gives its early and late arrival as the flat timing reads it: from the clock edge at the input of a BUFx4 driving the clock port, with the 5% derates applied.
+The root columns give the arrival at the input of the tree's root buffer, which is the share of that BUFx4 and of the pin's wire.
+A chip that clocks the block otherwise adds its own early and late arrival at the clock pin to the figures less the root columns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 20 50
+   :widths: 14 12 20 20 34
 
    * - Clock
      - Corner
-     - Mean at the registers
-     - Views' early and late (at the slew of the port driver)
+     - Early
+     - Late
+     - Of which at the root, early and late
    * - core_clk
      - SS
-     - 342.1 ps
-     - 310.9 and 381.9 ps
+     - 314.1 ps
+     - 370.1 ps
+     - 3.7 and 5.3 ps
    * - core_clk
      - TT
-     - 241.5 ps
-     - 220.1 and 272.1 ps
+     - 221.1 ps
+     - 261.9 ps
+     - 2.5 and 3.6 ps
    * - core_clk
      - FF
-     - 185.0 ps
-     - 167.4 and 211.4 ps
+     - 171.3 ps
+     - 198.8 ps
+     - 2.1 and 2.9 ps
    * - reg_clk
      - SS
-     - 85.1 ps
-     - 76.6 and 82.2 ps
+     - 78.2 ps
+     - 92.0 ps
+     - 6.0 and 7.4 ps
    * - reg_clk
      - TT
-     - 60.1 ps
-     - 54.4 and 58.6 ps
+     - 55.4 ps
+     - 64.9 ps
+     - 4.0 and 4.9 ps
    * - reg_clk
      - FF
-     - 46.0 ps
-     - 41.5 and 45.0 ps
+     - 42.5 ps
+     - 49.5 ps
+     - 3.1 and 3.7 ps
 
-The mean comes from the flat layout with its extracted parasitics, and the early and late figures from the Liberty views, both in the run named above.
+The views' min_clock_tree_path and max_clock_tree_path on each clock pin span the whole register tree (310.9 and 381.9 ps for core_clk at SS, at the slew of the BUFx4), so they are not the budgets' reference.
 The port registers lie within 35.6 ps of the mean at SS (sign-off clocks, third whole sign-off run).
 
 Port budgets
@@ -166,8 +178,11 @@ Port budgets
 Every input is budgeted for a BUFx4 driver and every output for a 2 fF load.
 The PHY budgets assume that the PHY is the adjacent neighbor, clocked by core_clk within the chip's skew of the block's mean arrival.
 
-Timed in a chip top by the Liberty views, with these budgets moved by the views' late insertion on the launch side and early insertion on the capture side, the worst port slack is below the flat run's by up to 30.6 ps at SS and 18.7 ps at FF.
-The views are therefore pessimistic at the ports, and the comparison does not yet meet its 5 ps tolerance (record Liberty views against the flat layout).
+Timed in a chip top by the Liberty views, with these budgets moved by the reference register's arrival on each side, the worst slack at the register ports and the receive hold agree with the flat run within 0.5 ps at SS, TT and FF.
+The receive setup of this layout is 14.9 ps (SS) and 8.8 ps (FF) below the flat run's, because its input buffers lie up to 90 um from their pins and the view gives that whole route as one capacitance at the pin.
+The flow now places every input buffer at its pin, and a layout built so agreed within 0.1 ps at the receive ports (record Liberty views against the flat layout, section Reference insertion, input buffers and reconvergence).
+The transmit slack in the chip is below the flat run's by the flat run's clock reconvergence credit: 11.7 ps for setup and 18.7 ps for hold at SS, 11.3 and 6.1 ps at FF.
+That credit is for the part of the tree that a transmit register shares inside the block with the reference register, which the PHY's flops do not share, so the Liberty figure is the one that the chip must meet.
 
 Power and IR drop
 =================

@@ -104,7 +104,7 @@ check-views:
 			CORNER=$$corner VIEW=$$view VIEW_DIR=$(VIEW_DIR) DESIGN_DB=$(BUILD_DIR)/final.odb \
 				SPEF=$(BUILD_DIR)/final_$$(if [ $$corner = typical ]; then echo slow; else echo $$corner; fi).spef WORK_DIR=$(CHECK_DIR)/views/chip \
 				$(CHECK_LAYOUT_SCRIPT) scripts/port_slack.tcl > $(CHECK_DIR)/views/$${view}_$$corner.log 2>&1 || status=1; \
-			grep -E '^(ports|insertion)|Error' $(CHECK_DIR)/views/$${view}_$$corner.log; \
+			grep -E '^(ports|insertion|credit)|Error' $(CHECK_DIR)/views/$${view}_$$corner.log; \
 		done; \
 	done; \
 	VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_LIMIT_PS=$(VIEW_LIMIT_PS) \

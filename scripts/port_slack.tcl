@@ -5,35 +5,13 @@ set views $::env(VIEW_DIR)
 source flow/libraries.tcl
 read_corner_libraries $corner
 
-# early and late insertion delay that a Liberty view gives a clock pin, at an input slew (ps)
-proc view_insertion {file pin slew} {
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    set start [string first "pin(\"$pin\")" $text]
-    set stop [string first "    pin(" $text [expr {$start + 1}]]
-    set body [string range $text $start $stop]
-    set times {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        if {$start < 0 || ![regexp "timing_type : $type;\\s*cell_rise\\((\\w+)\\) \{\\s*values\\(\"(\[^\"\]*)\"\\)" $body -> template values]} {
-            error "$file: no $type on $pin"
-        }
-        regexp "lu_table_template\\($template\\) \{\[^\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index
-        set index [split $index ,]
-        set values [split $values ,]
-        set time [lindex $values end]
-        for {set i 1} {$i < [llength $index]} {incr i} {
-            if {$slew <= [lindex $index $i]} {
-                set low [lindex $index [expr {$i - 1}]]
-                set before [lindex $values [expr {$i - 1}]]
-                set fraction [expr {($slew - $low) / ([lindex $index $i] - $low)}]
-                set time [expr {$before + $fraction * ([lindex $values $i] - $before)}]
-                break
-            }
-        }
-        lappend times $time
+# early and late arrival of a rising clock edge at a pin (ps)
+proc rising_arrival {clock pin} {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no rising arrival of $clock at [get_full_name $pin]"
     }
-    return $times
+    return [list $early $late]
 }
 
 # an input delay moves by the insertion on its launch side and an output delay by the
@@ -64,7 +42,10 @@ if {$view eq "flat"} {
     read_sdc constraints/einj_func.sdc
     set_propagated_clock [all_clocks]
     foreach clock {core_clk reg_clk} {
-        puts [format "insertion %s %s: mean %.1f ps at the registers" $corner $clock [mean_clock_arrival $clock]]
+        set register [lindex [at_mean_arrival $clock] end]
+        lassign [rising_arrival $clock [get_pins $register]] early late
+        puts [format "insertion %s %s %s: %s, %.1f ps early, %.1f ps late, mean %.1f ps" $view $corner $clock \
+            [get_full_name $register] $early $late [mean_clock_arrival $clock]]
     }
 } else {
     # a chip top with one engine, its ports wired straight to the engine's
@@ -96,19 +77,26 @@ if {$view eq "flat"} {
     read_verilog $work/einj_chip.v
     link_design einj_chip
 
-    # the budgets count from the clock at the block's registers, which is the clock at its
-    # pin plus the insertion delay of the view, so the constraints are read a second time
-    # with the delays moved once the slew at the pin is known
-    set ::clock_tree_built 0
-    read_sdc constraints/einj_func.sdc
-    set_propagated_clock [all_clocks]
+    # the budgets count from the clock at the reference register, which the views give beside the
+    # Liberty with the same BUFx4 on the clock port as here, so the port delays move by that arrival
     set insertion [dict create]
-    foreach clock {core_clk reg_clk} {
-        set slew [get_property [get_pins u_einj/$clock] slew_max_rise]
-        lassign [view_insertion $views/einj_$corner.lib $clock $slew] early late
+    set table [open $views/einj_insertion_$corner.csv]
+    gets $table
+    while {[gets $table line] >= 0} {
+        lassign [split $line ,] clock row_corner register early late
+        if {$row_corner ne $corner} {
+            error "$views/einj_insertion_$corner.csv: a row of corner $row_corner"
+        }
         dict set insertion $clock [list $early $late]
-        puts [format "insertion %s %s: %.1f ps early, %.1f ps late, at a slew of %.1f ps" $corner $clock $early $late $slew]
+        puts [format "insertion %s %s %s: %s, %.1f ps early, %.1f ps late" $view $corner $clock $register $early $late]
     }
+    close $table
+    foreach clock {core_clk reg_clk} {
+        if {![dict exists $insertion $clock]} {
+            error "$views/einj_insertion_$corner.csv: no row for $clock"
+        }
+    }
+    set ::clock_tree_built 0
     rename set_input_delay kept_set_input_delay
     rename set_output_delay kept_set_output_delay
     proc set_input_delay {args} { shifted_delay kept_set_input_delay input $args }
@@ -142,8 +130,22 @@ set groups [dict create \
     rx [list [get_ports {rx_data[*] rx_valid rx_flit_start}] {}] \
     tx [list {} [get_ports {tx_data[*] tx_valid tx_flit_start}]] \
     csr [list [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}] [get_ports {csr_ack csr_rdata[*]}]]]
+set slack [dict create]
 dict for {group ports} $groups {
     lassign $ports from to
-    puts [format "ports %s %s %s: setup %.1f ps, hold %.1f ps" $view $corner $group \
-        [worst $from $to max] [worst $from $to min]]
+    dict set slack $group [list [worst $from $to max] [worst $from $to min]]
+    puts [format "ports %s %s %s: setup %.1f ps, hold %.1f ps" $view $corner $group {*}[dict get $slack $group]]
+}
+
+# clock reconvergence credit
+# the flat run credits the tree that a port register shares with the reference register, which
+# the Liberty session cannot see, so the part of the slack that this credit gives is reported
+if {$view eq "flat"} {
+    sta::set_crpr_enabled 0
+    dict for {group ports} $groups {
+        lassign $ports from to
+        lassign [dict get $slack $group] setup hold
+        puts [format "credit %s %s %s: setup %.1f ps, hold %.1f ps" $view $corner $group \
+            [expr {$setup - [worst $from $to max]}] [expr {$hold - [worst $from $to min]}]]
+    }
 }
