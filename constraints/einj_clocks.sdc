@@ -4,6 +4,10 @@ create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock slew
+# the sign-off's limit at the register clock pins, held at every pin of the tree and in every corner
+set_max_transition -clock_path 60 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -15,9 +15,3 @@ set_input_delay {*}$core_outside -min 0 $test_inputs
 set_false_path -from [get_ports test_mode]
 
 source constraints/einj_crossings.sdc
-
-# clock slew
-# the tree builder and its repair keep every clock pin within 60 ps at SS, so that the clock pins
-# of the registers, gates and SRAMs meet at every corner the edge that the sign-off judges at TT;
-# the mode files leave the tree's inner pins to the library's limit
-set_max_transition -clock_path 60 [all_clocks]

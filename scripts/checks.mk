@@ -14,8 +14,8 @@ MACRO_MODELS = sim/fakeram_256x128.sv sim/fakeram7_256x32.sv
 
 # targets of the specification
 SKEW_LIMIT_PS = 80
-# the sign-off judges 60 ps at the clock pins of the registers at TT, and the tree is held to it at every corner
-SINK_SLEW_LIMIT_PS = 60
+# the constraints' limit on clock paths, which every mode must set
+CLOCK_SLEW_LIMIT_PS = 60
 SLVT_LIMIT_PCT = 35
 START_UTILIZATION_PCT = 48
 
@@ -74,7 +74,7 @@ clock-slew:
 	@status=0; \
 	for corner in $(CHECK_CORNERS); do \
 		for mode in $(CHECK_MODES); do \
-			LAYOUT=$(CHECK_LAYOUT) CORNER=$$corner MODE=$$mode SINK_SLEW_LIMIT_PS=$(SINK_SLEW_LIMIT_PS) \
+			LAYOUT=$(CHECK_LAYOUT) CORNER=$$corner MODE=$$mode CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
 				$(CHECK_LAYOUT_SCRIPT) scripts/clock_slew.tcl > $(CHECK_DIR)/clock_slew_$${corner}_$$mode.log 2>&1 || status=1; \
 			grep -E '^slew|Error' $(CHECK_DIR)/clock_slew_$${corner}_$$mode.log || status=1; \
 		done; \

@@ -45,22 +45,9 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
-# the SRAM views set no limit on their input pins, so their clock pins take the
-# library's default transition, which Liberty gives for output pins only
-set sram_limits [dict create]
-foreach macro {fakeram_256x128 fakeram7_256x32} {
-    set file [open $platform/lib/NLDM/$macro.lib]
-    set text [read $file]
-    close $file
-    regexp {time_unit\s*:\s*"1(n|p)s"} $text -> unit
-    regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> value
-    dict set sram_limits $macro [expr {$unit eq "n" ? 1000.0 * $value : $value}]
-}
-
-# every pin of every clock net against the tightest limit that the timer applies there,
-# which is Liberty's unless the constraints set one for clock paths
+# every pin of every clock net, against the limit that the timer applies there
 set rows {}
-set sinks [dict create]
+set unlimited {}
 set nets [sta::find_all_clk_nets]
 foreach net $nets {
     set pins [llength [$net getITerms]]
@@ -75,63 +62,64 @@ foreach net $nets {
         }
     }
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pattern "[$inst getName]/[[$iterm getMTerm] getName]"
-        set pin [string map {\\ ""} $pattern]
-        if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} {
-            if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
-                dict set sinks $pin 1
-            }
-        }
-        if {[dict exists $checked $pin]} continue
-        set master [[$inst getMaster] getName]
-        if {![dict exists $sram_limits $master]} {
-            puts "slew $corner $mode: FAIL, no limit known at $pin ($master)"
-            exit 1
-        }
-        set limit [dict get $sram_limits $master]
-        set slew [get_property [get_pins $pattern] slew_max]
-        lappend rows [list [format %.1f [expr {$limit - $slew}]] $pin [format %.1f $slew] [format %.1f $limit]]
+        set pin [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {![dict exists $checked $pin]} { lappend unlimited $pin }
     }
 }
 if {[llength $rows] == 0} {
     puts "slew $corner $mode: FAIL, no clock pin measured"
     exit 1
 }
+foreach pin [lrange $unlimited 0 9] {
+    puts "slew $corner $mode: no limit at $pin"
+}
+if {[llength $unlimited]} {
+    puts [format "slew %s %s: FAIL, %d clock pins without a limit" $corner $mode [llength $unlimited]]
+    exit 1
+}
 
-# the clock pins of registers, clock gates and SRAMs are held to the sink limit at every corner
-set sink_limit $::env(SINK_SLEW_LIMIT_PS)
-set held {}
-set sink_count 0
+# every register, gate and SRAM clock pin must lie on a measured net
+set measured [dict create]
+foreach row $rows {
+    dict set measured [lindex $row 1] 1
+}
+set missing {}
+foreach pin [get_pins -hierarchical * -filter "is_clock == true"] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {![dict exists $measured [get_full_name $pin]]} { lappend missing [get_full_name $pin] }
+}
+foreach pin [lrange $missing 0 9] {
+    puts "slew $corner $mode: $pin is on no clock net"
+}
+if {[llength $missing]} {
+    puts [format "slew %s %s: FAIL, %d clock pins outside the clock network" $corner $mode [llength $missing]]
+    exit 1
+}
+
+# the constraints must set the clock-path limit in every mode, so a looser limit at any
+# pin, such as the library's on the tree's buffers, fails too
+set clock_limit $::env(CLOCK_SLEW_LIMIT_PS)
+set loose 0
 foreach row $rows {
     lassign $row slack pin slew limit
-    if {[dict exists $sinks $pin] && $sink_limit < $limit} {
-        set limit [format %.1f $sink_limit]
-        set slack [format %.1f [expr {$limit - $slew}]]
-        incr sink_count
+    if {$limit > $clock_limit} {
+        if {$loose < 10} { puts [format "slew %s %s: %s has a limit of %s ps" $corner $mode $pin $limit] }
+        incr loose
     }
-    lappend held [list $slack $pin $slew $limit]
 }
-set rows $held
-if {$sink_count == 0} {
-    puts "slew $corner $mode: FAIL, no register, gate or SRAM clock pin found"
+if {$loose} {
+    puts [format "slew %s %s: FAIL, the constraints leave %d clock pins above %s ps" $corner $mode $loose $clock_limit]
     exit 1
 }
 set rows [lsort -real -index 0 $rows]
 
-set limits [dict create]
 set over 0
 foreach row $rows {
-    lassign $row slack pin slew limit
-    dict incr limits $limit
-    if {$slack < 0} { incr over }
+    if {[lindex $row 0] < 0} { incr over }
 }
 set worst [lindex [lsort -real -decreasing -index 2 $rows] 0]
 puts [format "slew %s %s: %d pins on %d clock nets, %s from %s" $corner $mode [llength $rows] [llength $nets] \
     [expr {$routed ? "extracted" : "estimated"}] [file tail $layout]]
-dict for {limit count} $limits {
-    puts [format "slew %s %s: limit %s ps at %d pins" $corner $mode $limit $count]
-}
 puts [format "slew %s %s: largest %s ps at %s, limit %s ps" $corner $mode [lindex $worst 2] [lindex $worst 1] [lindex $worst 3]]
 foreach row [lrange $rows 0 9] {
     lassign $row slack pin slew limit
