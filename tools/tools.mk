@@ -21,8 +21,10 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CTS_ARGS="$(CTS_ARGS)"
 
 # the tree builder's own bounds: skew with its reserve for routing and slew at the register pins (ps),
-# and the span of a leaf cluster (um), which keeps the clock gates' pins within the slew limit too
-CTS_ARGS = -max_skew 50 -max_slew 45 -sink_clustering_max_diameter 20
+# the span of a leaf cluster (um), which keeps the clock gates' pins within the slew limit too, and the
+# longest unbuffered way between two cells of the tree (um), which breaks the trunks of the gated bank
+# columns, whose registers spread over up to 150 um
+CTS_ARGS = -max_skew 50 -max_slew 45 -sink_clustering_max_diameter 20 -distance_between_buffers 50
 
 # equivalence of a netlist with the rtl
 EQUIVALENCE = tools/equiv.sh
