@@ -415,9 +415,10 @@ Clock skew
    The clock gates' own clock pins sit upstream of their registers and are not counted; their enables are timed as setup and hold.
 
 Clock slew
-   The clock pins of registers, clock gates and SRAMs see at most 60 ps of slew at every corner, SS included, where the sign-off judges the same limit at TT.
-   The flow's constraints ask the tree builder for 60 ps on every clock path at SS, and the project's own script reads every clock-tree pin in every corner and mode.
-   The tree's inner pins are held to the library's limit.
+   Every pin of the clock tree (buffers, clock gates, SRAM and register clock pins) sees at most 60 ps of slew at every corner, SS included, where the sign-off judges the same limit at the register pins at TT.
+   The limit stands in the constraints of every mode, and the project's own script reads every clock-tree pin against it in every corner and mode.
+   Each data stage gate clocks a bank column of 128 registers that spreads over up to 150 um of the block's width.
+   The tree therefore places a buffer at least every 50 um along its way, is built to 45 ps, and takes a trunk buffer up in size where the placement estimate reads its net over 36 ps, because routed trunks extract up to a third slower than that estimate.
 
 Power virus
    The virus toggles every mask bit every cycle, reads all eight banks each cycle and patches every flit in mode 3.

@@ -10,3 +10,4 @@ eco-slew,b51fed2,GDS and whole sign-off (PASS),+29.8,0,+7.8,0,0,62812,9363,signo
 clock-slew,4ef35f4,GDS and whole sign-off (PASS),+66.3,0,+11.1,0,0,63193,9454,signoff-3.rst
 placement (CI build),c95ee90,detailed placement,-16.4,-29.2,,,,,,
 clean-rebuild,903cf0d,GDS and whole sign-off (PASS),+66.3,0,+11.1,0,0,63193,9454,clean-rebuild.rst
+clock-trunks,1876a4a,detailed route (tree and routing from the signed-off placement),+48.7,0,+2.3 (FF),4740 (global route),0,62790,,clock-slew.rst
