@@ -12,7 +12,7 @@ endif
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/asap7/einj/base
 SDC_FILES = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_edges.tcl
-PLACE_SCRIPTS = flow/config.mk flow/scan_stitch.tcl flow/export.tcl
+PLACE_SCRIPTS = flow/config.mk flow/scan_stitch.tcl flow/export.tcl flow/port_buffers.tcl
 CTS_SCRIPTS = flow/config.mk tools/tools.mk flow/cts_before.tcl flow/cts_after.tcl
 ROUTE_SCRIPTS = flow/config.mk tools/tools.mk flow/fastroute.tcl
 ECO_SCRIPTS = flow/libraries.tcl flow/eco.tcl

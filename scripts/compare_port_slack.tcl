@@ -49,13 +49,16 @@ foreach corner $::env(VIEW_CORNERS) {
                 incr failures
                 continue
             }
+            # The chip's capture registers share none of the block's tree, so the view is held to
+            # the flat slack without the reconvergence credit, and the credit is printed beside it.
             set flat [dict get $slack $corner $group flat $check]
+            set flat_credit [dict get $credit $corner $group $check]
             set liberty [dict get $slack $corner $group liberty $check]
-            set difference [expr {$liberty - $flat}]
+            set difference [expr {$liberty - ($flat - $flat_credit)}]
             set ok [expr {abs($difference) <= $limit}]
             if {!$ok} { incr failures }
-            puts [format "views %s %s %s: %s, flat %.1f ps, liberty %.1f ps, difference %+.1f ps, limit %s ps, flat reconvergence credit %.1f ps" \
-                $corner $group $check [expr {$ok ? "ok" : "FAIL"}] $flat $liberty $difference $limit [dict get $credit $corner $group $check]]
+            puts [format "views %s %s %s: %s, flat %.1f ps less credit %.1f ps, liberty %.1f ps, difference %+.1f ps, limit %s ps, %+.1f ps against the flat slack with credit" \
+                $corner $group $check [expr {$ok ? "ok" : "FAIL"}] $flat $flat_credit $liberty $difference $limit [expr {$liberty - $flat}]]
         }
     }
 }
