@@ -430,8 +430,13 @@ Once raised, csr_ack stays high until the host lowers csr_req, whatever the core
 From the edge that raises csr_ack to the next such edge, csr_rdata holds the read data of the access, or 0 for a write.
 A register reset sets csr_rdata to 0.
 An access to ID is answered on the reg_clk side, so it completes while the core is in reset.
-Every other access crosses to core_clk and takes effect there in one core_clk cycle, called the core's action below, which lies between the rise of csr_req and the rise of csr_ack.
+Every other access crosses to core_clk and takes effect there at one core_clk edge, called the core's action below, which lies between the rise of csr_req and the rise of csr_ack.
+A write loads its register at that edge, so logic that samples at the same edge still sees the old value, and a read returns the value held just before it.
 Only one access is in flight at a time.
+
+The request passes the two-flop synchronizer of the crossing, so the action is the third core_clk edge after the reg_clk edge that first samples csr_req high.
+This holds exactly in simulation, where the synchronizer has no metastability, and in silicon the action can come one core_clk edge later.
+An access that waits for the end of a core reset, or that a register reset meets, takes its action at some edge between the end of that reset and the rise of csr_ack.
 
 Register map
 ============
@@ -533,7 +538,8 @@ BIST_CTRL.START
    Starting BIST clears BIST_DONE, BIST_FAIL and BIST_RESULT and sets BIST_BUSY.
    When the test ends, BIST_BUSY falls, BIST_DONE is set, and BIST_FAIL is the OR of BIST_RESULT.
    The test takes exactly 2,560 core_clk cycles, one for each access of March C- on 256 words.
-   A STATUS read whose core's action comes k core_clk cycles after that of the START write sees BIST_BUSY = 1 and BIST_DONE = 0 for k < 2,560, and BIST_BUSY = 0 and BIST_DONE = 1 for k of 2,560 and more.
+   BIST_BUSY is set at the core's action of the START write, edge s, and the test ends at edge s + 2,560, where BIST_BUSY falls and BIST_DONE rises.
+   A STATUS read whose action is at edge s + k therefore sees BIST_BUSY = 1 and BIST_DONE = 0 for k from 1 to 2,560, and BIST_BUSY = 0 and BIST_DONE = 1 for k of 2,561 and more.
    Flits pass without injection while BIST runs, and BIST leaves the contents of every macro undefined.
 
 STATUS
@@ -584,7 +590,7 @@ Requests that meet
    * - counter clear and increment in the same cycle
      - the clear wins and the counter reads 0
    * - counter or STATUS read against traffic
-     - the value is that at the core's action. Which increments fall before it is free for those between the rise of csr_req and the rise of csr_ack.
+     - the value is that at the core's action. Seen from the pins of a chip, which increments fall before it is free for those between the rise of csr_req and the rise of csr_ack, because the synchronizer can add an edge.
    * - ENABLE written 0 to 1, and the first injected flit
      - A flit decided before the core's action is not injected. Every flit decided after csr_ack rises is decided by the program from entry 0. A flit decided between the two is free to pass without injection, leaving the program alone, or to be decided by the program. Once one flit has been decided by the program, every later one is.
    * - ENABLE written 1 to 0, and flits in flight
@@ -637,6 +643,8 @@ ID reads are answered, and every other access waits with csr_ack low until the c
 An access that the core performed just before its reset is performed a second time after the reset if the register side had not yet seen the acknowledge and lowered its request when the reset ended.
 At the pins, the access is performed again when csr_ack has not risen for it by one reg_clk cycle after the core reset ends, and it is performed once when csr_ack rose more than one reg_clk cycle before the reset ended.
 Within one reg_clk cycle of the end of the reset either outcome can occur, because csr_ack can rise up to a reg_clk cycle after the request level falls.
+The times compared are those of the reg_clk edge that raises csr_ack and the core_clk edge at which the reset ends (see Resets).
+An access whose action had not come when the reset reached the logic waits, and is performed once after the reset.
 When a register reset meets the access as well, the outcome given in Register reset applies.
 The repeat acts on the reset state.
 Every register write gives the same state whether it is performed once or twice, apart from the following effects, which happen again.

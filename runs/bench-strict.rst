@@ -107,3 +107,136 @@ Figures
 
 The figures after are from ``signoff run signoff/einj.toml --only bench`` and ``--only coverage,mutants`` on the working tree with the regenerated package of commit 37786a3.
 The simulation time more than doubled, mostly in the two BIST runs, where the exact test length keeps one hypothesis for each possible edge of the START write, and in reset_timing.
+
+Exact BIST length and the repeat after a core reset
+===================================================
+
+Both checks that the first round left weaker than the specification are now exact.
+
+The core's action
+-----------------
+
+Ports and registers, section Register port, now defines the core's action as one core_clk edge.
+A write loads its register at that edge and a read returns the value held just before it.
+In simulation the action is the third core_clk edge after the reg_clk edge that first samples csr_req high, and in silicon it can come one edge later.
+The edge was found at the pins before it was written down: with all accesses held to one edge, the counter reads against traffic (link_change, registers, resets) pass only at the third edge, and the LINK_CFG writes under traffic pass only when writes use the same edge as reads.
+The testbench now holds every access to that edge while no reset meets it, apart from INJ_CTRL writes.
+Those still land anywhere up to the acknowledge, because which flits an ENABLE write meets is free in that window, and held to the same edge they fail the resets run at a flit decided on the action edge.
+Holding the accesses to one edge also removed most hypotheses, and every run now ends with one.
+
+BIST length
+-----------
+
+BIST_CTRL.START now states that BIST_BUSY is set at the START write's action, edge s, and that the test ends at s + 2,560, so a STATUS read with its action at s + k sees busy for k up to 2,560 and done from 2,561.
+Each BIST run brackets the end with one STATUS read placed on an exact edge, at s + 2,560 (busy) in its first test and s + 2,561 (done) in its second.
+The testbench generates reg_clk, so it stretches one low phase of it (never below 8 ns) until the reg_clk edge that samples csr_req falls midway between the two core edges before the reference edge.
+It fails if the read's action does not land on the planned edge.
+
+The RTL does not meet this.
+Its STATUS shows busy at s + 2,563 and done at s + 2,564, three cycles later than the specification, in both tests of both BIST runs:
+
+.. code-block:: text
+
+   BENCH FAIL bist: read of 0004 gave 00000022, expected 00000024 (ignoring 00000020, 1 hypotheses) (time 10374.443 ns, core edge 11683)
+   BENCH FAIL bist_fault: read of 0004 gave 0000000a, expected 0000000c (ignoring 00000020, 1 hypotheses) (time 4894.595 ns, core edge 5512)
+
+The check was not loosened and the RTL was not changed.
+The two runs stand in tb/pending until the RTL or the specification is settled.
+
+Repeat after a core reset
+-------------------------
+
+The reset_timing run now ends with a directed sweep.
+A write of LINK_CFG = 2 is met by a core reset of the minimum 4 cycles, started 0, 1, 2 and so on core_clk cycles after csr_req rises, until the access has completed before the reset starts.
+The core reset returns LINK_CFG to 0, so the read after each case shows whether the write was performed again.
+The rule of Resets, Core reset, decides each case from the reg_clk edge that raised csr_ack and the core_clk edge at which the reset ended.
+The deadline of a required repeat now counts from the edge that raises csr_ack, where it counted from the host seeing it half a reg_clk cycle later.
+The run fails unless the sweep contains at least one case in which the repeat is forbidden and one in which it is required.
+The sweep decides only because the LINK_CFG write is held to its action edge.
+While it could still land anywhere up to the acknowledge, a model that never repeats passed the sweep, since the testbench could always take the action to have come after the reset.
+Seed 1 gives:
+
+.. code-block:: text
+
+   repeat sweep: 6 once, 14 again, 18 either (10 of them repeated), 8 closed before the reset ended
+
+The 46 cases cover every core_clk cycle from the rise of csr_req to the fall of csr_ack.
+
+Bad models
+----------
+
+Each bad model is a scratch copy of the testbench outside the repository, with the run of seed 1.
+For the repeat, the copies leave out the 30 random rounds of reset_timing, so that the sweep alone is judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Bad model
+     - Runs
+     - Output
+   * - BIST of 2,559 cycles
+     - bist, bist_fault
+     - both fail, ``read of 0004 gave 00000022, expected 00000024``
+   * - BIST of 2,561 cycles
+     - bist, bist_fault
+     - both fail in the same way
+   * - BIST of 2,562 cycles
+     - bist, bist_fault
+     - both fail in the same way
+   * - BIST of 2,563 cycles
+     - bist, bist_fault
+     - both pass, which is the length that the RTL has
+   * - BIST of 2,564 cycles
+     - bist, bist_fault
+     - both fail, ``read of 0004 gave 00000004, expected 00000002``
+   * - never repeats
+     - reset_timing, sweep alone
+     - fails, ``read of 0002 gave 00000002, expected 00000000``
+   * - always repeats
+     - reset_timing, sweep alone
+     - fails, ``read of 0002 gave 00000000, expected 00000002``
+
+The simulator of the tools README also ran the program run of this testbench once, four-state, and printed BENCH PASS.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - sign-off bench (``--only bench``), runs passed
+     - 11 of 11
+     - 9 of 11, bist and bist_fault pending (SIGNOFF PARTIAL, bench OPEN)
+   * - BIST end, bracket
+     - within about 30 cycles
+     - exact, RTL at s + 2,563
+   * - repeat after a core reset, cases that decide
+     - none (a model that never repeats passed)
+     - 20 of 46 in the sweep
+   * - hypotheses at most, every run
+     - about 30
+     - 1 or 2
+   * - simulation time of the 11 runs
+     - 16.9 s
+     - 8.1 s
+   * - coverage, lines and branches
+     - 100%, 97.97%
+     - not measured
+   * - mutants caught
+     - 30 of 30, 20 of 20
+     - not measured
+
+The figures after are from ``signoff run signoff/einj.toml --only bench`` on the working tree.
+``--only coverage,mutants`` did not measure either figure, because both checks need every run to pass with no mutant on, and they stop at the bist run:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 68 s
+           error run: with no mutant on, run test=bist of einj_tb does not pass on the RTL as Yosys reads it: BENCH FAIL bist: read of 0004 gave 00000022, expected 00000024 ...
+
+Coverage and mutants stay unmeasured until the BIST length of the RTL and the specification agree.
