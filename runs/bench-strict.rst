@@ -239,4 +239,5 @@ The figures after are from ``signoff run signoff/einj.toml --only bench`` on the
    ERROR mutants      0 of 1 items passed, 68 s
            error run: with no mutant on, run test=bist of einj_tb does not pass on the RTL as Yosys reads it: BENCH FAIL bist: read of 0004 gave 00000022, expected 00000024 ...
 
-Coverage and mutants stay unmeasured until the BIST length of the RTL and the specification agree.
+Coverage and mutants stay unmeasured on the committed testbench until the BIST length of the RTL and the specification agree.
+As a measure of the testbench alone, the same command on a scratch copy of this commit with the model's BIST length set to the RTL's 2,563 cycles gave 100% of lines and 97.97% of branches, and caught 30 of 30 and 20 of 20 mutants.
