@@ -91,6 +91,78 @@ foreach box $macros {
 }
 puts "pdn_edges: $added M5 strap pairs beside the macros"
 
+# VDD straps over the port rows
+# The south input buffers are placed under their pins in the bottom rows, beside the first
+# stage registers, and the VDD rails there carry their current up to half a core pitch to
+# the nearest via stack. A VDD strap midway between each two core pairs halves that reach.
+# The straps run from the core's south edge to the lowest VDD M6 strap, above the rows
+# that the input buffers fill, so the south pins' M5 escape loses tracks only there.
+# VSS gets none, because its bottom rows drop less, and a VSS strap beside each VDD one
+# raised the global route's overflow far more than either strap alone.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_left [$core xMax]
+set pin_right [$core xMin]
+foreach bterm [$block getBTerms] {
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$pin yMax] > [$core yMin]} continue
+    set pin_left [expr {min($pin_left, [$pin xMin])}]
+    set pin_right [expr {max($pin_right, [$pin xMax])}]
+}
+
+set m6 [$tech findLayer M6]
+set band_top [$core yMax]
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m6 || [$box yMin] < [$core yMin]} continue
+        set band_top [expr {min($band_top, [$box yMax])}]
+    }
+}
+
+# existing M5 shapes in the band, which the new straps must clear
+set taken {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box yMin] > $band_top} continue
+            lappend taken [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] - $halo < $band_top} { lappend taken [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]] }
+}
+
+set clearance [$m5 getSpacing]
+set core_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box yMin] > [$core yMin] + $row_height} continue
+        lappend core_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [expr {[$box xMax] - [$box xMin]}]]
+    }
+}
+set core_straps [lsort -integer -index 0 $core_straps]
+set south_added 0
+foreach this [lrange $core_straps 0 end-1] next [lrange $core_straps 1 end] {
+    lassign $this center low strap_width
+    set middle [expr {($center + [lindex $next 0]) / 2}]
+    set left [expr {$middle - $strap_width / 2}]
+    set right [expr {$left + $strap_width}]
+    if {$left < $pin_left || $right > $pin_right} continue
+    set clear 1
+    foreach shape $taken {
+        lassign $shape shape_left shape_right
+        if {$left < $shape_right + $clearance && $right > $shape_left - $clearance} { set clear 0; break }
+    }
+    if {!$clear} continue
+    add_strap $block VDD $m5 $left $low $right $band_top
+    incr south_added
+}
+puts [format "pdn_edges: %d VDD M5 straps over the port rows, %.3f to %.3f um" $south_added \
+    [expr {double([$core yMin]) / $dbu}] [expr {double($band_top) / $dbu}]]
+
 # vias from the new straps to the rails and to M6
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS

@@ -136,3 +136,99 @@ Spot 1 and the clock buffer spreading are open.
 .. image:: ir-hotspots-after-vss.png
 
 The maps run from 0 mV (blue) to the 18.9 mV limit (red), with the macros grey and the rail's bumps outlined in magenta.
+
+Spot 1, the bottom rows of the lane band
+----------------------------------------
+
+The south input buffers are now placed under their pins, so the bottom rows of the lane band hold them beside the u_stage8 and u_stage0 registers.
+On the new placement the buffers of the 1,026 input nets fill rows 0 to 4 (366, 398, 211, 40 and 11 cells).
+The VDD rail at 4.59 um serves rows 0 and 1, and its current runs along M1 and M2 for up to 2.7 um to the via stack of the nearest VDD M5 strap (core pitch 5.4 um).
+With M1 and M2 ideal the spot fell to about 3 mV, so the rail length between stacks is the cause.
+
+``flow/pdn_edges.tcl`` now adds a VDD M5 strap midway between each two core pairs, across the span of the south pins.
+Each runs from the core's south edge to the top of the lowest VDD M6 strap (4.32 to 6.705 um, rows 0 to 8), and the same grid pass drops the M2 to M5 and M5 to M6 vias onto it.
+The pins, the core straps, the lowest M6 strap and the macro halos are found by query, and the script reports 54 straps:
+``pdn_edges: 54 VDD M5 straps over the port rows, 4.320 to 6.705 um``.
+VSS gets no strap, because its bottom rows drop less (6.34 mV in the workload case) and the trials below showed the cost of a pair.
+
+Drop before and after
+~~~~~~~~~~~~~~~~~~~~~
+
+Each layout was read as a database with its grid rebuilt from ``flow/pdn.tcl`` and ``flow/pdn_edges.tcl`` (before: the committed script, after: with the VDD straps), at 1.25 times.
+The workload case needs a power table whose instances match the layout, and the only such table names the instances of the previous final database, so the workload figures come from that layout, which has the port buffers away from the pins.
+The new placement and the new final database were read in the regional case only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, layout, rail
+     - Before (mV)
+     - After (mV)
+   * - workload, previous final database, VDD worst
+     - 8.94 at (187.7, 4.6)
+     - 5.90 at (181.4, 4.6)
+   * - workload, previous final database, VDD in the 2 um bin at (187, 5)
+     - 8.94
+     - 5.60
+   * - workload, previous final database, VSS worst / bottom rows
+     - 6.72 / 6.34
+     - 6.72 / 6.34
+   * - regional, new placement, VDD bottom rows (y below 7 um) / worst
+     - 12.05 / 12.41 at (79.6, 9.4)
+     - 10.71 / 12.34 at (79.6, 9.4)
+   * - regional, new placement, VSS bottom rows / worst
+     - 10.32 / 13.27
+     - 10.32 / 13.27
+   * - regional, new final database, VDD bottom rows / worst
+     - 13.14 / 13.38 at (69.1, 8.9)
+     - 11.48 / 13.29 at (68.9, 8.9)
+
+The regional case spreads the logic power by cell area, so its worst VDD spot lies in the stage register rows just above the new straps, where the workload case drew 4.3 mV.
+
+Routing and placement cost
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routes were run by ``flow/congestion.tcl``.
+A placement in a trial folder with the committed script reproduced the flow's ``place.odb`` exactly, so the re-placed column differs from the before column only by the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After, same placement
+     - After, placed again
+   * - global route overflow, total
+     - 1729
+     - 1789
+     - 2107
+   * - overflow in the bottom rows (router markers, y below 7 um)
+     - 238
+     - 245
+     - 333
+   * - M6 overflow at the center crossing
+     - 208
+     - 239
+     - 268
+   * - M5 capacity (gcell tracks)
+     - 986,175
+     - 984,810
+     - 984,810
+   * - south pins whose M5 track ends at a strap in the core
+     - 110 of 2,052
+     - 191
+     - 191
+   * - placed func setup WNS at SS
+     - -34.4 ps
+     - 
+     - +1.3 ps
+
+The placer follows the grid's capacity, so the re-placed overflow is also placement variation.
+Other grids were tried on the same placement.
+A VSS strap beside each new VDD strap gave 2294 (1802 for the VSS straps alone), and VDD straps up to the second M6 pair (12.1 um) gave 1907 with 5.81 mV at the spot, so neither was taken.
+
+Not done
+~~~~~~~~
+
+No workload figure exists on a layout with the port buffers at their pins, because no power table names its instances, and no layout with the straps was routed in detail.
+The hot-spot table above still shows the grid before this change.
