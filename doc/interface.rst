@@ -537,9 +537,9 @@ BIST_CTRL.START
    Writing 1 starts BIST unless ENABLE is 1 or BIST is busy, in which case it is refused.
    Starting BIST clears BIST_DONE, BIST_FAIL and BIST_RESULT and sets BIST_BUSY.
    When the test ends, BIST_BUSY falls, BIST_DONE is set, and BIST_FAIL is the OR of BIST_RESULT.
-   The test takes exactly 2,560 core_clk cycles, one for each access of March C- on 256 words.
-   BIST_BUSY is set at the core's action of the START write, edge s, and the test ends at edge s + 2,560, where BIST_BUSY falls and BIST_DONE rises.
-   A STATUS read whose action is at edge s + k therefore sees BIST_BUSY = 1 and BIST_DONE = 0 for k from 1 to 2,560, and BIST_BUSY = 0 and BIST_DONE = 1 for k of 2,561 and more.
+   The test takes exactly 2,563 core_clk cycles: one access in each of 2,560 cycles, for the ten accesses of March C- on each of 256 words, and three more edges in which the read data of the last access is compared and its result recorded.
+   BIST_BUSY is set at the core's action of the START write, edge s, and the test ends at edge s + 2,563, where BIST_BUSY falls and BIST_DONE rises.
+   A STATUS read whose action is at edge s + k therefore sees BIST_BUSY = 1 and BIST_DONE = 0 for k from 1 to 2,563, and BIST_BUSY = 0 and BIST_DONE = 1 for k of 2,564 and more.
    Flits pass without injection while BIST runs, and BIST leaves the contents of every macro undefined.
 
 STATUS

@@ -241,3 +241,12 @@ The figures after are from ``signoff run signoff/einj.toml --only bench`` on the
 
 Coverage and mutants stay unmeasured on the committed testbench until the BIST length of the RTL and the specification agree.
 As a measure of the testbench alone, the same command on a scratch copy of this commit with the model's BIST length set to the RTL's 2,563 cycles gave 100% of lines and 97.97% of branches, and caught 30 of 30 and 20 of 20 mutants.
+
+BIST length settled
+-------------------
+
+The exact bracket showed the RTL's test ending at edge s + 2,563, three edges after the 2,560 that the specification had been given from the access count alone.
+The three edges are the compare of the last read: its read data, the registered mismatch and the recorded result.
+The specification now counts them (Ports and registers, BIST_CTRL.START: 2,563 cycles, busy at s + 2,563 and done from s + 2,564), the model's BIST_CYCLES is 2,563, and the two rows of tb/pending were removed.
+``signoff run signoff/einj.toml --only bench`` then passed 15 of 15 items, with bench_latency_cycles 9 and bench_egress_bytes_per_cycle 128.
+A model of 2,562 or 2,564 cycles fails the bracket, as the record above shows for the neighbours of 2,563.
