@@ -122,6 +122,8 @@ Layer     Width    Pitch        Offset    Use
 M1, M2    0.018    rows         rails     cell supply pins
 M5        0.120    5.4          0.300     over the cells
 M5        0.120    2.7          0.300     over the SRAMs, to their M4 pins
+M5        0.120    pairs        halo      beside each macro's halo
+M5        0.120    5.4, VDD     2.700     rows 0 to 8 under the south pins
 M6        0.288    5.4          1.857     over the whole core
 M7        0.544    10.8         1.000     over the whole core
 M8        2.000    6.0          0.500     mesh under the bumps
@@ -133,6 +135,16 @@ Because the via arrays that the grid generator places above M6 break the cut spa
 rules, the M6 to M7 and M7 to M8 connections use a cut pitch of 0.078 um and the M8
 to M9 connection one of 0.114 um. The M5 straps end at the core's south edge, 4.32 um
 above the pins, because the pins take every third M5 track.
+
+Two additions (flow/pdn_edges.tcl, after the grid) find their place by query. A VDD and
+VSS pair stands just outside each vertical edge of every macro's halo, where the rows
+end and the core straps inside the halo are cut, so that the rail ends there have a
+via stack within reach. Over the bottom rows of the lane band, which hold the input
+buffers at their pins and the first and last data stages, a VDD strap stands midway
+between the core pairs, across the span of the south pins and up to the lowest M6
+strap. It halves the rail reach where the power density is highest, and it takes
+fewer M5 tracks from the pins' escape than a pair would (record IR hot spots at 1.25
+times the workload).
 
 The specification allows 18.9 mV of static drop per rail (3% of 0.63 V) at 1.25
 times the power-virus power, about 127 mW, or 201 mA per rail. The drop is shared
