@@ -4,13 +4,34 @@ set core [$block getCoreArea]
 # input buffers back to their pins
 # global placement pulls each input buffer toward its loads, up to 90 um from the pin, and the
 # outside driver then sees that whole route as one capacitance at the pin of the Liberty view.
-# each buffer is moved to the core edge under its pin before repair and legalization, and its
+# each buffer is moved under its pin, near the core edge, before repair and legalization, and its
 # port net is kept from buffering; where timing-driven placement has made the buffer into two
 # inverters, the first inverter is moved
 set clock_ports {}
 foreach clock [all_clocks] {
     lappend clock_ports {*}[lmap port [get_property $clock sources] { get_full_name $port }]
 }
+
+# pin order along each edge
+set order [dict create]
+foreach bterm [$block getBTerms] {
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    dict lappend order [expr {[$pin yMax] <= [$core yMin] ? "south" : "north"}] [list [$pin xMin] [$bterm getName]]
+}
+set index [dict create]
+dict for {edge pins} $order {
+    set position 0
+    foreach pin [lsort -integer -index 0 $pins] {
+        dict set index [lindex $pin 1] $position
+        incr position
+    }
+}
+
+# Neighbouring pins get their buffers in successive rows, eight rows deep, which keeps
+# them under the VDD straps over the port rows. Packed into the first three rows, they and
+# the repair buffers on their nets drew about seven times the power of the rows above.
+set port_rows 8
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set moved 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -24,10 +45,11 @@ foreach bterm [$block getBTerms] {
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
     set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set offset [expr {([dict get $index [$bterm getName]] % $port_rows) * $row_height}]
     if {[$pin yMax] <= [$core yMin]} {
-        set y [$core yMin]
+        set y [expr {[$core yMin] + $offset}]
     } else {
-        set y [expr {[$core yMax] - [$master getHeight]}]
+        set y [expr {[$core yMax] - [$master getHeight] - $offset}]
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
