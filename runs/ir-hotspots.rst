@@ -232,3 +232,107 @@ Not done
 
 No workload figure exists on a layout with the port buffers at their pins, because no power table names its instances, and no layout with the straps was routed in detail.
 The hot-spot table above still shows the grid before this change.
+
+Bottom rows on both rails
+-------------------------
+
+The run of ``make ir`` on the final layout of commit 8159d62, which has the input buffers at their pins but not the VDD straps over the port rows, put all three worst spots of each rail in the bottom rows of the lane band:
+
+::
+
+   ir workload VDD: worst drop 11.91 mV (1.89%) at (192.8, 4.6), input761, limit 18.90 mV, pass
+   ir workload VSS: worst drop 10.02 mV (1.59%) at (192.3, 4.9), rebuffer17943, limit 18.90 mV, pass
+   ir workload VSS hot spot 2: 9.95 mV at (112.6, 4.9) in the lane band, load_slew17697
+
+On that layout the input buffers fill rows 0 to 2 (362, 368 and 223 of the 1,026 south buffers), and with the repair buffers on their nets those rows draw 0.63 to 0.80 mW each at the workload power, against about 0.1 mW in every row from 5 up.
+Of the 2.2 mW in rows 0 to 2, the input buffers take 0.89 mW, the rebuffer and load_slew cells 1.13 mW.
+The VDD straps over the port rows shorten the VDD rail reach only, so the VSS rail there still carries the full density.
+
+``flow/port_buffers.tcl`` now places the buffers of neighbouring pins in successive rows, by pin index along the edge, over eight rows (2.16 um, below the top of the VDD straps).
+Each buffer keeps the x of its pin, so the port net grows by at most 1.9 um.
+A VSS strap beside each VDD strap was not taken again, because it raised the overflow to 2294 (see above).
+
+Drop before and after
+~~~~~~~~~~~~~~~~~~~~~
+
+The layout is the final database of commit 8159d62 with its grid rebuilt from ``flow/pdn.tcl`` and ``flow/pdn_edges.tcl``, read as a database, in the workload case at 1.25 times (``IR_POWER`` the sign-off's power table of that layout).
+For the spread, the zero-power filler and decap cells were removed, the new hook moved the 1,096 input buffers, and ``detailed_placement`` legalized them (maximum displacement 2.8 um).
+The filler rows were taken out of the power table, since the script fails on rows for absent instances.
+Figures are the 2 um bins at the spots of the ``make ir`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail, spot (um)
+     - Grid of 8159d62 (mV)
+     - With the VDD straps (mV)
+     - VDD straps and spread (mV)
+   * - VDD, (192.8, 4.6)
+     - 10.77
+     - 6.85
+     - 5.50
+   * - VDD, (203.7, 4.6)
+     - 8.69
+     - 5.44
+     - 4.95
+   * - VDD, (161.0, 4.6)
+     - 8.72
+     - 5.78
+     - 5.78
+   * - VDD, worst of the rail
+     - 10.77 at (192.8, 4.6)
+     - 6.86 at (191.9, 4.6)
+     - 5.78 at (161.9, 5.1)
+   * - VSS, (192.3, 4.9)
+     - 8.96
+     - 8.96
+     - 6.61
+   * - VSS, (112.6, 4.9)
+     - 8.91
+     - 8.91
+     - 8.54
+   * - VSS, (203.7, 4.9)
+     - 7.83
+     - 7.83
+     - 6.54
+   * - VSS, worst of the rail
+     - 8.96 at (192.8, 4.9)
+     - 8.96 at (192.8, 4.9)
+     - 8.55 at (111.5, 4.9)
+
+The database reads about 1 mV below the DEF of the ``make ir`` run, as noted under Layout read.
+The VSS spot at (112.6, 4.9) barely moves, because it lies under rebuffer and load_slew cells (rebuffer17961 is now the worst instance), and the trial moves only the input buffers.
+
+Routing cost
+~~~~~~~~~~~~
+
+``flow/congestion.tcl`` on the placed database of the same layout, with the grid rebuilt including the VDD straps, before and after the spread (1,085 buffers moved, legalized with a maximum displacement of 0.9 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - global route overflow, total
+     - 1789
+     - 1734
+   * - overflow in the bottom rows (router markers, y below 7 um)
+     - 245
+     - 215
+   * - M6 overflow at the center crossing
+     - 239
+     - 209
+   * - south pins whose M5 track ends at a strap in the core
+     - 191
+     - 191
+
+The grid is the same in both columns, so the pin count does not change.
+
+Not done
+~~~~~~~~
+
+The change has not been through the flow.
+The repair buffers are placed after the hook, so in the flow they can follow the spread buffers up, which the trial does not show, and the VSS spot at (112.6, 4.9) is open until that run.
+``make check-views``, timing and detailed routing were not run on the trial, so the Liberty view agreement with the longer port nets is unchecked.
+No VSS strap at another position and no M4 or M6 addition was tried.
