@@ -336,3 +336,70 @@ The change has not been through the flow.
 The repair buffers are placed after the hook, so in the flow they can follow the spread buffers up, which the trial does not show, and the VSS spot at (112.6, 4.9) is open until that run.
 ``make check-views``, timing and detailed routing were not run on the trial, so the Liberty view agreement with the longer port nets is unchecked.
 No VSS strap at another position and no M4 or M6 addition was tried.
+
+Release layout
+--------------
+
+The whole flow was run twice with the port buffers at their pins: once at commit 8159d62, with the macro-edge pairs but neither bottom-row fix, and once at commit 46cbf9e, with the VDD straps over the bottom rows and the input buffers staggered over eight rows.
+Each layout went through a whole sign-off run, and ``make ir`` read each with the power table of its own run, so these figures need no grid rebuild (workload case, 1.25 times, 2 um bins of the map).
+On the layout of 8159d62 the three worst spots of the workload case were all in the bottom rows of the lane band, under the input buffers, the repair buffers on their nets and the first and last data stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rank
+     - Place (um), rail
+     - 8159d62 (mV)
+     - 46cbf9e (mV)
+     - Fix
+   * - 1
+     - (192.8, 4.6), VDD
+     - 11.91
+     - 5.49
+     - VDD straps over rows 0 to 8, input buffers staggered
+   * - 2
+     - (192.3, 4.9), VSS
+     - 10.02
+     - 6.80
+     - input buffers staggered
+   * - 3
+     - (112.6, 4.9), VSS, and (203.7, 4.6), VDD, equal
+     - 9.95 and 9.95
+     - 6.48 and 3.89
+     - input buffers staggered, and VDD straps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 8159d62
+     - 46cbf9e
+   * - worst drop, VDD, workload case
+     - 11.91 mV at (192.8, 4.6)
+     - 5.91 mV at (189.1, 5.7)
+   * - worst drop, VSS, workload case
+     - 10.02 mV at (192.3, 4.9)
+     - 8.22 mV at (139.5, 5.4)
+   * - worst drop, VDD and VSS, regional case
+     - 14.49 and 12.46 mV
+     - 14.19 and 12.12 mV
+   * - setup slack at SS, hold slack at FF (sign-off)
+     - +89.1 ps, +9.0 ps
+     - +41.4 ps, +9.7 ps
+   * - global route overflow, total
+     - 3108
+     - 3208
+   * - detailed route violations
+     - 0
+     - 0
+
+The new worst VSS spot at (139.5, 5.4) read 5.57 mV on the earlier layout and lies under load_slew cells that the repair placed there after the stagger.
+It is within the limit with 10.7 mV to spare and was not treated further.
+Timing stayed closed in every mode and corner on both layouts, but the setup slack at SS fell by 47.7 ps, and the placed count rose from 60,867 to 65,245 cells, most of it hold buffers (record Fourth whole sign-off run).
+
+.. image:: ir-bottom-before-vdd.png
+.. image:: ir-release-vdd.png
+.. image:: ir-bottom-before-vss.png
+.. image:: ir-release-vss.png
+
+The pictures show the workload case at 1.25 times on VDD, before and after, then on VSS, before and after.

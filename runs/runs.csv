@@ -11,3 +11,6 @@ clock-slew,4ef35f4,GDS and whole sign-off (PASS),+66.3,0,+11.1,0,0,63193,9454,si
 placement (CI build),c95ee90,detailed placement,-16.4,-29.2,,,,,,
 clean-rebuild,903cf0d,GDS and whole sign-off (PASS),+66.3,0,+11.1,0,0,63193,9454,clean-rebuild.rst
 clock-trunks,1876a4a,detailed route (tree and routing from the signed-off placement),+48.7,0,+2.3 (FF),4740 (global route),0,62790,,clock-slew.rst
+code-and-tree,8159d62,GDS and whole sign-off (FAIL: record only),+89.1,0,+9.0,3108 (global route),0,60867,,signoff-4.rst
+port-row-straps,a397fca,GDS,+39.7 (flow report),0,+8.3 (FF),,0,62880,,ir-hotspots.rst
+release-candidate,46cbf9e,GDS and whole sign-off (PASS),+41.4,0,+9.7,3208 (global route),0,65245,9577,signoff-4.rst
