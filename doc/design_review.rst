@@ -5,8 +5,9 @@ Design review
 The plan was reviewed against the requirements before design work began, by reading concrete cases through it and recomputing its budgets.
 Rows R1 to R9 are serious findings and L1 to L7 lesser ones.
 A second reading of the revised plan gave rows S1 to S5 and X1.
+A reading of the signed-off layout before hand-off gave rows C1 to C5, worked cases on the revised check code gave K1 to K4, and the hand-off views gave H1 and H2.
 Each row gives the failing case, the fix now in the Itaugua-EINJ specification or in Ports and registers, and the testbench run (+test=NAME) or the record in runs/ that covers it.
-The state column says whether the covering test or run has passed, on the layout built at RTL freeze.
+The state column says whether the covering test or run has passed, on the release layout (record Release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +151,69 @@ The state column says whether the covering test or run has passed, on the layout
      - XBAR_SOURCES is limited to 2 or 4.
      - +test=lanes at the chosen value 4.
      - closed: XBAR_SOURCES is 4
+   * - C1
+     - A PCIe 6.0 receiver decodes the FEC and checks the CRC of the link's own code, but the engine patched flits with the ECMA-182 CRC and a Reed-Solomon code of the project's own, so a mode 2 flit showed an error in every group and mode 3 was not silent.
+     - serious
+     - The check code is that of PCI Express Base Specification, Revision 6.3, sections 4.2.3.4.2.3 (CRC Bytes in Flit) and 4.2.3.4.2.4 (ECC Bytes in Flit), generated into the package from its definitions. The CRC reading is stated and listed as not compared with Appendix K.
+     - The generator's self-check, the unit bench, and +test=modes with the receiver's decode on every egress flit (record Check delta unit alone, record Bench strictness).
+     - closed: the generator's self-check, the unit bench and +test=modes pass, and so does the whole sign-off
+   * - C2
+     - The trunks of the gated subtrees carried up to 90.6 ps at SS against the flow's 60 ps clock-path limit, and the mode files left the limit out, so no check failed.
+     - lesser
+     - The trunk is broken into buffered pieces of at most 50 um, its buffers are sized up where the estimated net is over 36 ps, and the tree is built to 45 ps. The 60 ps limit on clock paths is in every mode file.
+     - The clock slew script on every clock-tree pin at SS, TT and FF in every mode, and the sign-off's slew check with the limit in every mode file (record Clock slew at the slow corner).
+     - closed: the clock slew script passes on every clock-tree pin at SS, TT and FF in every mode
+   * - C3
+     - The workload printed the latency from a parameter, so no run measured it.
+     - lesser
+     - Every run counts core_clk edges from the sampled rx_flit_start to the sampled tx_flit_start of each flit, prints the largest and fails on any flit that differs or exceeds 9.
+     - Every testbench run that passes flits (record Bench strictness).
+     - closed: bench_latency_cycles 9, measured in every run
+   * - C4
+     - The bench checked the BIST length only as at least 2,560 cycles, allowed a repeated access after a core reset in a window wider than the specification, and checked BIST results only in the planted-fault runs.
+     - lesser
+     - The specification states the BIST length and the repeat rule exactly, and the bench holds every BIST run to them.
+     - +test=bist, +test=bist_fault, +test=reset_timing (record Bench strictness).
+     - closed: the BIST runs bracket the end of the test to one edge, and reset_timing sweeps the repeat
+   * - C5
+     - The sign-off judged the scan ports against 0.2667 ns in shift mode too, where the SDC gives them 3.0 ns, and the integration notes listed Liberty at SS and FF only.
+     - lesser
+     - Shift mode has its own scan port entry at 3.0 ns, and the notes list every view that make views writes.
+     - Sign-off timing in shift mode.
+     - closed: sign-off slack passes in shift mode, and the notes list SS, TT and FF
+   * - K1
+     - The specification stated the CRC's move between halves as x^128 without saying which half the column matrices refer to; read from half 0, a mask in half 1 gives a wrong CRC delta.
+     - moderate
+     - The column matrices refer to half 1 positions, and the half 0 matrices move group g to (g + 1) mod 3, scale the check byte by alpha^42 or alpha^43 and multiply the CRC by x^128 mod g(x).
+     - The generator's random-mask check of the decomposition on both halves, and +test=lanes at x8.
+     - closed: the decomposition check passes 400 of 400 masks, and +test=lanes passes
+   * - K2
+     - The mode table's effects fail for some masks: a mask on dropped bytes only changes nothing in modes 2 and 3, and a mask of bytes 0 to 249 that is a multiple of g(x) leaves the CRC passing in mode 2.
+     - minor
+     - The table states both exceptions.
+     - +test=modes, with masks on dropped bytes only and the CRC outcome checked against the mask's own CRC.
+     - closed: +test=modes passes
+   * - K3
+     - The receiver's decode was stated for a single data byte error only, so an error in a check byte or two errors in one group had no stated outcome.
+     - minor
+     - Ports and registers states the receiver's action for one syndrome zero, for an offset out of range, and for two or more errors in a group.
+     - +test=modes, with masks on the check and parity bytes in mode 1.
+     - closed: +test=modes passes
+   * - K4
+     - The bit order inside a CRC byte is a third choice of the CRC reading, which the open list left out.
+     - minor
+     - The specification, the integration notes and the README list all three choices as not compared with Appendix K.
+     - None: no copy of Appendix K is available.
+     - open: not compared
+   * - H1
+     - The IR script at 1.25 times spread an estimated 80 mW of logic over the cells by area, so hot spots could be found in the wrong places.
+     - lesser
+     - The script's main case takes each instance's power of the power-virus workload from the sign-off's power table, times 1.25, with the regional estimate kept beside it. The three worst spots, all in the bottom rows of the lane band, are cleared by straps found by query.
+     - make ir on the release layout (record IR hot spots at 1.25 times the workload).
+     - closed: both rails within 18.9 mV in both cases
+   * - H2
+     - A chip top that read the Liberty views gave port slack 15 to 31 ps below the flat layout's.
+     - lesser
+     - Each view is written with the reference register's arrival beside it, the input buffers stand at their pins, and the remaining transmit difference is shown to be the flat run's reconvergence credit, which the chip does not get.
+     - make check-views at SS and FF (record Liberty views against the flat layout).
+     - closed: every port group within 5 ps of the flat slack less its credit

@@ -7,8 +7,8 @@ The exerciser chip places two of them, one for each direction of the x16 link.
 Each engine sits with its south edge against the PHY strip, receives the PHY's receive bus and drives the PHY's transmit bus.
 The behavior at the ports is specified in Ports and registers, and the floorplan in Floorplan and power grid.
 
-Unless a row names another run, the figures below come from the signed-off layout of commit 4ef35f4, whose final DEF the clean rebuild reproduced (record Clean rebuild).
-``make check-views VIEW_CORNERS="slow typical fast"`` on that layout gave the insertion delays and port slack, and the third whole sign-off run (record Third whole sign-off run) and ``make ir`` on the same layout gave power and drop.
+Unless a row names another run, the figures below come from the release layout, built from commit 46cbf9e and rebuilt from a clean checkout for release 1.0 (record Release 1.0).
+``make views`` and ``make check-views`` on that layout gave the insertion delays and port slack, and the fourth whole sign-off run (record Fourth whole sign-off run) and ``make ir`` on the same layout gave power and drop.
 
 Hand-off views
 ==============
@@ -37,8 +37,8 @@ Hand-off views
      - the clock arrival that the port budgets count from, for each clock at that corner (section Clock insertion delay)
    * - einj_pins.csv
      - the pin table: name, direction, edge, layer, center (um) and index along the edge
-   * - IR maps
-     - for each rail (VDD, VSS), a PNG map and a CSV table of the static drop at 1.25 times the power-virus power
+   * - einj_ir_vdd.png, einj_ir_vss.png, einj_ir_vdd.csv, einj_ir_vss.csv
+     - the IR maps: for each rail, a picture and a table (x_um, y_um, drop_mv in 2 um bins) of the static drop at 1.25 times the power-virus workload's power of each instance, with the macros at the specification's estimates
 
 Each Liberty view is written in a session with only its own corner loaded, because with several corners loaded the fast view takes the slow corner's clock-to-output delay.
 The views are written from the functional constraints without their set_driving_cell lines, so that no arc counts the driver of the clock ports.
@@ -114,37 +114,37 @@ A chip that clocks the block otherwise adds its own early and late arrival at th
      - Of which at the root, early and late
    * - core_clk
      - SS
-     - 314.1 ps
-     - 370.1 ps
-     - 3.7 and 5.3 ps
+     - 351.6 ps
+     - 412.3 ps
+     - 10.6 and 13.1 ps
    * - core_clk
      - TT
-     - 221.1 ps
-     - 261.9 ps
-     - 2.5 and 3.6 ps
+     - 248.7 ps
+     - 288.7 ps
+     - 7.1 and 8.7 ps
    * - core_clk
      - FF
-     - 171.3 ps
-     - 198.8 ps
-     - 2.1 and 2.9 ps
+     - 189.0 ps
+     - 221.6 ps
+     - 5.6 and 6.8 ps
    * - reg_clk
      - SS
-     - 78.2 ps
-     - 92.0 ps
-     - 6.0 and 7.4 ps
+     - 75.9 ps
+     - 89.0 ps
+     - 5.5 and 6.7 ps
    * - reg_clk
      - TT
-     - 55.4 ps
-     - 64.9 ps
-     - 4.0 and 4.9 ps
+     - 53.7 ps
+     - 62.8 ps
+     - 3.6 and 4.5 ps
    * - reg_clk
      - FF
-     - 42.5 ps
-     - 49.5 ps
-     - 3.1 and 3.7 ps
+     - 41.0 ps
+     - 47.9 ps
+     - 2.8 and 3.4 ps
 
-The views' min_clock_tree_path and max_clock_tree_path on each clock pin span the whole register tree (310.9 and 381.9 ps for core_clk at SS, at the slew of the BUFx4), so they are not the budgets' reference.
-The port registers lie within 35.6 ps of the mean at SS (sign-off clocks, third whole sign-off run).
+The views' min_clock_tree_path and max_clock_tree_path on each clock pin span the whole register tree, so they are not the budgets' reference.
+The port registers lie within 41.5 ps of the mean at SS (sign-off clocks, fourth whole sign-off run).
 
 Port budgets
 ============
@@ -178,11 +178,10 @@ Port budgets
 Every input is budgeted for a BUFx4 driver and every output for a 2 fF load.
 The PHY budgets assume that the PHY is the adjacent neighbor, clocked by core_clk within the chip's skew of the block's mean arrival.
 
-Timed in a chip top by the Liberty views, with these budgets moved by the reference register's arrival on each side, the worst slack at the register ports and the receive hold agree with the flat run within 0.5 ps at SS, TT and FF.
-The receive setup of this layout is 14.9 ps (SS) and 8.8 ps (FF) below the flat run's, because its input buffers lie up to 90 um from their pins and the view gives that whole route as one capacitance at the pin.
-The flow now places every input buffer at its pin, and a layout built so agreed within 0.1 ps at the receive ports (record Liberty views against the flat layout, section Reference insertion, input buffers and reconvergence).
-The transmit slack in the chip is below the flat run's by the flat run's clock reconvergence credit: 11.7 ps for setup and 18.7 ps for hold at SS, 11.3 and 6.1 ps at FF.
-That credit is for the part of the tree that a transmit register shares inside the block with the reference register, which the PHY's flops do not share, so the Liberty figure is the one that the chip must meet.
+Timed in a chip top by the Liberty views, with these budgets moved by the reference register's arrival on each side, the worst slack of every port group agrees with the flat run within 1.2 ps at SS and FF once the flat run's clock reconvergence credit is taken out.
+That credit is 6.7 ps for setup and hold of the transmit ports at SS, and 12.7 and 8.3 ps at FF, and no other group has any.
+It is for the part of the tree that a transmit register shares inside the block with the reference register, which the PHY's flops do not share, so the Liberty figure is the one that the chip must meet: 41.3 ps of setup and 60.2 ps of hold slack at SS, and 219.9 and 21.8 ps at FF (record Liberty views against the flat layout).
+Every input has a buffer at its pin, so the view's pin capacitance is that of one short net.
 
 Power and IR drop
 =================
@@ -195,28 +194,31 @@ Power and IR drop
      - Value
      - Run
    * - power of the virus workload at SS
-     - 73.92 mW, 117 mA per rail at 0.63 V
-     - sign-off power, third whole sign-off run
+     - 74.71 mW, 119 mA per rail at 0.63 V
+     - sign-off power, fourth whole sign-off run
+   * - workload power at 1.25 times, macros at the estimates
+     - 51.8 mW, 82.3 mA per rail
+     - ``make ir``, workload case
    * - regional virus estimate at 1.25 times
      - 127.0 mW, 201.6 mA per rail
+     - ``make ir``, regional case
+   * - worst static drop at 1.25 times, workload case
+     - 5.91 mV (0.94%) on VDD, 8.22 mV (1.31%) on VSS
      - ``make ir``
-   * - of which the ten SRAMs (estimate)
-     - 21.6 mW at 1.0 times
-     - specification's figures of 2.5 and 0.8 mW a macro
-   * - worst static drop at 1.25 times, VDD
-     - 12.83 mV (2.04%)
-     - ``make ir``, regional estimate
-   * - worst static drop at 1.25 times, VSS
-     - 13.47 mV (2.14%)
-     - ``make ir``, regional estimate
+   * - worst static drop at 1.25 times, regional case
+     - 14.19 mV (2.25%) on VDD, 12.12 mV (1.92%) on VSS
+     - ``make ir``
    * - worst static drop at 1.0 times
-     - 7.65 mV on VDD, 7.15 mV on VSS
-     - sign-off ir, third whole sign-off run
+     - 7.31 mV on VDD, 6.81 mV on VSS
+     - sign-off ir, fourth whole sign-off run
+
+The sign-off's power adds the macro estimates to the macros' own Liberty power, while the IR script replaces that power with the estimates, so the workload case is the lower figure.
+The regional case spreads 80 mW of logic by cell area and is kept as a bound above the workload.
 
 M8 and M9 carry the block's power mesh, and the chip feeds it from bumps at a 50 um pitch placed over the block, VDD and VSS alternating in a checkerboard.
 Signals route on M1 to M7, and the chip routes no signal over the block.
 The block's share of the static drop is 3% per rail (18.9 mV at 0.63 V) at 1.25 times the virus power, counted from the bumps.
-The block uses 13.47 mV of it, so 5.4 mV of the block's share is unused.
+The block uses at most 8.22 mV of it in the workload case and 14.19 mV in the regional case, so at least 4.7 mV of the block's share is unused.
 The drop of the package, the bumps and anything above them is outside this share and must be budgeted by the chip.
 The IR maps in the views show where the drop lies, and the IR record of the block lists its three worst hot spots.
 
@@ -237,18 +239,19 @@ Memory BIST
 The ten macros are tested by March C- through the register port.
 The host clears INJ_CTRL.ENABLE, writes 1 to BIST_CTRL.START, and polls STATUS until BIST_BUSY is 0 and BIST_DONE is 1.
 BIST_FAIL then tells whether any macro failed, and BIST_RESULT names the failing macros.
-A run makes 2,560 accesses at core_clk, so it takes a few microseconds.
+A run makes 2,560 accesses at core_clk and ends 2,563 cycles after its start, about 2.3 us.
 Flits keep passing without injection during the run.
 BIST leaves the masks, the program and the log undefined, so the host loads the masks and the program again before it enables injection.
 
 Known limits
 ============
 
-* The CRC reading (the byte order of the message and the placement of the remainder in bytes 242 to 249) follows Ports and registers, section Check code, and has not been compared with the generator matrix in Appendix K of PCI Express Base Specification, Revision 6.3.
+* The CRC reading makes three choices (byte 0 as the highest power of the message, the remainder placed from its highest coefficient down in bytes 242 to 249, and bit k of each byte as the coefficient of alpha^k), which follow Ports and registers, section Check code, and have not been compared with the generator matrix in Appendix K of PCI Express Base Specification, Revision 6.3. A confirmed reading changes the generated package only.
 * The SRAM timing views are typical only and carry a 10% derate at every corner, so every timing figure that passes through a macro is an estimate.
 * The macro power figures are the specification's estimates, so the power and IR figures are estimates too.
-* The block has 63,193 placed logic cells (third whole sign-off run), 26% over the specification's estimate of about 50,000, mostly hold buffers on scan hops.
-* The Liberty views time the ports up to 30.6 ps more pessimistically than the flat layout, as stated under Port budgets.
+* The block has 65,245 placed logic cells (fourth whole sign-off run), 30% over the specification's estimate of about 50,000, mostly hold buffers on scan hops and data paths.
+* The sign-off's flat port check credits the transmit ports with clock reconvergence on the block's own tree, up to 12.7 ps, which the chip does not get, as stated under Port budgets.
+* The clock tree's worst pin at SS is 58.8 ps against the limit of 60 ps.
 * The latency is 9 cycles, equal to the limit, with no spare.
 * Link widths are x16 and x8, normal and reversed. x4 is not supported.
 * The log holds 256 entries. Later injections are counted but not logged.

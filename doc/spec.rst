@@ -399,11 +399,11 @@ SRAM read stage
    With 80 ps of skew and 27 ps of uncertainty, 888.9 - 240 - 80 - 27 = 541.9 ps remain, and flop setup and the 5% derate on the logic leave about 480 ps for the XOR and the column partials.
 
 Cells
-   The units sum to 43,587 cells after synthesis at RTL freeze, against the plan's 43,000.
+   The units sum to 43,587 cells after synthesis at RTL freeze, against the plan's 43,000, and to 42,907 with the PCI Express 6.3 check code.
    The plan allowed about 11,500 for the clock tree and repair, most of them hold buffers on the 1,188 SRAM inputs.
-   The routed layout has 63,193 logic cells instead: the flow added about 19,800, of which 7,536 are hold buffers on scan inputs, 3,458 on data inputs and only 39 on SRAM inputs, 4,958 are repeaters and repair, 1,938 port buffers, 1,293 the clock tree and 569 the scan enable tree.
+   The release layout has 65,245 logic cells instead (fourth whole sign-off run): the flow added about 22,500, of which 8,028 are hold buffers on scan inputs, 5,540 on data inputs and only 64 on SRAM inputs, 4,947 are repeaters and repair, 1,885 port buffers, 1,339 the clock tree and 684 the scan enable tree (buffer census of that layout).
    The SRAM inputs need few hold buffers because the SRAM clock pins sit at register depth on the tree, and the scan hops need many because the chains are stitched by location, so that neighbouring flops share a leaf.
-   The placed count lies 26% over the estimate of about 50,000, with XBAR_SOURCES at its least value of 4.
+   The placed count lies 30% over the estimate of about 50,000, with XBAR_SOURCES at its least value of 4.
 
 Threshold voltage
    At most 35% of the cells are SLVT.

@@ -202,6 +202,7 @@ The synthesis tool's layout estimate meets the clock with 2 ps to spare (0 ps fo
 The unit is 569 cells smaller, most of it in the columns.
 
 Verilator's lint with -Wall reports only unused package constants on the unit, 13 against 14 with the old package (the kit's clock gate cell was given a behavioral model for the lint).
-The unit's own bench (tests/check_delta_tb.sv) still computes the old code from the removed constants CRC_POLY, RS_GEN_1, RS_GEN_0 and FIELD_POLY, so it no longer compiles and needs its reference rewritten.
-A copy of it outside the repository with the new code's reference (the CRC by a shift register of g(x) over GF(2^8), the FEC by Horner's rule) passed 480 of 480 patched flits in Verilator, and failed 152 with one operand of column 0 changed in a copy of the package.
-The whole design was not synthesized or simulated with the new package, and the top-level testbench's model of the new code is not part of this run.
+The unit's own bench (tests/check_delta_tb.sv) now computes the new code from scratch (the CRC by a shift register of g(x) over GF(2^8), the FEC by Horner's rule) and passed 480 of 480 patched flits in Verilator; a copy of the package with one operand of column 0 changed failed 152 of them.
+
+In the whole flow with the new package, synthesis gave 42,907 cells against 43,587 with the old code, and the release layout has 65,245 placed logic cells (record Fourth whole sign-off run), where the third whole sign-off run had 63,193.
+The check delta shrank, but the flow's hold buffers grew more, as that record explains.

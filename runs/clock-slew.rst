@@ -204,3 +204,11 @@ Global routing overflow rose from 2,487 to 4,740 before detailed routing, which 
 The tree builder placed the stage gates farther from their shared enable drivers than before, and 14 enable pins read slew misses of up to 460 ps after the tree, which the repair at global routing cleared.
 The database and its DEF extract differently (53.9 and 56.2 ps on the same pin), and the sign-off reads the DEF, so the margin at SS is 3.8 ps.
 The ECO and final stages, the sign-off command and the other own checks were not run on the trial.
+
+Release layout
+--------------
+
+On the layout of commit 46cbf9e, which passed the fourth whole sign-off run, ``make clock-slew`` read 14,430 pins on 1,465 clock nets in each corner and mode, with the worst at 58.8 ps at SS (clkbuf_2_0_0__012591_/A), 44.3 ps at TT and 38.1 ps at FF, all within 60 ps.
+The margin at SS is 1.2 ps on this layout, less than on the trial, because its placement differs.
+Skew over registers and SRAM clock pins is 66.5 ps at SS, 47.6 ps at TT and 37.2 ps at FF.
+
