@@ -14,3 +14,4 @@ clock-trunks,1876a4a,detailed route (tree and routing from the signed-off placem
 code-and-tree,8159d62,GDS and whole sign-off (FAIL: record only),+89.1,0,+9.0,3108 (global route),0,60867,,signoff-4.rst
 port-row-straps,a397fca,GDS,+39.7 (flow report),0,+8.3 (FF),,0,62880,,ir-hotspots.rst
 release-candidate,46cbf9e,GDS and whole sign-off (PASS),+41.4,0,+9.7,3208 (global route),0,65245,9577,signoff-4.rst
+release-1.0,d809628,clean rebuild: GDS, views and whole sign-off (PASS), release run (PASS),+41.4,0,+9.7,3208 (global route),0,65245,9577,release.rst
