@@ -590,7 +590,7 @@ Requests that meet
    * - counter clear and increment in the same cycle
      - the clear wins and the counter reads 0
    * - counter or STATUS read against traffic
-     - the value is that at the core's action. Seen from the pins of a chip, which increments fall before it is free for those between the rise of csr_req and the rise of csr_ack, because the synchronizer can add an edge.
+     - the value is that at the core's action. At the pins of a chip the synchronizer can add an edge, so an increment that falls between the rise of csr_req and the rise of csr_ack may or may not be counted in the value read.
    * - ENABLE written 0 to 1, and the first injected flit
      - A flit decided before the core's action is not injected. Every flit decided after csr_ack rises is decided by the program from entry 0. A flit decided between the two is free to pass without injection, leaving the program alone, or to be decided by the program. Once one flit has been decided by the program, every later one is.
    * - ENABLE written 1 to 0, and flits in flight
