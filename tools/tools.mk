@@ -17,8 +17,15 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	BUILD_DIR=$(BUILD_DIR) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) \
 	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
 	CTS_ARGS="$(CTS_ARGS)"
+
+# cells that the repairs never choose; the hold repairs free the delay cells of HOLD_CELLS
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# hold repair pads no endpoint that meets the margin, which already covers the estimate's error
+HOLD_REPAIR_ARGS = -hold_missed_only
 
 # the tree builder's own bounds: skew with its reserve for routing and slew at the register pins (ps),
 # the span of a leaf cluster (um), which keeps the clock gates' pins within the slew limit too, and the
