@@ -10,12 +10,14 @@ RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(wi
 endif
 
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/asap7/einj/base
+HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+HOLD_CELLS := $(shell sed -n 's/^export HOLD_CELLS *= *//p' flow/config.mk)
 SDC_FILES = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_edges.tcl
 PLACE_SCRIPTS = flow/config.mk flow/scan_stitch.tcl flow/export.tcl flow/port_buffers.tcl
-CTS_SCRIPTS = flow/config.mk tools/tools.mk flow/cts_before.tcl flow/cts_after.tcl
-ROUTE_SCRIPTS = flow/config.mk tools/tools.mk flow/fastroute.tcl
-ECO_SCRIPTS = flow/libraries.tcl flow/eco.tcl
+CTS_SCRIPTS = flow/config.mk tools/tools.mk flow/cts_before.tcl flow/cts_after.tcl flow/scan_order.tcl
+ROUTE_SCRIPTS = flow/config.mk tools/tools.mk flow/fastroute.tcl flow/grt_before.tcl
+ECO_SCRIPTS = flow/config.mk tools/tools.mk flow/libraries.tcl flow/eco.tcl
 FINAL_SCRIPTS = flow/config.mk tools/tools.mk flow/libraries.tcl flow/final.tcl
 VIEW_SCRIPTS = flow/libraries.tcl flow/views.tcl scripts/pin_order.tcl
 
@@ -139,6 +141,7 @@ cts: place
 		$(LAYOUT_FLOW) do-cts && \
 		cp $(ORFS_RESULTS)/4_cts.odb $(BUILD_DIR)/cts.odb && \
 		cp $(ORFS_RESULTS)/4_cts.sdc $(BUILD_DIR)/cts.sdc && \
+		cp $(ORFS_RESULTS)/scan_chains_ordered.txt $(BUILD_DIR)/scan_chains.txt && \
 		$(MAKE) --no-print-directory report-stage STAGE=cts PARASITICS=placement)
 
 # global route with repair and antenna repair, detailed route and filler cells
@@ -154,6 +157,7 @@ eco: route
 	$(call stage,eco,$(BUILD_DIR)/route.stamp $(ECO_SCRIPTS) $(SDC_FILES),\
 		mkdir -p $(BUILD_DIR)/reports && \
 		DESIGN_DB=$(BUILD_DIR)/route.odb DESIGN_OUT=$(BUILD_DIR)/eco.odb REPORT_DIR=$(BUILD_DIR)/reports FLOW_SDC=constraints/einj_flow.sdc \
+			HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
 			$(LAYOUT_SCRIPT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 && grep -E '^eco' $(BUILD_DIR)/eco.log && \
 		$(MAKE) --no-print-directory report-stage STAGE=eco PARASITICS=extraction)
 

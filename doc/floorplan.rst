@@ -194,10 +194,21 @@ down its west half and back up its east half, so a chain starts and ends near th
 north edge. A chain never ends on the first stage of a synchronizer. The stitch
 writes each chain's order to ``scan_chains.txt`` beside the placed database.
 
+Once the clock tree is built, and before any hold repair, each chain keeps its
+registers and its last register but is walked again in order of clock arrival at
+SS, from the latest to the earliest, in bands of 12 ps. Within a band the
+registers of one leaf follow each other and the band snakes along the strip, so
+that the next band starts near where the last one ended. A hop within a leaf meets
+hold by about 20 ps at FF without any cell, and a hop between bands runs towards
+the earlier clock, which adds to that. The stitch by location alone had hops from
+early to late branches of the gated tree, and 8,028 hold buffers on them (record
+Hold repair on release 1.0). The new order is written to ``scan_chains_ordered.txt``
+and becomes the build's chain record.
+
 ============ ================== ===========
 Chains       Clock              Registers
 ============ ================== ===========
-0 to 14      core_clk           753 or 754
+0 to 14      core_clk           759 or 760
 15           reg_clk            89
 ============ ================== ===========
 

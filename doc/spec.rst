@@ -398,6 +398,13 @@ SRAM read stage
    The macro's clock to output is 218 ps at SS (240 ps with the 10% derate), from a typical-only view, so these figures are estimates.
    With 80 ps of skew and 27 ps of uncertainty, 888.9 - 240 - 80 - 27 = 541.9 ps remain, and flop setup and the 5% derate on the logic leave about 480 ps for the XOR and the column partials.
 
+Hold margin
+   Every hold repair of the flow aims at 6 ps of hold slack in its own estimate, on top of the 8 ps of hold uncertainty in the constraints, and adds nothing to an endpoint that meets it.
+   On the release 1.0 layout the flow's extraction read the register and SRAM endpoints within 30 ps of failing at most 5.3 ps above the sign-off's extraction, and the layout tool's timer read at most 0.7 ps above the sign-off's on the same parasitics, so 6 ps covers the largest difference seen.
+   The estimates after the tree and on global routes read at most 5.8 ps and 4.9 ps above the sign-off, and the ECO repairs last on extracted parasitics.
+   The sign-off must therefore read hold of 0 ps or more at FF with the margin fully spent, and typically reads a few picoseconds more.
+   Output ports read up to 10.8 ps above the sign-off but meet hold by over 20 ps without cells.
+
 Cells
    The units sum to 43,587 cells after synthesis at RTL freeze, against the plan's 43,000, and to 42,907 with the PCI Express 6.3 check code.
    The plan allowed about 11,500 for the clock tree and repair, most of them hold buffers on the 1,188 SRAM inputs.

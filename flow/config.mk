@@ -57,7 +57,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export SCAN_CHAINS = 16
 export SCAN_REG_CHAINS = 1
-export HOLD_SLACK_MARGIN = 10
+# hold margin of every repair, which covers the most that the flow's extraction and timer were seen
+# to read above the sign-off's hold slack (the specification's derivation)
+export HOLD_SLACK_MARGIN = 6
+# delay cells of about 12, 19, 26 and 34 ps at FF, which the platform bars with every fractional
+# drive; hold repair alone may use them, so that one cell meets a deficit in place of a chain
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
@@ -69,5 +74,6 @@ export SETUP_SLACK_MARGIN = 0
 
 # global and detailed routing
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_before.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -48,6 +48,13 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "cts: $resized trunk buffer sizes raised, among [join $sizes {, }]"
 
-repair_timing_helper
+# scan hops along the built tree, before hold is repaired
+source $::env(FLOW_DIR)/scan_order.tcl
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_placement
 check_placement -verbose

@@ -9,16 +9,19 @@ read_corner_libraries fast fast
 read_db $::env(DESIGN_DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
+# one file for both corners, read into each, since a single read leaves the fast corner's hold off
 proc extract_wires {name} {
     extract_parasitics -ext_model_file $::rules
     write_spef $::reports/$name.spef
-    read_spef $::reports/$name.spef
+    read_spef -corner slow $::reports/$name.spef
+    read_spef -corner fast $::reports/$name.spef
 }
 
 # the flow's constraints leave scan_en and test_mode free, so that shift and functional
 # paths are judged together
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 extract_wires eco_before
 
@@ -54,7 +57,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 repair_design -verbose
-repair_timing -setup_margin 0 -hold_margin 10 -verbose
+repair_timing -setup -setup_margin 0 -verbose
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED

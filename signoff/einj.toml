@@ -58,7 +58,7 @@ load_ff = 2.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and ordered along the clock tree"
 
 # the bumps, 16 um footprints at a 50 um pitch in a checkerboard, feed the M9 mesh; each point is
 # a crossing of the rail's M8 and M9 straps under a footprint
