@@ -72,7 +72,7 @@ The state column says whether the covering test or run has passed, on the releas
      - serious
      - The estimate is about 55,000 placed cells, the channels' area counts their hold buffers, and the SRAM clock pins join the flops' tree.
      - Buffer counts by cause (SRAM input hold, scan hold, tree, repeaters) from the first routed run.
-     - closed, estimate exceeded: record First routed run (16,658 cells added against 11,500)
+     - closed: release 1.1 adds 11,085 cells to synthesis against 11,500, after release 1.0 had added 22,338 (records First routed run, Hold repair on release 1.0, Release 1.1 runs)
    * - L1
      - The SRAM read stage leaves about 480 ps of logic, not 620, once flop setup, 80 ps of skew and derate are counted.
      - lesser

@@ -7,8 +7,8 @@ The exerciser chip places two of them, one for each direction of the x16 link.
 Each engine sits with its south edge against the PHY strip, receives the PHY's receive bus and drives the PHY's transmit bus.
 The behavior at the ports is specified in Ports and registers, and the floorplan in Floorplan and power grid.
 
-Unless a row names another run, the figures below come from the release layout, built from commit 46cbf9e and rebuilt from a clean checkout for release 1.0 (record Release 1.0).
-``make views`` and ``make check-views`` on that layout gave the insertion delays and port slack, and the fourth whole sign-off run (record Fourth whole sign-off run) and ``make ir`` on the same layout gave power and drop.
+Unless a row names another run, the figures below come from the release 1.1 layout, built from the flow inputs of commit afcbb1b (record Release 1.1 runs).
+``make views`` and ``make check-views`` on that layout gave the insertion delays and port slack, and the sixth whole sign-off run and ``make ir`` on the same layout gave power and drop.
 
 Hand-off views
 ==============
@@ -114,24 +114,24 @@ A chip that clocks the block otherwise adds its own early and late arrival at th
      - Of which at the root, early and late
    * - core_clk
      - SS
-     - 351.6 ps
-     - 412.3 ps
-     - 10.6 and 13.1 ps
+     - 348.8 ps
+     - 414.2 ps
+     - 10.7 and 13.3 ps
    * - core_clk
      - TT
-     - 248.7 ps
-     - 288.7 ps
-     - 7.1 and 8.7 ps
+     - 247.2 ps
+     - 289.2 ps
+     - 7.2 and 8.9 ps
    * - core_clk
      - FF
-     - 189.0 ps
-     - 221.6 ps
-     - 5.6 and 6.8 ps
+     - 188.6 ps
+     - 220.9 ps
+     - 5.7 and 6.9 ps
    * - reg_clk
      - SS
-     - 75.9 ps
-     - 89.0 ps
-     - 5.5 and 6.7 ps
+     - 76.0 ps
+     - 89.2 ps
+     - 5.6 and 6.9 ps
    * - reg_clk
      - TT
      - 53.7 ps
@@ -139,12 +139,12 @@ A chip that clocks the block otherwise adds its own early and late arrival at th
      - 3.6 and 4.5 ps
    * - reg_clk
      - FF
-     - 41.0 ps
+     - 41.1 ps
      - 47.9 ps
-     - 2.8 and 3.4 ps
+     - 2.9 and 3.5 ps
 
 The views' min_clock_tree_path and max_clock_tree_path on each clock pin span the whole register tree, so they are not the budgets' reference.
-The port registers lie within 41.5 ps of the mean at SS (sign-off clocks, fourth whole sign-off run).
+The port registers lie within 39.2 ps of the mean at SS (sign-off clocks, sixth whole sign-off run).
 
 Port budgets
 ============
@@ -178,9 +178,9 @@ Port budgets
 Every input is budgeted for a BUFx4 driver and every output for a 2 fF load.
 The PHY budgets assume that the PHY is the adjacent neighbor, clocked by core_clk within the chip's skew of the block's mean arrival.
 
-Timed in a chip top by the Liberty views, with these budgets moved by the reference register's arrival on each side, the worst slack of every port group agrees with the flat run within 1.2 ps at SS and FF once the flat run's clock reconvergence credit is taken out.
-That credit is 6.7 ps for setup and hold of the transmit ports at SS, and 12.7 and 8.3 ps at FF, and no other group has any.
-It is for the part of the tree that a transmit register shares inside the block with the reference register, which the PHY's flops do not share, so the Liberty figure is the one that the chip must meet: 41.3 ps of setup and 60.2 ps of hold slack at SS, and 219.9 and 21.8 ps at FF (record Liberty views against the flat layout).
+Timed in a chip top by the Liberty views, with these budgets moved by the reference register's arrival on each side, the worst slack of every port group agrees with the flat run within 0.7 ps at SS and FF once the flat run's clock reconvergence credit is taken out.
+That credit is 6.7 ps for setup and hold of the transmit ports at SS, and 6.6 ps at FF, and no other group has any.
+It is for the part of the tree that a transmit register shares inside the block with the reference register, which the PHY's flops do not share, so the Liberty figure is the one that the chip must meet: 45.7 ps of setup and 59.6 ps of hold slack at SS, and 239.9 and 22.0 ps at FF (make check-views; the method is in the record Liberty views against the flat layout).
 Every input has a buffer at its pin, so the view's pin capacitance is that of one short net.
 
 Power and IR drop
@@ -194,23 +194,23 @@ Power and IR drop
      - Value
      - Run
    * - power of the virus workload at SS
-     - 74.71 mW, 119 mA per rail at 0.63 V
-     - sign-off power, fourth whole sign-off run
+     - 73.39 mW, 116 mA per rail at 0.63 V
+     - sign-off power, sixth whole sign-off run
    * - workload power at 1.25 times, macros at the estimates
-     - 51.8 mW, 82.3 mA per rail
+     - 50.2 mW, 79.7 mA per rail
      - ``make ir``, workload case
    * - regional virus estimate at 1.25 times
      - 127.0 mW, 201.6 mA per rail
      - ``make ir``, regional case
    * - worst static drop at 1.25 times, workload case
-     - 5.91 mV (0.94%) on VDD, 8.22 mV (1.31%) on VSS
+     - 6.00 mV (0.95%) on VDD, 7.56 mV (1.20%) on VSS
      - ``make ir``
    * - worst static drop at 1.25 times, regional case
-     - 14.19 mV (2.25%) on VDD, 12.12 mV (1.92%) on VSS
+     - 13.78 mV (2.19%) on VDD, 12.84 mV (2.04%) on VSS
      - ``make ir``
    * - worst static drop at 1.0 times
-     - 7.31 mV on VDD, 6.81 mV on VSS
-     - sign-off ir, fourth whole sign-off run
+     - 7.29 mV on VDD, 6.81 mV on VSS
+     - sign-off ir, sixth whole sign-off run
 
 The sign-off's power adds the macro estimates to the macros' own Liberty power, while the IR script replaces that power with the estimates, so the workload case is the lower figure.
 The regional case spreads 80 mW of logic by cell area and is kept as a bound above the workload.
@@ -218,7 +218,7 @@ The regional case spreads 80 mW of logic by cell area and is kept as a bound abo
 M8 and M9 carry the block's power mesh, and the chip feeds it from bumps at a 50 um pitch placed over the block, VDD and VSS alternating in a checkerboard.
 Signals route on M1 to M7, and the chip routes no signal over the block.
 The block's share of the static drop is 3% per rail (18.9 mV at 0.63 V) at 1.25 times the virus power, counted from the bumps.
-The block uses at most 8.22 mV of it in the workload case and 14.19 mV in the regional case, so at least 4.7 mV of the block's share is unused.
+The block uses at most 7.56 mV of it in the workload case and 13.78 mV in the regional case, so at least 5.1 mV of the block's share is unused.
 The drop of the package, the bumps and anything above them is outside this share and must be budgeted by the chip.
 The IR maps in the views show where the drop lies, and the IR record of the block lists its three worst hot spots.
 
@@ -249,9 +249,10 @@ Known limits
 * The CRC reading makes three choices (byte 0 as the highest power of the message, the remainder placed from its highest coefficient down in bytes 242 to 249, and bit k of each byte as the coefficient of alpha^k), which follow Ports and registers, section Check code, and have not been compared with the generator matrix in Appendix K of PCI Express Base Specification, Revision 6.3. A confirmed reading changes the generated package only.
 * The SRAM timing views are typical only and carry a 10% derate at every corner, so every timing figure that passes through a macro is an estimate.
 * The macro power figures are the specification's estimates, so the power and IR figures are estimates too.
-* The block has 65,245 placed logic cells (fourth whole sign-off run), 30% over the specification's estimate of about 50,000, mostly hold buffers on scan hops and data paths.
+* The block has 53,992 placed logic cells (sixth whole sign-off run), 8% over the specification's estimate of about 50,000. Release 1.0 had 65,245.
+* Hold inside the block is +3.7 ps at FF at its worst, because the flow's repairs aim only at the 6 ps that cover the difference between their estimates and the sign-off. A chip that times the block flat must see that margin with its own clock arrival at core_clk.
 * The sign-off's flat port check credits the transmit ports with clock reconvergence on the block's own tree, up to 12.7 ps, which the chip does not get, as stated under Port budgets.
-* The clock tree's worst pin at SS is 58.8 ps against the limit of 60 ps.
+* The clock tree's worst pin at SS is 57.1 ps against the limit of 60 ps.
 * The latency is 9 cycles, equal to the limit, with no spare.
 * Link widths are x16 and x8, normal and reversed. x4 is not supported.
 * The log holds 256 entries. Later injections are counted but not logged.

@@ -408,9 +408,12 @@ Hold margin
 Cells
    The units sum to 43,587 cells after synthesis at RTL freeze, against the plan's 43,000, and to 42,907 with the PCI Express 6.3 check code.
    The plan allowed about 11,500 for the clock tree and repair, most of them hold buffers on the 1,188 SRAM inputs.
-   The release layout has 65,245 logic cells instead (fourth whole sign-off run): the flow added about 22,500, of which 8,028 are hold buffers on scan inputs, 5,540 on data inputs and only 64 on SRAM inputs, 4,947 are repeaters and repair, 1,885 port buffers, 1,339 the clock tree and 684 the scan enable tree (buffer census of that layout).
-   The SRAM inputs need few hold buffers because the SRAM clock pins sit at register depth on the tree, and the scan hops need many because the chains are stitched by location, so that neighbouring flops share a leaf.
-   The placed count lies 30% over the estimate of about 50,000, with XBAR_SOURCES at its least value of 4.
+   Release 1.1 places 53,992 logic cells: 42,776 from synthesis after resizing and rebuilding, 4,927 repeaters and repair buffers, 1,887 port buffers, 1,339 clock-tree cells, 605 in the scan enable tree and 2,458 hold cells (buffer census of that layout).
+   By the hold census, 1,304 of the hold cells are on receive ports, 714 on data paths, 416 on scan hops and scan inputs and 22 on SRAM inputs.
+   The receive ports need most, because the minimum input delay is counted from the reference register and a receive register clocked up to 17 ps later at FF needs that lateness plus the 8 ps uncertainty and its hold time, with no reconvergence credit across the port.
+   The scan hops need few because each chain is ordered along the built tree, and the SRAM inputs few because the SRAM clock pins sit at register depth on the tree.
+   Release 1.0 had 65,245, with 13,636 hold buffers, before the hold margin was derived and the chains were ordered (record Hold repair on release 1.0).
+   The placed count lies 8% over the estimate of about 50,000 and under the plan's 55,000 for synthesis, tree and repair, with XBAR_SOURCES at its least value of 4.
 
 Threshold voltage
    At most 35% of the cells are SLVT.

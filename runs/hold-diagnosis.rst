@@ -79,6 +79,10 @@ Most repaired endpoints met hold without any cell.
 
 The repair then overshoots that margin by about 14 ps at the median.
 Its default pads endpoints that meet the margin narrowly, each stage repairs to the margin in its own estimate on top of the last, and a BUFx2 gives 12 to 19 ps at FF, so the smallest step is often larger than the deficit.
+The padding shows plainly in the ECO stage, which found 39 endpoints under the margin and inserted 2,257 cells::
+
+   [INFO RSZ-0046] Found 39 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2257 hold buffers.
 
 A scan hop inside one leaf needs nothing.
 The worst endpoint of the layout, ``u_sched.g_slot[2].entry_q[27]/SI``, has no hold buffer and +9.7 ps, with 12.3 ps of skew left after the reconvergence credit.

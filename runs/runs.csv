@@ -15,3 +15,8 @@ code-and-tree,8159d62,GDS and whole sign-off (FAIL: record only),+89.1,0,+9.0,31
 port-row-straps,a397fca,GDS,+39.7 (flow report),0,+8.3 (FF),,0,62880,,ir-hotspots.rst
 release-candidate,46cbf9e,GDS and whole sign-off (PASS),+41.4,0,+9.7,3208 (global route),0,65245,9577,signoff-4.rst
 release-1.0,d809628,clean rebuild: GDS, views and whole sign-off (PASS), release run (PASS),+41.4,0,+9.7,3208 (global route),0,65245,9577,release.rst
+hold-diagnosis,d809628,hold census and hold repair trials on the release 1.0 layout,,,,,,13636 hold buffers of 65245,,hold-diagnosis.rst
+run-a,afcbb1b with the delay cells taken out of the barred list,ECO (flow report; dropped: new placement),+21.7 (flow),0,+6.1 (FF flow),,,54010,,release-1.1-runs.rst
+run-b,afcbb1b,GDS and sign-off of slack and limits (PASS),+56.1,0,+3.7,3134 (global route),0,53992,8719,release-1.1-runs.rst
+fifth-signoff,afcbb1b,GDS and whole sign-off (FAIL: record only),+56.1,0,+3.7,3134 (global route),0,53992,8719,release-1.1-runs.rst
+sixth-signoff,afcbb1b,whole sign-off with --record (PASS),+56.1,0,+3.7,3134 (global route),0,53992,8719,release-1.1-runs.rst
