@@ -20,3 +20,4 @@ run-a,afcbb1b with the delay cells taken out of the barred list,ECO (flow report
 run-b,afcbb1b,GDS and sign-off of slack and limits (PASS),+56.1,0,+3.7,3134 (global route),0,53992,8719,release-1.1-runs.rst
 fifth-signoff,afcbb1b,GDS and whole sign-off (FAIL: record only),+56.1,0,+3.7,3134 (global route),0,53992,8719,release-1.1-runs.rst
 sixth-signoff,afcbb1b,whole sign-off with --record (PASS),+56.1,0,+3.7,3134 (global route),0,53992,8719,release-1.1-runs.rst
+release-1.1,95ba176,clean rebuild: GDS, views and whole sign-off (PASS), release run (PASS),+56.1,0,+3.7,3134 (global route),0,53992,8719,release-1.1.rst
