@@ -195,6 +195,22 @@ views-layout: final
 clean:
 	rm -rf $(BUILD_DIR)
 
+# cells by cause and hold cells by class on the final layout, with the sign-off's FF parasitics
+CENSUS_SPEF ?= build/signoff/einj/parasitics/FF.spef
+.PHONY: census
+census:
+	@mkdir -p $(BUILD_DIR)/census
+	@for stage in cts route eco; do \
+		LIST_ONLY=1 CORNER=fast DESIGN_DB=$(BUILD_DIR)/$$stage.odb OUT=$(BUILD_DIR)/census/holds_$$stage.txt \
+			$(LAYOUT_SCRIPT) scripts/hold_census.tcl > $(BUILD_DIR)/census/holds_$$stage.log 2>&1 || exit 1; \
+	done
+	@DESIGN_DB=$(BUILD_DIR)/final.odb $(LAYOUT_SCRIPT) scripts/buffer_census.tcl > $(BUILD_DIR)/census/buffers.log 2>&1
+	@grep '^census' $(BUILD_DIR)/census/buffers.log
+	@CORNER=fast DESIGN_DB=$(BUILD_DIR)/final.odb PARASITICS=$(CENSUS_SPEF) OUT=$(BUILD_DIR)/census/hold_census.tsv \
+		STAGE_LISTS="cts=$(BUILD_DIR)/census/holds_cts.txt route=$(BUILD_DIR)/census/holds_route.txt eco=$(BUILD_DIR)/census/holds_eco.txt" \
+		$(LAYOUT_SCRIPT) scripts/hold_census.tcl > $(BUILD_DIR)/census/hold.log 2>&1
+	@grep '^census' $(BUILD_DIR)/census/hold.log
+
 # the project's own checks and the static IR script
 include scripts/checks.mk
 include scripts/ir.mk

@@ -149,6 +149,8 @@ Lines are covered in full and branches at 97.97%, and the mutants were all caugh
 Against release 1.0
 -------------------
 
+The census rows come from ``make census`` (``scripts/buffer_census.tcl``, which leaves the macros out, and ``scripts/hold_census.tcl``), run on each final layout.
+
 .. list-table::
    :header-rows: 1
 

@@ -65,6 +65,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master]} continue
+    if {[[$inst getMaster] isBlock]} continue
     set cause ""
     if {[dict exists $scan_tree $name]} {
         set cause "scan enable tree"
