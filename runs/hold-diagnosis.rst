@@ -67,8 +67,43 @@ Each buffer is charged to the first saved stage that has it.
      - 11.9
      - 21.2
 
-Of the data paths, 2,453 run from one bank column stage to the next (u_stageN to u_stageN+1) between columns on different clock gates.
-The cells were BUFx2 (8,367), BUFx4 (3,011) and HB1xp67 (2,256, all inserted by the ECO stage, which set no list of barred cells).
+The deficit is what an endpoint lacks before repair, against the sign-off's 0 ps and against the flow's margin of 10 ps, and the cells are those on the worst path of each endpoint, so a cell shared by several endpoints counts for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Median deficit to 0 ps of those failing (ps)
+     - Median deficit to the 10 ps margin (ps)
+     - Cells on the worst paths
+   * - scan hop
+     - 5.8
+     - 7.2
+     - BUFx2 4,902, BUFx4 1,728, HB1xp67 1,355
+   * - data path
+     - 3.3
+     - 1.5
+     - BUFx2 1,861, BUFx4 603, HB1xp67 564
+   * - receive port
+     - 32.9
+     - 42.9
+     - BUFx2 1,942, BUFx4 851, HB1xp67 368
+   * - SRAM input
+     - 7.6
+     - 13.2
+     - BUFx2 51, BUFx4 17, HB1xp67 12
+   * - scan input port
+     - 33.6
+     - 43.6
+     - BUFx2 27, HB1xp67 8, BUFx4 7, HB2xp67 1
+   * - register and test ports
+     - 7.6
+     - 1.1
+     - BUFx2 20, HB1xp67 3, BUFx6f 1
+
+By start and end unit, 2,453 of the 2,491 data paths run from one bank column stage to the next (u_stageN to u_stageN+1) between columns on different clock gates.
+The rest are 23 inside u_check_delta, 6 inside u_sched, 5 from u_event_log to u_csr, 2 from u_sched to u_event_log, and one each inside u_control and from u_sched to u_control.
+In all, the cells were BUFx2 (8,367), BUFx4 (3,011) and HB1xp67 (2,256, all inserted by the ECO stage, which set no list of barred cells).
 By stage, the repair after the clock tree inserted 9,294, the repair on global routes 2,085 and the ECO 2,257.
 
 Causes
