@@ -38,3 +38,7 @@ EQUIVALENCE = tools/equiv.sh
 
 # a script of the project's own on a saved layout
 LAYOUT_SCRIPT = NUM_CORES=$(NUM_CORES) $(LAYOUT_TOOL) -no_splash -exit
+
+# the patch of a metal-only change, mapped onto the spare cells' kinds
+SYNTHESIZE_PATCH = FLOW_HOME=$(FLOW_HOME) SPARE_KINDS="$(SPARE_KINDS)" PATCH_TOP=$(PATCH_TOP) PATCH_RTL=$(PATCH_RTL) \
+	PATCH_NETLIST=$(PATCH_NETLIST) $(SYNTHESIS_TOOL) tools/eco_patch.tcl
