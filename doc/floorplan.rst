@@ -215,6 +215,90 @@ Chains       Clock              Registers
 Placement repair builds the scan_en buffer tree. In this run it holds 681 buffers,
 and no net of the tree drives more than 64 loads.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a later functional change can be made in
+metal alone. Right after the scan stitch, ``flow/spares.tcl`` adds 36 clusters of 15
+cells, 540 cells in all, or 1% of the placed logic cells. They count against the limit
+of 55,000 placed logic cells.
+
+A cluster holds what one new control bit with read-back and gating takes, and a cell
+each for a compare and a repeater. The kit has no MUX2, so a multiplexer is built from
+an AO22 and an inverter on its select.
+
+======= =============== =========== ==============================================
+Kind    Cell            Per cluster Used for
+======= =============== =========== ==============================================
+dff     DFFHQNx1        1           the register of a new control bit
+ao22    AO22x1          1           its hold multiplexer, with an inverter
+inv     INVx1           2           the select of that multiplexer, a polarity fix
+nand2   NAND2xp5        2           write decode, a gated condition
+nor2    NOR2xp33        2           write decode, a gated condition
+aoi22   AOI22xp5        1           read-back into the read multiplexer
+oai22   OAI22xp5        1           read-back, a gated condition
+aoi21   AOI21xp5        1           a gated condition
+oai21   OAI21xp5        1           a gated condition
+xor2    XOR2xp5         1           a parity or compare fix
+buf     BUFx2           1           a repeater on a longer connection
+tie     TIELOx1         1           holds every input of the cluster low
+======= =============== =========== ==============================================
+
+Every cell is of the R flavour (``_ASAP7_75t_R``). The tie cell drives one net that
+holds every input of the cluster's spares low, the data and clock pins of the flop
+included, so that no clock tree serves the flop. The combinational spares, the tie
+cell and its net are dont_touch, so that no repair resizes, buffers or removes them.
+The flop is left free of dont_touch, because such a flop stops the clock tree
+builder. The placement check lists the clock pins of the 36 flops but does not count
+them as unclocked.
+
+Every instance and net of a cluster begins with ``spare``, so that a check can except
+them all by ``spare*``. The cells are named ``spare_<unit>_<index>_<kind>_<n>``
+(``spare_csr_02_nand2_1``), the tie cell ``spare_<unit>_<index>_tie`` and its net
+``spare_<unit>_<index>_low``.
+
+After synthesis only registers and clock gates keep their unit's name, so each unit
+is found by its registers. The crossbars hold none, so the lane band is found by the
+beat stages on either side of them (``u_stage0`` and ``u_stage1`` around the receive
+crossbar, ``u_stage7`` and ``u_stage8`` around the transmit crossbar). Each unit's
+registers, as global placement leaves them, are halved across the longer side of
+their spread until there is one group per cluster, each with the same number of
+registers. A cluster is placed in three rows at the centroid of its group, and
+detailed placement legalizes it. The clusters are therefore densest where the
+registers are.
+
+A spare gate drives a wire to the cells that the change connects. A NAND2xp5 at SS
+slows by about 9.6 ps per fF on a rising output and signal wire adds 0.17 fF/um, so
+every 10 um between a spare and its load costs about 17 ps. The register block and
+the scheduler, where the next change lands, get a cluster for every 36 to 53
+registers, which keeps 95% of their registers within 8 um of a spare of each kind.
+The event log, the control unit and the aligner spread their registers wider and keep
+95% within 27 um. The lane band, which holds 4,096 registers in identical columns,
+gets one cluster for every 341 registers.
+
+``make spare-map`` measures, for every register of the design, the Manhattan distance
+to the nearest spare of each kind, and draws the clusters over the placement
+(``spares.png`` in the build folder). ``make census`` counts the spares as a class of
+their own. The figures below are from the build in ``build/spares``, whose flow
+inputs are those of release 1.1 with the spare cells added. The kinds are within 3 um
+of each other in every row, and the table gives the worst kind.
+
+=============== ========= ======== ============= ===========
+Unit            Registers Clusters 95% within    Farthest
+=============== ========= ======== ============= ===========
+u_csr           424       8        7.3 um        9.5 um
+u_sched         217       6        5.5 um        10.7 um
+u_event_log     172       5        26.2 um       31.2 um
+u_control       105       3        19.2 um       25.9 um
+u_align         24        2        24.2 um       24.7 um
+lane band       4,096     12       24.3 um       44.8 um
+other units     6,454     0        40.5 um       72.9 um
+every register  11,492    36       36.2 um       72.9 um
+=============== ========= ======== ============= ===========
+
+The other units are the beat stages 2 to 6, the check delta, the mask store, the MBIST
+controller and the reset synchronizers.
+
 Routing layers
 --------------
 

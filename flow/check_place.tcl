@@ -27,15 +27,20 @@ puts [format "mode %s: setup wns %.1f ps, tns %.1f ps (slow corner, placed)" $mo
 
 # unconstrained endpoints
 check_setup -verbose -unconstrained_endpoints -no_clock > $reports/place_${mode}_check_setup.rpt
+# spare flops have their clock pin tied low on purpose, so they are listed but not counted
 set unconstrained 0
+set spares 0
 set found [open $reports/place_${mode}_check_setup.rpt]
 while {[gets $found line] >= 0} {
     if {[regexp {There (?:are|is) ([0-9]+)} $line -> count]} {
         incr unconstrained $count
+    } elseif {[regexp {^\s+spare_\S+/CLK$} $line]} {
+        incr unconstrained -1
+        incr spares
     }
 }
 close $found
-puts "mode $mode: $unconstrained unconstrained or unclocked endpoints"
+puts "mode $mode: $unconstrained unconstrained or unclocked endpoints, besides $spares spare flops"
 if {$unconstrained > 0} { incr failures }
 
 if {$mode eq "func"} {

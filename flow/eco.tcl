@@ -25,6 +25,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 extract_wires eco_before
 
+# setup margin of this last repair (ps): the sign-off has read setup 7.0 to 7.7 ps above this
+# extraction, so 36 ps here keeps the sign-off above the +41.4 ps of release 1.0
+set setup_margin 36
+
 proc report_slack {step} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -34,7 +38,7 @@ proc report_slack {step} {
     puts [format "eco %s: setup wns %.1f ps (%d ends), hold wns %.1f ps (%d ends), both corners" \
         $step $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min]]
     puts [format "eco %s: %d slew, %d capacitance, %d fanout violations" $step $slew $capacitance $fanout]
-    return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0 || $fanout > 0}]
+    return [expr {$setup < $::setup_margin || $hold < 0 || $slew > 0 || $capacitance > 0 || $fanout > 0}]
 }
 
 if {![report_slack routed]} {
@@ -57,7 +61,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $::setup_margin -verbose
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]

@@ -179,3 +179,6 @@ close $record
 puts "scan: [dict size $domains] registers in $chain_count chains, $moved chain ends moved off a synchronizer"
 
 global_connect
+
+# spare cells
+source $::env(FLOW_DIR)/spares.tcl

@@ -67,7 +67,9 @@ foreach inst [$block getInsts] {
     if {[string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master]} continue
     if {[[$inst getMaster] isBlock]} continue
     set cause ""
-    if {[dict exists $scan_tree $name]} {
+    if {[string match spare* $name]} {
+        set cause "spare cells"
+    } elseif {[dict exists $scan_tree $name]} {
         set cause "scan enable tree"
     } elseif {[string match clkbuf* $name] || [string match clkload* $name] || [string match cts_* $name]} {
         set cause "clock tree"
