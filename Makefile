@@ -14,7 +14,7 @@ HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/c
 HOLD_CELLS := $(shell sed -n 's/^export HOLD_CELLS *= *//p' flow/config.mk)
 SDC_FILES = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_edges.tcl
-PLACE_SCRIPTS = flow/config.mk flow/scan_stitch.tcl flow/export.tcl flow/port_buffers.tcl
+PLACE_SCRIPTS = flow/config.mk flow/scan_stitch.tcl flow/spares.tcl flow/export.tcl flow/port_buffers.tcl
 CTS_SCRIPTS = flow/config.mk tools/tools.mk flow/cts_before.tcl flow/cts_after.tcl flow/scan_order.tcl
 ROUTE_SCRIPTS = flow/config.mk tools/tools.mk flow/fastroute.tcl flow/grt_before.tcl
 ECO_SCRIPTS = flow/config.mk tools/tools.mk flow/libraries.tcl flow/eco.tcl
@@ -211,18 +211,40 @@ census:
 		$(LAYOUT_SCRIPT) scripts/hold_census.tcl > $(BUILD_DIR)/census/hold.log 2>&1
 	@grep '^census' $(BUILD_DIR)/census/hold.log
 
+# distance from every register to the nearest spare cell of each kind, and a picture of the clusters
+.PHONY: spare-map
+spare-map:
+	@DESIGN_DB=$(BUILD_DIR)/final.odb $(LAYOUT_SCRIPT) scripts/spare_map.tcl > $(BUILD_DIR)/spare_map.log 2>&1 || { tail -20 $(BUILD_DIR)/spare_map.log; exit 1; }
+	@grep '^spare_map' $(BUILD_DIR)/spare_map.log
+	@QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/final.def IMAGE=$(BUILD_DIR)/spares.png \
+		openroad -gui -no_splash scripts/spare_picture.tcl > $(BUILD_DIR)/spare_picture.log 2>&1 || { tail -20 $(BUILD_DIR)/spare_picture.log; exit 1; }
+	@ls $(BUILD_DIR)/spares.png
+
 # the project's own checks and the static IR script
 include scripts/checks.mk
 include scripts/ir.mk
+include eco/eco.mk
 
-# everything from a clean checkout: GDS and the layout's views, the floorplan check, the sign-off command,
-# the IR maps from its power table, then the own checks. every step runs, and the target fails if any of them failed.
-.PHONY: signoff
+# everything from a clean checkout: the base layout to GDS and views, the LOG_STOP change in metal on it with
+# its views, the floorplan check, the sign-off command on the changed layout, the IR maps from its power table,
+# then the own checks. every step runs, and the target fails if any of them failed.
+.PHONY: signoff signoff-base
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory views-layout || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	signoff run signoff/einj.toml || status=1; \
-	$(MAKE) --no-print-directory ir-views || status=1; \
+	$(MAKE) --no-print-directory ir-views BUILD_DIR=$(ECO_DIR) || status=1; \
+	$(MAKE) --no-print-directory checks BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	exit $$status
+
+# the base layout alone, as signed off before the change
+signoff-base:
+	@status=0; \
+	$(MAKE) --no-print-directory views-layout || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	signoff run signoff/einj_base.toml || status=1; \
+	$(MAKE) --no-print-directory ir-views IR_POWER=build/signoff/einj_base/power/instances.tsv || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

@@ -344,8 +344,9 @@ When INJ_CTRL.ENABLE goes from 0 to 1, the program starts at entry 0 and the log
 Each complete flit (see Alignment) is then decided by the current entry as follows.
 
 1. If the current entry has mode 0, or the program has passed entry 255, the flit is not injected and STATUS.PROGRAM_END is 1.
-2. Otherwise, if the entry matches the flit, the flit is injected with the entry's mask in the entry's mode, and the entry's remaining count is decreased by one. When it reaches 0, the next entry becomes current.
-3. Otherwise the flit passes without injection and the count is left alone.
+2. Otherwise, if INJ_CTRL.LOG_STOP is 1 and the log is full (STATUS.LOG_FULL is 1), the flit passes without injection and the program is left alone, as for a flit that does not match.
+3. Otherwise, if the entry matches the flit, the flit is injected with the entry's mask in the entry's mode, and the entry's remaining count is decreased by one. When it reaches 0, the next entry becomes current.
+4. Otherwise the flit passes without injection and the count is left alone.
 
 Incomplete flits and beats outside a flit are never injected and leave the program alone.
 The program keeps up with back-to-back flits at x16 when every entry has a repeat count of 1.
@@ -355,7 +356,10 @@ Log and counters
 ----------------
 
 Each injected flit writes one log entry at index LOG_COUNT and then increments LOG_COUNT.
-LOG_COUNT stops at 256, where STATUS.LOG_FULL is 1, and later injected flits are still injected and counted but not logged.
+LOG_COUNT stops at 256, where STATUS.LOG_FULL is 1.
+With INJ_CTRL.LOG_STOP at 0, later flits are still injected and counted but not logged.
+With LOG_STOP at 1 they pass without injection, so every injected flit has its log entry.
+If LOG_STOP is 1 from the core's action of the write that takes ENABLE from 0 to 1 onward, at most 256 flits are injected after that action, and each of them is logged, at x16 with back-to-back flits too.
 Log entries at LOG_COUNT and above have no defined content.
 
 .. list-table:: Log entry
@@ -464,7 +468,7 @@ The memory windows (PROGRAM, LOG, MASK) have no reset value, and their contents 
      - INJ_CTRL
      - RW
      - 0
-     - [0] ENABLE
+     - [0] ENABLE, [1] LOG_STOP
    * - 0x0002
      - LINK_CFG
      - RW
@@ -526,7 +530,13 @@ Unused bits read 0.
 INJ_CTRL.ENABLE
    Writing 1 while BIST is busy is refused.
    A write that takes ENABLE from 0 to 1 restarts the program at entry 0 and clears LOG_COUNT.
-   Writing 1 while ENABLE is 1 changes nothing, and writing 0 is always accepted.
+   Writing 1 while ENABLE is 1 leaves ENABLE and the program as they are, and writing 0 is always accepted.
+
+INJ_CTRL.LOG_STOP
+   Every accepted INJ_CTRL write sets LOG_STOP to bit 1 of its data, whatever the value of ENABLE, and a refused write leaves it unchanged.
+   While LOG_STOP and STATUS.LOG_FULL are both 1, no flit is injected and the program stays at its current entry (see Program).
+   Injection resumes when LOG_STOP is written 0, which injects without logging as above, or when ENABLE goes from 0 to 1 again, which restarts the program and the log.
+   LOG_STOP keeps its value across BIST and a register reset, and a core reset clears it.
 
 LINK_CFG
    A write while ENABLE is 1 is refused.
@@ -548,6 +558,7 @@ STATUS
    PROGRAM_END is 1 while the current entry has mode 0 or the program has passed entry 255, and 0 from the time ENABLE goes from 0 to 1 until then.
    While ENABLE is 0 after a program write or a BIST run, PROGRAM_END is undefined until ENABLE next goes from 0 to 1.
    LOG_FULL is 1 while LOG_COUNT is 256.
+   While injection is held by LOG_STOP, STATUS reads ENABLE = 1 and LOG_FULL = 1, and PROGRAM_END shows the current entry, which no longer advances. STATUS has no bit of its own for the hold, which is ENABLE, LOG_STOP and LOG_FULL all at 1.
 
 Refused accesses
    A refused access is acknowledged, changes nothing apart from setting STATUS.REFUSED, and reads 0.
@@ -595,6 +606,12 @@ Requests that meet
      - A flit decided before the core's action is not injected. Every flit decided after csr_ack rises is decided by the program from entry 0. A flit decided between the two is free to pass without injection, leaving the program alone, or to be decided by the program. Once one flit has been decided by the program, every later one is.
    * - ENABLE written 1 to 0, and flits in flight
      - A flit decided before the core's action is injected as decided and logged. No flit decided after the core's action is injected. Once csr_ack has risen, LOG_COUNT and the log are final.
+   * - LOG_STOP written against traffic
+     - The new value is taken at the core's action of the INJ_CTRL write, the same edge at which ENABLE changes. A flit decided before that edge is decided with the old value and one decided after it with the new value, so every flit decided after csr_ack rises uses the new value. A flit decided between the rise of csr_req and the rise of csr_ack may see either.
+   * - LOG_STOP = 1 and the log filling
+     - The flit that takes LOG_COUNT to 256 is injected and logged. Every flit decided after it passes without injection, including a flit decided in the next cycle pair at x16, because LOG_COUNT counts each injection before the next flit can be decided. A write of LOG_STOP = 1 whose action comes after LOG_COUNT reached 256 stops injection from the next decided flit on, and the flits injected before it stay unlogged.
+   * - LOG_STOP and ENABLE in one write
+     - Both take effect at the same edge. A write of 0x3 while ENABLE is 0 restarts the program and the log with LOG_STOP already 1, and a write of 0x2 stops injection and sets LOG_STOP for the next run.
    * - LINK_CFG write and the flit that first uses it
      - The new value is taken by the first flit whose start S0 samples after the core's action, which is before csr_ack rises. A flit in progress keeps its configuration to its last beat. Every flit that starts after csr_ack rises uses the new value.
    * - BIST start and ENABLE
@@ -634,7 +651,7 @@ Core reset
 ----------
 
 A core reset clears every core_clk register that has a reset value in the register map, and with them the aligner position, the decision table and the beats in the pipeline.
-Injection stops (ENABLE = 0), LINK_CFG returns to x16 normal, the counters and LOG_COUNT return to 0, and a BIST run stops and leaves the macros undefined.
+Injection stops (ENABLE = 0 and LOG_STOP = 0), LINK_CFG returns to x16 normal, the counters and LOG_COUNT return to 0, and a BIST run stops and leaves the macros undefined.
 The receive port is ignored, so no beat sampled after core_rst_n falls reaches tx_data. Beats already in the pipeline are lost, and the PHY can receive a truncated flit.
 The contents of the mask, program and log SRAMs and the staging register are kept.
 

@@ -1,0 +1,60 @@
+# the LOG_STOP change, made in metal on the routed base layout of build/einj
+
+BASE_DIR = build/einj
+ECO_DIR = build/eco
+ECO_PATCH = eco/log_stop.patch
+ECO_DESIGN = eco/design.json
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+LOG_STOP_SCRIPTS = eco/eco.mk eco/log_stop.tcl eco/log_stop_anchors.txt eco/match_nets.py flow/fastroute.tcl
+
+# combinational kinds of the spare clusters, which the patch may use
+SPARE_KINDS = INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NOR2xp33_ASAP7_75t_R \
+	AOI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R AO22x1_ASAP7_75t_R \
+	OAI21xp5_ASAP7_75t_R AOI21xp5_ASAP7_75t_R
+
+.PHONY: eco-sources eco-synth eco-patch eco-layout eco-views eco-signoff
+
+# the changed rtl and testbench, as a copy of rtl/ and tb/ with the patch applied
+eco-sources:
+	@rm -rf $(ECO_DIR)/src
+	@mkdir -p $(ECO_DIR)/src
+	@cp -r rtl tb $(ECO_DIR)/src/
+	@patch --quiet --no-backup-if-mismatch -d $(ECO_DIR)/src -p1 < $(ECO_PATCH)
+	@echo "eco: $(ECO_PATCH) applied to a copy in $(ECO_DIR)/src"
+
+# the new rtl, synthesized as the base was, for the sign-off's equivalence
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# the patch cones on the spare kinds
+eco-patch: BUILD_DIR = $(ECO_DIR)
+eco-patch: PATCH_TOP = einj_log_stop_patch
+eco-patch: PATCH_RTL = eco/log_stop_patch.sv
+eco-patch: PATCH_NETLIST = $(ECO_DIR)/patch.v
+eco-patch:
+	$(call stage,patch,eco/log_stop_patch.sv tools/eco_patch.tcl tools/tools.mk eco/eco.mk,\
+		mkdir -p $(ECO_DIR) && $(SYNTHESIZE_PATCH) > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; })
+
+# the patch on spare cells of the routed base, its nets routed again, then GDS and the stage reports
+eco-layout: BUILD_DIR = $(ECO_DIR)
+eco-layout: ORFS_RESULTS = $(ECO_DIR)/orfs/results/asap7/einj/base
+eco-layout: eco-synth eco-patch
+	$(MAKE) --no-print-directory final BUILD_DIR=$(BASE_DIR)
+	$(call stage,final,$(BASE_DIR)/final.stamp $(ECO_DIR)/patch.stamp $(ECO_DIR)/synth.stamp $(LOG_STOP_SCRIPTS),\
+		mkdir -p $(ECO_DIR)/reports $(ORFS_RESULTS) && \
+		python3 eco/match_nets.py --netlist $(BASE_DIR)/final.v --targets eco/log_stop_anchors.txt --out $(ECO_DIR)/anchors.tcl \
+			--liberty "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*" && \
+		DESIGN_DB=$(BASE_DIR)/final.odb DESIGN_OUT=$(ECO_DIR)/final.odb ANCHORS=$(ECO_DIR)/anchors.tcl \
+			PATCH_NETLIST=$(ECO_DIR)/patch.v REPORT_DIR=$(ECO_DIR)/reports \
+			$(LAYOUT_SCRIPT) eco/log_stop.tcl > $(ECO_DIR)/eco.log 2>&1 && grep -E '^eco' $(ECO_DIR)/eco.log && \
+		cp $(ECO_DIR)/final.odb $(ORFS_RESULTS)/6_final.odb && \
+		cp $(ECO_DIR)/final.def $(ORFS_RESULTS)/6_final.def && \
+		cp $(ECO_DIR)/final.v $(ORFS_RESULTS)/6_final.v && \
+		$(LAYOUT_FLOW) do-gds && \
+		cp $(ORFS_RESULTS)/6_final.gds $(ECO_DIR)/final.gds && \
+		cp $(BASE_DIR)/scan_chains.txt $(BASE_DIR)/outline.txt $(ECO_DIR)/ && \
+		$(MAKE) --no-print-directory report-stage BUILD_DIR=$(ECO_DIR) STAGE=final PARASITICS=extraction SPEF=1)
+
+# hand-off views of the changed layout
+eco-views: eco-layout
+	$(MAKE) --no-print-directory views-layout BUILD_DIR=$(ECO_DIR)

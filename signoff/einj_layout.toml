@@ -1,0 +1,92 @@
+include = "signoff/einj.limits.toml"
+patience = 3
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/einj_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/einj_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/einj_mbist.sdc"]
+
+# scan pins take 30% of the period of their chain's clock: 3 ns of the 10 ns shift clock in shift mode,
+# and 0.2667 ns of the core clock in the other modes, where the chains stand still
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.2667]
+output_ns = [0.0, 0.2667]
+
+# in shift mode the PHY and register pins keep their functional budgets
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+# the PHY and the register master sit next to the block
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and ordered along the clock tree"
+
+# the bumps, 16 um footprints at a 50 um pitch in a checkerboard, feed the M9 mesh; each point is
+# a crossing of the rail's M8 and M9 straps under a footprint
+[power]
+sources.VDD = [["M9", 16.580, 13.820], ["M9", 16.580, 19.820], ["M9", 16.580, 25.820], ["M9", 22.580, 13.820], ["M9", 22.580, 19.820], ["M9", 22.580, 25.820], ["M9", 28.580, 13.820], ["M9", 28.580, 19.820], ["M9", 28.580, 25.820], ["M9", 16.580, 115.820], ["M9", 16.580, 121.820], ["M9", 16.580, 127.820], ["M9", 22.580, 115.820], ["M9", 22.580, 121.820], ["M9", 22.580, 127.820], ["M9", 28.580, 115.820], ["M9", 28.580, 121.820], ["M9", 28.580, 127.820], ["M9", 70.580, 67.820], ["M9", 70.580, 73.820], ["M9", 76.580, 67.820], ["M9", 76.580, 73.820], ["M9", 118.580, 13.820], ["M9", 118.580, 19.820], ["M9", 118.580, 25.820], ["M9", 124.580, 13.820], ["M9", 124.580, 19.820], ["M9", 124.580, 25.820], ["M9", 130.580, 13.820], ["M9", 130.580, 19.820], ["M9", 130.580, 25.820], ["M9", 118.580, 115.820], ["M9", 118.580, 121.820], ["M9", 118.580, 127.820], ["M9", 124.580, 115.820], ["M9", 124.580, 121.820], ["M9", 124.580, 127.820], ["M9", 130.580, 115.820], ["M9", 130.580, 121.820], ["M9", 130.580, 127.820], ["M9", 166.580, 67.820], ["M9", 166.580, 73.820], ["M9", 172.580, 67.820], ["M9", 172.580, 73.820], ["M9", 178.580, 67.820], ["M9", 178.580, 73.820], ["M9", 220.580, 13.820], ["M9", 220.580, 19.820], ["M9", 220.580, 25.820], ["M9", 226.580, 13.820], ["M9", 226.580, 19.820], ["M9", 226.580, 25.820], ["M9", 220.580, 115.820], ["M9", 220.580, 121.820], ["M9", 220.580, 127.820], ["M9", 226.580, 115.820], ["M9", 226.580, 121.820], ["M9", 226.580, 127.820], ["M9", 268.580, 67.820], ["M9", 268.580, 73.820], ["M9", 274.580, 67.820], ["M9", 274.580, 73.820], ["M9", 280.580, 67.820], ["M9", 280.580, 73.820]]
+sources.VSS = [["M9", 19.580, 64.820], ["M9", 19.580, 70.820], ["M9", 19.580, 76.820], ["M9", 25.580, 64.820], ["M9", 25.580, 70.820], ["M9", 25.580, 76.820], ["M9", 31.580, 64.820], ["M9", 31.580, 70.820], ["M9", 31.580, 76.820], ["M9", 67.580, 16.820], ["M9", 67.580, 22.820], ["M9", 73.580, 16.820], ["M9", 73.580, 22.820], ["M9", 79.580, 16.820], ["M9", 79.580, 22.820], ["M9", 67.580, 112.820], ["M9", 67.580, 118.820], ["M9", 67.580, 124.820], ["M9", 73.580, 112.820], ["M9", 73.580, 118.820], ["M9", 73.580, 124.820], ["M9", 79.580, 112.820], ["M9", 79.580, 118.820], ["M9", 79.580, 124.820], ["M9", 121.580, 64.820], ["M9", 121.580, 70.820], ["M9", 121.580, 76.820], ["M9", 127.580, 64.820], ["M9", 127.580, 70.820], ["M9", 127.580, 76.820], ["M9", 169.580, 16.820], ["M9", 169.580, 22.820], ["M9", 175.580, 16.820], ["M9", 175.580, 22.820], ["M9", 181.580, 16.820], ["M9", 181.580, 22.820], ["M9", 169.580, 112.820], ["M9", 169.580, 118.820], ["M9", 169.580, 124.820], ["M9", 175.580, 112.820], ["M9", 175.580, 118.820], ["M9", 175.580, 124.820], ["M9", 181.580, 112.820], ["M9", 181.580, 118.820], ["M9", 181.580, 124.820], ["M9", 217.580, 64.820], ["M9", 217.580, 70.820], ["M9", 217.580, 76.820], ["M9", 223.580, 64.820], ["M9", 223.580, 70.820], ["M9", 223.580, 76.820], ["M9", 229.580, 64.820], ["M9", 229.580, 70.820], ["M9", 229.580, 76.820], ["M9", 271.580, 16.820], ["M9", 271.580, 22.820], ["M9", 277.580, 16.820], ["M9", 277.580, 22.820], ["M9", 271.580, 112.820], ["M9", 271.580, 118.820], ["M9", 271.580, 124.820], ["M9", 277.580, 112.820], ["M9", 277.580, 118.820], ["M9", 277.580, 124.820]]
+
+# register crossing: a four-phase level handshake, each level received by two flops
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.ack_level_q", "u_csr.req_level_q"]
+reason = "request and acknowledge levels of the four-phase handshake between reg_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.req_addr_q", "u_csr.req_we_q", "u_csr.req_wdata_q"]
+to = ["u_csr.access_addr_q", "u_csr.access_we_q", "u_csr.access_wdata_q"]
+reason = "access held stable from the request until the acknowledge falls, captured by the core on the synchronized rising request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.ack_rdata_q"]
+to = ["u_csr.csr_rdata_q"]
+reason = "read data held from the acknowledge until the request falls, captured on the synchronized rising acknowledge"
+
+# resets: asserted asynchronously, released through each domain's own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
+reason = "core reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.stage1_q", "u_reg_reset.stage2_q"]
+reason = "register reset pin into its synchronizer"
