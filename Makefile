@@ -180,6 +180,11 @@ views: views-layout
 # each corner in a session of its own
 # the extraction rules are the same at every corner, so the typical view reads the slow corner's parasitics
 views-layout: final
+	$(MAKE) --no-print-directory views-only
+
+# the views of whatever final layout the build folder holds, without building it
+.PHONY: views-only
+views-only:
 	$(call stage,views,$(BUILD_DIR)/final.stamp $(VIEW_SCRIPTS) $(SDC_FILES),\
 		mkdir -p $(BUILD_DIR)/views && \
 		for corner in slow typical fast; do \

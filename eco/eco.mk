@@ -5,7 +5,7 @@ ECO_DIR = build/eco
 ECO_PATCH = eco/log_stop.patch
 ECO_DESIGN = eco/design.json
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-LOG_STOP_SCRIPTS = eco/eco.mk eco/log_stop.tcl eco/log_stop_anchors.txt eco/match_nets.py flow/fastroute.tcl
+LOG_STOP_SCRIPTS = eco/eco.mk eco/log_stop.tcl eco/log_stop_anchors.txt eco/match_nets.py eco/patch_paths.tcl flow/fastroute.tcl
 
 # combinational kinds of the spare clusters, which the patch may use
 SPARE_KINDS = INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NOR2xp33_ASAP7_75t_R \
@@ -41,20 +41,25 @@ eco-layout: ORFS_RESULTS = $(ECO_DIR)/orfs/results/asap7/einj/base
 eco-layout: eco-synth eco-patch
 	$(MAKE) --no-print-directory final BUILD_DIR=$(BASE_DIR)
 	$(call stage,final,$(BASE_DIR)/final.stamp $(ECO_DIR)/patch.stamp $(ECO_DIR)/synth.stamp $(LOG_STOP_SCRIPTS),\
-		mkdir -p $(ECO_DIR)/reports $(ORFS_RESULTS) && \
+		mkdir -p $(ECO_DIR)/reports $(ORFS_RESULTS) $(ECO_DIR)/orfs/logs/asap7/einj/base && \
 		python3 eco/match_nets.py --netlist $(BASE_DIR)/final.v --targets eco/log_stop_anchors.txt --out $(ECO_DIR)/anchors.tcl \
 			--liberty "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*" && \
 		DESIGN_DB=$(BASE_DIR)/final.odb DESIGN_OUT=$(ECO_DIR)/final.odb ANCHORS=$(ECO_DIR)/anchors.tcl \
 			PATCH_NETLIST=$(ECO_DIR)/patch.v REPORT_DIR=$(ECO_DIR)/reports \
-			$(LAYOUT_SCRIPT) eco/log_stop.tcl > $(ECO_DIR)/eco.log 2>&1 && grep -E '^eco' $(ECO_DIR)/eco.log && \
+			$(LAYOUT_SCRIPT) eco/log_stop.tcl > $(ECO_DIR)/log_stop.log 2>&1 && grep -E '^eco' $(ECO_DIR)/log_stop.log && \
 		cp $(ECO_DIR)/final.odb $(ORFS_RESULTS)/6_final.odb && \
 		cp $(ECO_DIR)/final.def $(ORFS_RESULTS)/6_final.def && \
 		cp $(ECO_DIR)/final.v $(ORFS_RESULTS)/6_final.v && \
 		$(LAYOUT_FLOW) do-gds && \
 		cp $(ORFS_RESULTS)/6_final.gds $(ECO_DIR)/final.gds && \
 		cp $(BASE_DIR)/scan_chains.txt $(BASE_DIR)/outline.txt $(ECO_DIR)/ && \
-		$(MAKE) --no-print-directory report-stage BUILD_DIR=$(ECO_DIR) STAGE=final PARASITICS=extraction SPEF=1)
+		$(MAKE) --no-print-directory report-stage BUILD_DIR=$(ECO_DIR) STAGE=final PARASITICS=extraction SPEF=1 && \
+		for corner in slow fast; do \
+			CORNER=$$corner DESIGN_DB=$(ECO_DIR)/final.odb SPEF=$(ECO_DIR)/final_$$corner.spef REPORT_DIR=$(ECO_DIR)/reports \
+				$(LAYOUT_SCRIPT) eco/patch_paths.tcl > $(ECO_DIR)/patch_paths_$$corner.log 2>&1 || exit 1; \
+			grep -E '^eco path' $(ECO_DIR)/patch_paths_$$corner.log; \
+		done)
 
 # hand-off views of the changed layout
 eco-views: eco-layout
-	$(MAKE) --no-print-directory views-layout BUILD_DIR=$(ECO_DIR)
+	$(MAKE) --no-print-directory views-only BUILD_DIR=$(ECO_DIR)

@@ -17,3 +17,21 @@ einj,synth_cells,42907
 einj,throughput_gbyte_per_s,144
 einj,timed_endpoints,76001
 einj,wire_length_um,815106
+einj_base,bench_egress_bytes_per_cycle,128
+einj_base,bench_latency_cycles,9
+einj_base,bench_virus_end_ns,6117.4
+einj_base,bench_virus_start_ns,4299.7
+einj_base,cell_area_um2,8726.04
+einj_base,core_area_um2,39731.3
+einj_base,die_area_um2,41629
+einj_base,excepted_endpoints,1096
+einj_base,exceptions,15
+einj_base,hold_slack_ns,0.001085
+einj_base,max_delays_ns,0.888889
+einj_base,period_ns,0.888889
+einj_base,power_mw,73.1101
+einj_base,setup_slack_ns,0.04858
+einj_base,synth_cells,42907
+einj_base,throughput_gbyte_per_s,144
+einj_base,timed_endpoints,76001
+einj_base,wire_length_um,814613

@@ -83,11 +83,21 @@ set measured [dict create]
 foreach row $rows {
     dict set measured [lindex $row 1] 1
 }
+# a spare flop's clock pin is tied low on its cluster's tie net until a change uses it
 set missing {}
+set spares 0
 foreach pin [get_pins -hierarchical * -filter "is_clock == true"] {
     if {[get_property $pin direction] ne "input"} continue
-    if {![dict exists $measured [get_full_name $pin]]} { lappend missing [get_full_name $pin] }
+    if {[dict exists $measured [get_full_name $pin]]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[string match spare_* [get_full_name $pin]] && $net ne "" && [string match spare_*_low [get_full_name $net]]} {
+        incr spares
+        continue
+    }
+    lappend missing [get_full_name $pin]
 }
+puts "slew $corner $mode: $spares spare flop clock pins tied low, outside the tree"
+
 foreach pin [lrange $missing 0 9] {
     puts "slew $corner $mode: $pin is on no clock net"
 }
