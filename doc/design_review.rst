@@ -6,6 +6,7 @@ The plan was reviewed against the requirements before design work began, by read
 Rows R1 to R9 are serious findings and L1 to L7 lesser ones.
 A second reading of the revised plan gave rows S1 to S5 and X1.
 A reading of the signed-off layout before hand-off gave rows C1 to C5, worked cases on the revised check code gave K1 to K4, and the hand-off views gave H1 and H2.
+The LOG_STOP change of release 1.2 was worked the same way, through the cases where it meets the other parts, and gave rows E1 to E7.
 Each row gives the failing case, the fix now in the Itaugua-EINJ specification or in Ports and registers, and the testbench run (+test=NAME) or the record in runs/ that covers it.
 The state column says whether the covering test or run has passed, on the release layout (record Release 1.0).
 
@@ -217,3 +218,45 @@ The state column says whether the covering test or run has passed, on the releas
      - Each view is written with the reference register's arrival beside it, the input buffers stand at their pins, and the remaining transmit difference is shown to be the flat run's reconvergence credit, which the chip does not get.
      - make check-views at SS and FF (record Liberty views against the flat layout).
      - closed: every port group within 5 ps of the flat slack less its credit
+   * - E1
+     - LOG_STOP is written in the cycles around the decision of the 256th injected flit. A hold that read a LOG_COUNT updated after the next decision, or a write whose edge is not stated, lets a 257th flit through unlogged at x16, where flits are two cycles apart.
+     - serious
+     - The hold is LOG_STOP and LOG_FULL as the decision reads them. LOG_COUNT counts each injection two edges after its decision, before the next flit can be decided, and LOG_STOP takes effect at the core's action of the write, as Ports and registers states under Requests that meet.
+     - +test=log_stop, sweep part: 30 trials at x16 with the write's action at each edge from 2 before to 7 after the last beat of the 256th injected flit. Fault log_stop_late_full.
+     - closed: the run passes and the fault is caught (record Release 1.2 runs)
+   * - E2
+     - ENABLE falls and rises with LOG_STOP set. If the hold outlived the restart, the new run would inject nothing.
+     - serious
+     - The rise of ENABLE clears LOG_COUNT as before, which ends the hold. LOG_STOP keeps its value, so the new run logs 256 flits and holds again.
+     - +test=log_stop, x8 part: writes of 0x2 and 0x3, and a second run that logs 256 entries.
+     - closed: the run passes
+   * - E3
+     - BIST starts while LOG_STOP is set, and an INJ_CTRL write is refused during BIST. A refused write that set LOG_STOP would change the next run.
+     - lesser
+     - BIST leaves LOG_STOP alone, and a refused write changes neither bit.
+     - +test=log_stop, bist part. Fault log_stop_refused_write.
+     - closed: the run passes and the fault is caught
+   * - E4
+     - A core reset during a hold. If LOG_STOP survived it, the first run after the reset would stop at 256 injections without a write asking for it. A register reset alone must leave it.
+     - serious
+     - The core reset clears LOG_STOP with ENABLE, and the register reset does not touch it.
+     - +test=log_stop, resets part, with a read in the first cycle after each reset. Fault log_stop_no_reset.
+     - closed: the run passes and the fault is caught
+   * - E5
+     - The log is read after a held run. Each entry must be the sequence field, mask index and mode of its injected flit, in order, with none of the held flits among them.
+     - serious
+     - Held flits are neither injected nor logged, so the log holds exactly the injected flits.
+     - +test=log_stop, x16 part: all 256 entries compared, at x16 with back-to-back flits.
+     - closed: the run passes
+   * - E6
+     - A held flit advanced the program, so that clearing LOG_STOP would resume at a later entry than the one held.
+     - lesser
+     - A held flit is treated as a flit that does not match, so the entry and its remaining count stay.
+     - +test=log_stop, x16 part: after 0x1 is written, the held entry resumes with its 40 flits to go and the program ends at 299 injections. Fault log_stop_no_hold.
+     - closed: the run passes and the fault is caught
+   * - E7
+     - In metal, the scheduler's enable is gated from the spare cells. Gating the enable register's whole net would also hold the memory lock, the refusals and the read-back of ENABLE, which must not change.
+     - serious
+     - The ECO moves only the loads of the enable whose fan-out reaches no register outside the scheduler, and stops if a load feeds both.
+     - The sign-off's equivalence of the changed layout with the resynthesized new RTL.
+     - closed: the equivalence passes (record Release 1.2 runs)

@@ -278,10 +278,10 @@ gets one cluster for every 341 registers.
 
 ``make spare-map`` measures, for every register of the design, the Manhattan distance
 to the nearest spare of each kind, and draws the clusters over the placement
-(``spares.png`` in the build folder). ``make census`` counts the spares as a class of
-their own. The figures below are from the build in ``build/spares``, whose flow
-inputs are those of release 1.1 with the spare cells added. The kinds are within 3 um
-of each other in every row, and the table gives the worst kind.
+(``spares.png`` in the build folder, kept as runs/spares.png). ``make census`` counts
+the spares as a class of their own. The figures below are from the base layout of
+release 1.2 (record Release 1.2 runs). The kinds are within 3 um of each other in every
+row, and the table gives the worst kind.
 
 =============== ========= ======== ============= ===========
 Unit            Registers Clusters 95% within    Farthest

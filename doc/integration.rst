@@ -7,8 +7,42 @@ The exerciser chip places two of them, one for each direction of the x16 link.
 Each engine sits with its south edge against the PHY strip, receives the PHY's receive bus and drives the PHY's transmit bus.
 The behavior at the ports is specified in Ports and registers, and the floorplan in Floorplan and power grid.
 
-Unless a row names another run, the figures below come from the release 1.1 layout, built from the flow inputs of commit afcbb1b (record Release 1.1 runs).
-``make views`` and ``make check-views`` on that layout gave the insertion delays and port slack, and the sixth whole sign-off run and ``make ir`` on the same layout gave power and drop.
+Unless a row names another run, the figures below come from the release 1.2 layout, the base layers of commit 0f2929e with the LOG_STOP change made in metal (record Release 1.2 runs).
+``make views`` and ``make check-views`` on that layout gave the insertion delays and port slack, and its whole sign-off run and ``make ir`` on the same layout gave power and drop.
+
+Release 1.2
+===========
+
+Release 1.2 adds bit 1 of INJ_CTRL, LOG_STOP, at address 0x0001 beside ENABLE.
+With LOG_STOP at 1, injection stops while the log is full, so that every injected flit has its log entry. With LOG_STOP at 0 the block behaves as release 1.1.
+Ports and registers gives the bit's rules, including the edge at which a write takes effect against traffic and what STATUS shows while injection is held.
+Software that wrote INJ_CTRL with bit 1 set, which release 1.1 ignored, must write it as 0 to keep the behavior of release 1.1.
+
+The change was made in metal on the release 1.2 base layers, which carry 36 clusters of spare cells.
+Only wires and vias changed, on M1 to M6: 33 nets were routed again, and no cell was added, moved, resized or removed.
+A chip that takes release 1.2 in place of release 1.1 takes every view again, because the base layers themselves changed when the spares were laid.
+A chip that has taken the release 1.2 base layers and then takes the change needs the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - View
+     - After the LOG_STOP change
+   * - einj.lef, einj_pins.csv
+     - unchanged, and the sign-off rebuilds both and compares them with the copies in views/ of the repository
+   * - einj_func.sdc, einj_shift.sdc, einj_mbist.sdc
+     - unchanged, as the constraints are
+   * - einj.gds
+     - take again: the metal and via layers up to M6 changed
+   * - einj.v
+     - take again: 14 spare cells joined the logic
+   * - einj_slow.spef, einj_fast.spef
+     - take again: 33 nets have new wires
+   * - einj_slow.lib, einj_typical.lib, einj_fast.lib, insertion tables
+     - take again: the LOG_STOP flop joined a leaf of the core clock tree, which moved the register that the port budgets count from, and its arrival by up to 0.7 ps at each corner
+   * - IR maps
+     - take again, from the new layout's power
 
 Hand-off views
 ==============
@@ -114,37 +148,37 @@ A chip that clocks the block otherwise adds its own early and late arrival at th
      - Of which at the root, early and late
    * - core_clk
      - SS
-     - 348.8 ps
-     - 414.2 ps
-     - 10.7 and 13.3 ps
+     - 348.4 ps
+     - 407.4 ps
+     - 13.1 and 15.7 ps
    * - core_clk
      - TT
-     - 247.2 ps
-     - 289.2 ps
-     - 7.2 and 8.9 ps
+     - 243.9 ps
+     - 284.6 ps
+     - 8.8 and 10.6 ps
    * - core_clk
      - FF
-     - 188.6 ps
-     - 220.9 ps
-     - 5.7 and 6.9 ps
+     - 185.4 ps
+     - 216.0 ps
+     - 6.9 and 8.2 ps
    * - reg_clk
      - SS
-     - 76.0 ps
-     - 89.2 ps
-     - 5.6 and 6.9 ps
+     - 76.7 ps
+     - 90.1 ps
+     - 5.8 and 7.2 ps
    * - reg_clk
      - TT
-     - 53.7 ps
-     - 62.8 ps
-     - 3.6 and 4.5 ps
+     - 54.3 ps
+     - 63.6 ps
+     - 3.9 and 4.7 ps
    * - reg_clk
      - FF
-     - 41.1 ps
-     - 47.9 ps
-     - 2.9 and 3.5 ps
+     - 41.5 ps
+     - 48.5 ps
+     - 3.0 and 3.6 ps
 
 The views' min_clock_tree_path and max_clock_tree_path on each clock pin span the whole register tree, so they are not the budgets' reference.
-The port registers lie within 39.2 ps of the mean at SS (sign-off clocks, sixth whole sign-off run).
+The port registers lie within 33.5 ps of the mean at SS (sign-off clocks, whole sign-off run of release 1.2).
 
 Port budgets
 ============
@@ -178,9 +212,9 @@ Port budgets
 Every input is budgeted for a BUFx4 driver and every output for a 2 fF load.
 The PHY budgets assume that the PHY is the adjacent neighbor, clocked by core_clk within the chip's skew of the block's mean arrival.
 
-Timed in a chip top by the Liberty views, with these budgets moved by the reference register's arrival on each side, the worst slack of every port group agrees with the flat run within 0.7 ps at SS and FF once the flat run's clock reconvergence credit is taken out.
-That credit is 6.7 ps for setup and hold of the transmit ports at SS, and 6.6 ps at FF, and no other group has any.
-It is for the part of the tree that a transmit register shares inside the block with the reference register, which the PHY's flops do not share, so the Liberty figure is the one that the chip must meet: 45.7 ps of setup and 59.6 ps of hold slack at SS, and 239.9 and 22.0 ps at FF (make check-views; the method is in the record Liberty views against the flat layout).
+Timed in a chip top by the Liberty views, with these budgets moved by the reference register's arrival on each side, the worst slack of every port group agrees with the flat run within 1.3 ps at SS and FF once the flat run's clock reconvergence credit is taken out.
+That credit is 11.1 ps for setup and hold of the transmit ports at SS, and 5.5 ps at FF, and no other group has any.
+It is for the part of the tree that a transmit register shares inside the block with the reference register, which the PHY's flops do not share, so the Liberty figure is the one that the chip must meet: 28.8 ps of setup and 64.9 ps of hold slack at SS, and 226.0 and 25.9 ps at FF (make check-views; the method is in the record Liberty views against the flat layout).
 Every input has a buffer at its pin, so the view's pin capacitance is that of one short net.
 
 Power and IR drop
@@ -194,23 +228,23 @@ Power and IR drop
      - Value
      - Run
    * - power of the virus workload at SS
-     - 73.39 mW, 116 mA per rail at 0.63 V
-     - sign-off power, sixth whole sign-off run
+     - 73.11 mW, 116 mA per rail at 0.63 V
+     - sign-off power, whole sign-off run of release 1.2
    * - workload power at 1.25 times, macros at the estimates
-     - 50.2 mW, 79.7 mA per rail
+     - 50.0 mW, 79.4 mA per rail
      - ``make ir``, workload case
    * - regional virus estimate at 1.25 times
      - 127.0 mW, 201.6 mA per rail
      - ``make ir``, regional case
    * - worst static drop at 1.25 times, workload case
-     - 6.00 mV (0.95%) on VDD, 7.56 mV (1.20%) on VSS
+     - 6.08 mV (0.96%) on VDD, 7.53 mV (1.20%) on VSS
      - ``make ir``
    * - worst static drop at 1.25 times, regional case
-     - 13.78 mV (2.19%) on VDD, 12.84 mV (2.04%) on VSS
+     - 13.52 mV (2.15%) on VDD, 13.24 mV (2.10%) on VSS
      - ``make ir``
    * - worst static drop at 1.0 times
-     - 7.29 mV on VDD, 6.81 mV on VSS
-     - sign-off ir, sixth whole sign-off run
+     - 7.28 mV on VDD, 7.03 mV on VSS
+     - sign-off ir, whole sign-off run of release 1.2
 
 The sign-off's power adds the macro estimates to the macros' own Liberty power, while the IR script replaces that power with the estimates, so the workload case is the lower figure.
 The regional case spreads 80 mW of logic by cell area and is kept as a bound above the workload.
@@ -218,7 +252,7 @@ The regional case spreads 80 mW of logic by cell area and is kept as a bound abo
 M8 and M9 carry the block's power mesh, and the chip feeds it from bumps at a 50 um pitch placed over the block, VDD and VSS alternating in a checkerboard.
 Signals route on M1 to M7, and the chip routes no signal over the block.
 The block's share of the static drop is 3% per rail (18.9 mV at 0.63 V) at 1.25 times the virus power, counted from the bumps.
-The block uses at most 7.56 mV of it in the workload case and 13.78 mV in the regional case, so at least 5.1 mV of the block's share is unused.
+The block uses at most 7.53 mV of it in the workload case and 13.52 mV in the regional case, so at least 5.3 mV of the block's share is unused.
 The drop of the package, the bumps and anything above them is outside this share and must be budgeted by the chip.
 The IR maps in the views show where the drop lies, and the IR record of the block lists its three worst hot spots.
 
@@ -249,10 +283,11 @@ Known limits
 * The CRC reading makes three choices (byte 0 as the highest power of the message, the remainder placed from its highest coefficient down in bytes 242 to 249, and bit k of each byte as the coefficient of alpha^k), which follow Ports and registers, section Check code, and have not been compared with the generator matrix in Appendix K of PCI Express Base Specification, Revision 6.3. A confirmed reading changes the generated package only.
 * The SRAM timing views are typical only and carry a 10% derate at every corner, so every timing figure that passes through a macro is an estimate.
 * The macro power figures are the specification's estimates, so the power and IR figures are estimates too.
-* The block has 53,992 placed logic cells (sixth whole sign-off run), 8% over the specification's estimate of about 50,000. Release 1.0 had 65,245.
-* Hold inside the block is +3.7 ps at FF at its worst, because the flow's repairs aim only at the 6 ps that cover the difference between their estimates and the sign-off. A chip that times the block flat must see that margin with its own clock arrival at core_clk.
-* The sign-off's flat port check credits the transmit ports with clock reconvergence on the block's own tree, up to 12.7 ps, which the chip does not get, as stated under Port budgets.
-* The clock tree's worst pin at SS is 57.1 ps against the limit of 60 ps.
+* The block has 54,130 placed logic cells, 540 of them spares (census of the release 1.2 base), 8% over the specification's estimate of about 50,000. Release 1.1 had 53,992 and release 1.0 65,245.
+* Hold inside the block is +3.3 ps at FF at its worst, because the flow's repairs aim only at the 6 ps that cover the difference between their estimates and the sign-off. A chip that times the block flat must see that margin with its own clock arrival at core_clk.
+* The sign-off's flat port check credits the transmit ports with clock reconvergence on the block's own tree, 11.1 ps at SS in the flat run of make check-views, which the chip does not get, as stated under Port budgets.
+* The clock tree's worst pin at SS is 55.5 ps against the limit of 60 ps.
 * The latency is 9 cycles, equal to the limit, with no spare.
 * Link widths are x16 and x8, normal and reversed. x4 is not supported.
-* The log holds 256 entries. Later injections are counted but not logged.
+* The log holds 256 entries. With LOG_STOP at 0, later injections are counted but not logged, and with LOG_STOP at 1 injection stops until the log restarts or LOG_STOP is cleared.
+* The LOG_STOP flop is outside the scan chains.

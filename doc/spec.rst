@@ -405,12 +405,18 @@ Hold margin
    The sign-off must therefore read hold of 0 ps or more at FF with the margin fully spent, and typically reads a few picoseconds more.
    Output ports read up to 10.8 ps above the sign-off but meet hold by over 20 ps without cells.
 
+Setup margin
+   The last repair on the routed layout aims at 36 ps of setup slack in its own estimate, where the others aim at 0.
+   The sign-off read setup 7.7 ps above the flow's extraction on the release 1.1 layout and 7.0 ps above it on the first base with spare cells, so 36 ps keeps the sign-off above the +41.4 ps of release 1.0 with about 1.6 ps to spare.
+   Without it, laying the spares moved the placement enough that the repairs on global routes left the sign-off at +40.4 ps (record Release 1.2 runs).
+
 Cells
    The units sum to 43,587 cells after synthesis at RTL freeze, against the plan's 43,000, and to 42,907 with the PCI Express 6.3 check code.
    The plan allowed about 11,500 for the clock tree and repair, most of them hold buffers on the 1,188 SRAM inputs.
-   Release 1.1 places 53,992 logic cells: 42,776 from synthesis after resizing and rebuilding, 4,927 repeaters and repair buffers, 1,887 port buffers, 1,339 clock-tree cells, 605 in the scan enable tree and 2,458 hold cells (buffer census of that layout).
-   By the hold census, 1,304 of the hold cells are on receive ports, 714 on data paths, 416 on scan hops and scan inputs and 22 on SRAM inputs.
-   The receive ports need most, because the minimum input delay is counted from the reference register and a receive register clocked up to 17 ps later at FF needs that lateness plus the 8 ps uncertainty and its hold time, with no reconvergence credit across the port.
+   Release 1.2 places 54,130 logic cells: 42,757 from synthesis after resizing and rebuilding, 5,431 repeaters and repair buffers, 1,890 port buffers, 1,352 clock-tree cells, 568 in the scan enable tree, 540 spare cells and tie cells, and 1,592 hold cells (buffer census of the release 1.2 base).
+   By the hold census, which counts a cell shared by two endpoints with each, 1,047 of the hold cells are on receive ports, 315 on data paths, 227 on scan hops and scan inputs, 2 on register and test ports and 3 on SRAM inputs.
+   The receive ports need most, because the minimum input delay is counted from the reference register and a receive register clocked later at FF needs that lateness plus the 8 ps uncertainty and its hold time, with no reconvergence credit across the port.
+   Release 1.1 placed 53,992, with 2,458 hold cells.
    The scan hops need few because each chain is ordered along the built tree, and the SRAM inputs few because the SRAM clock pins sit at register depth on the tree.
    Release 1.0 had 65,245, with 13,636 hold buffers, before the hold margin was derived and the chains were ordered (record Hold repair on release 1.0).
    The placed count lies 8% over the estimate of about 50,000 and under the plan's 55,000 for synthesis, tree and repair, with XBAR_SOURCES at its least value of 4.
@@ -432,8 +438,10 @@ Clock slew
 
 Power virus
    The virus toggles every mask bit every cycle, reads all eight banks each cycle and patches every flit in mode 3.
-   It draws about 80 mW in the logic and 21.6 mW in the macros (8 x 2.5 mW and 2 x 0.8 mW), all estimates because the macros have no characterized power.
+   The plan estimated about 80 mW in the logic and 21.6 mW in the macros (8 x 2.5 mW and 2 x 0.8 mW), all estimates because the macros have no characterized power.
    That is about 2.4 W/mm2 at 1.0 times and 3.0 W/mm2 at 1.25 times.
+   The sign-off measures the workload run on the release 1.2 layout at SS at 73.11 mW, of which 18.40 mW in the cells and 54.71 mW that it takes for the macros from their Liberty views and the estimates together (whole sign-off run of release 1.2).
+   The IR analysis uses both figures. Its workload case takes each cell's power from the sign-off's table with the macros at the estimates, 40.0 mW at 1.0 times, and its regional case spreads the plan's 80 mW over the cells by area, as a bound above the workload.
 
 IR drop
    The limit is 3% per rail at 1.25 times virus power, which is 18.9 mV at 0.63 V.

@@ -5,7 +5,7 @@ ECO_DIR = build/eco
 ECO_PATCH = eco/log_stop.patch
 ECO_DESIGN = eco/design.json
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-LOG_STOP_SCRIPTS = eco/eco.mk eco/log_stop.tcl eco/log_stop_anchors.txt eco/match_nets.py eco/patch_paths.tcl flow/fastroute.tcl
+LOG_STOP_SCRIPTS = eco/eco.mk eco/log_stop.tcl eco/log_stop_anchors.txt eco/log_stop_hold.txt eco/match_nets.py eco/patch_paths.tcl flow/fastroute.tcl
 
 # combinational kinds of the spare clusters, which the patch may use
 SPARE_KINDS = INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NOR2xp33_ASAP7_75t_R \
@@ -44,7 +44,7 @@ eco-layout: eco-synth eco-patch
 		mkdir -p $(ECO_DIR)/reports $(ORFS_RESULTS) $(ECO_DIR)/orfs/logs/asap7/einj/base && \
 		python3 eco/match_nets.py --netlist $(BASE_DIR)/final.v --targets eco/log_stop_anchors.txt --out $(ECO_DIR)/anchors.tcl \
 			--liberty "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*" && \
-		DESIGN_DB=$(BASE_DIR)/final.odb DESIGN_OUT=$(ECO_DIR)/final.odb ANCHORS=$(ECO_DIR)/anchors.tcl \
+		DESIGN_DB=$(BASE_DIR)/final.odb DESIGN_OUT=$(ECO_DIR)/final.odb ANCHORS=$(ECO_DIR)/anchors.tcl HOLD_PINS=eco/log_stop_hold.txt \
 			PATCH_NETLIST=$(ECO_DIR)/patch.v REPORT_DIR=$(ECO_DIR)/reports \
 			$(LAYOUT_SCRIPT) eco/log_stop.tcl > $(ECO_DIR)/log_stop.log 2>&1 && grep -E '^eco' $(ECO_DIR)/log_stop.log && \
 		cp $(ECO_DIR)/final.odb $(ORFS_RESULTS)/6_final.odb && \

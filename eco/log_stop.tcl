@@ -224,11 +224,38 @@ foreach iterm $moved {
 rewire $read_data_d [patch_net read_data1]
 puts $report "pin [[$read_data_d getInst] getName]/D to read_data1"
 
+# hold repair in metal: a spare buffer in front of each register input that the sign-off of the
+# changed layout found short, with the nearest free buffer to the register
+set delayed 0
+set hold_list [open $::env(HOLD_PINS)]
+while {[gets $hold_list line] >= 0} {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq ""} { continue }
+    lassign $line register pin
+    set iterm [register_pin $register $pin]
+    lassign [location $iterm] x y
+    set candidates {}
+    foreach inst [free_spares BUFx2_ASAP7_75t_R] {
+        if {[lsearch -exact $taken [$inst getName]] < 0} { lappend candidates $inst }
+    }
+    set spare [nearest $candidates $x $y]
+    if {$spare eq ""} { error "eco: no free spare buffer for $register/$pin" }
+    lappend taken [$spare getName]
+    incr delayed
+    rewire [$spare findITerm A] [$iterm getNet]
+    rewire $iterm [patch_net hold_$delayed]
+    rewire [$spare findITerm Y] [patch_net hold_$delayed]
+    set box [$spare getBBox]
+    puts $report [format "spare %s %s at (%.3f, %.3f) as hold delay of %s/%s" [$spare getName] BUFx2_ASAP7_75t_R \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $register $pin]
+}
+close $hold_list
+
 # every net whose pins changed is routed again, and no other
 foreach name [lsort [dict keys $touched]] {
     puts $report "net $name"
 }
-puts "eco: [llength $taken] spares used, [dict size $touched] nets rerouted, [llength $moved] scheduler pins moved"
+puts "eco: [llength $taken] spares used, [dict size $touched] nets rerouted, [llength $moved] scheduler pins moved, $delayed hold delays"
 close $report
 
 source flow/fastroute.tcl

@@ -8,7 +8,8 @@ read_sdc constraints/einj_func.sdc
 set_propagated_clock [all_clocks]
 
 # worst setup and hold through each net of the patch, and into the registers that it drives
-set report [open $::env(REPORT_DIR)/eco_paths_$corner.rpt w]
+set report $::env(REPORT_DIR)/eco_paths_$corner.rpt
+file delete $report
 foreach net [lsort [lmap object [get_nets eco_*] { get_full_name $object }]] {
     foreach {check delay} {setup max hold min} {
         set path [find_timing_paths -through [get_nets $net] -path_delay $delay -group_path_count 1]
@@ -22,4 +23,3 @@ foreach net [lsort [lmap object [get_nets eco_*] { get_full_name $object }]] {
     report_checks -through [get_nets $net] -path_delay max -format full_clock_expanded >> $report
     report_checks -through [get_nets $net] -path_delay min -format full_clock_expanded >> $report
 }
-close $report

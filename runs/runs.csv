@@ -21,3 +21,7 @@ run-b,afcbb1b,GDS and sign-off of slack and limits (PASS),+56.1,0,+3.7,3134 (glo
 fifth-signoff,afcbb1b,GDS and whole sign-off (FAIL: record only),+56.1,0,+3.7,3134 (global route),0,53992,8719,release-1.1-runs.rst
 sixth-signoff,afcbb1b,whole sign-off with --record (PASS),+56.1,0,+3.7,3134 (global route),0,53992,8719,release-1.1-runs.rst
 release-1.1,95ba176,clean rebuild: GDS, views and whole sign-off (PASS), release run (PASS),+56.1,0,+3.7,3134 (global route),0,53992,8719,release-1.1.rst
+spares-trial,afcbb1b with flow/spares.tcl,GDS and sign-off of slack and limits (setup 1.0 ps under the base's bar),+40.4,0,+0.4 (SS),,0,54130,,release-1.2-runs.rst
+base-1.2,0f2929e,GDS and whole sign-off of signoff/einj_base.toml with --record (PASS),+48.6,0,+1.1 (SS; +4.6 FF),,0,54130,8726,release-1.2-runs.rst
+eco-first,0f2929e base with the LOG_STOP ECO,whole sign-off of signoff/einj.toml (FAIL: hold -0.05 ps at SS on rx_data[662]),+48.6,0,-0.05 (SS),,0,54130 (13 spares used),8726,release-1.2-runs.rst
+eco-second,0f2929e base with the LOG_STOP ECO and a spare hold delay,whole sign-off of signoff/einj.toml with --record (PASS),+48.6,0,+3.3 (FF; +12.8 SS),,0,54130 (14 spares used),8726,release-1.2-runs.rst

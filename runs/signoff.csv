@@ -3,20 +3,20 @@ einj,bench_egress_bytes_per_cycle,128
 einj,bench_latency_cycles,9
 einj,bench_virus_end_ns,6117.4
 einj,bench_virus_start_ns,4299.7
-einj,cell_area_um2,8718.81
+einj,cell_area_um2,8726.04
 einj,core_area_um2,39731.3
 einj,die_area_um2,41629
-einj,excepted_endpoints,1096
+einj,excepted_endpoints,1098
 einj,exceptions,15
-einj,hold_slack_ns,0.003682
+einj,hold_slack_ns,0.003305
 einj,max_delays_ns,0.888889
 einj,period_ns,0.888889
-einj,power_mw,73.3914
-einj,setup_slack_ns,0.056064
-einj,synth_cells,42907
+einj,power_mw,73.1123
+einj,setup_slack_ns,0.04858
+einj,synth_cells,42857
 einj,throughput_gbyte_per_s,144
-einj,timed_endpoints,76001
-einj,wire_length_um,815106
+einj,timed_endpoints,76004
+einj,wire_length_um,814785
 einj_base,bench_egress_bytes_per_cycle,128
 einj_base,bench_latency_cycles,9
 einj_base,bench_virus_end_ns,6117.4
