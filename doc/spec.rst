@@ -177,6 +177,10 @@ The macros have no write mask, so the register port fills a 96-bit staging regis
 The scheduler reads the program SRAM and the event log writes the log SRAM only while injection is enabled.
 The register port reaches the program, log and mask SRAMs only while injection is disabled and BIST is idle, so a functional access and a register access never meet on one macro.
 
+With INJ_CTRL.LOG_STOP set, the register block holds the scheduler's enable while LOG_COUNT is 256, so the scheduler neither decides an injection nor fetches an entry, and its current entry stays.
+LOG_COUNT counts an injection two edges after the cycle of its decision, and a complete flit takes at least two cycles, so the next decision always sees the count.
+The bit came with release 1.2 as a change in metal on the spare cells of the base layers (Floorplan and power grid, section Spare cells).
+
 The kit's simulation models OR a write into the old word and return unknown read data after a cycle with ce_in low.
 The project's own models in sim/ replace the word on a write, keep the unknown read data after a cycle with ce_in low, and are used in every simulation.
 The design uses read data only in the cycle right after a read with ce_in high.

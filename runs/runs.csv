@@ -25,3 +25,4 @@ spares-trial,afcbb1b with flow/spares.tcl,GDS and sign-off of slack and limits (
 base-1.2,0f2929e,GDS and whole sign-off of signoff/einj_base.toml with --record (PASS),+48.6,0,+1.1 (SS; +4.6 FF),,0,54130,8726,release-1.2-runs.rst
 eco-first,0f2929e base with the LOG_STOP ECO,whole sign-off of signoff/einj.toml (FAIL: hold -0.05 ps at SS on rx_data[662]),+48.6,0,-0.05 (SS),,0,54130 (13 spares used),8726,release-1.2-runs.rst
 eco-second,0f2929e base with the LOG_STOP ECO and a spare hold delay,whole sign-off of signoff/einj.toml with --record (PASS),+48.6,0,+3.3 (FF; +12.8 SS),,0,54130 (14 spares used),8726,release-1.2-runs.rst
+release-1.2,2fea87f,clean rebuild: base and changed layout to GDS and views, whole sign-off (PASS), own checks (pass),+48.6,0,+3.3 (FF),,0,54130 (14 spares used),8726,release-1.2.rst
