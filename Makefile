@@ -3,11 +3,12 @@ UNIT ?= einj_check_delta
 
 include tools/tools.mk
 
-# rtl as design.json lists it
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-ifeq ($(strip $(RTL_FILES)),)
-RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(wildcard rtl/*.sv))
-endif
+# rtl/ holds the released function. The flow builds the base layers from release 1.1's rtl, which
+# eco/base.patch makes from rtl/ in a copy, and the metal-only changes of eco/ then bring the layout
+# to the released function.
+RELEASED_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BASE_DESIGN = eco/base_design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BASE_DESIGN)"))["files"]))')
 
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/asap7/einj/base
 HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
@@ -37,7 +38,7 @@ endef
 .PHONY: synth synth-unit floorplan place check-place check-floorplan equiv equiv-synth ci-flow clean \
 	congestion pictures cts route eco final views views-layout report-stage
 
-synth:
+synth: base-sources
 	$(call stage,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES),\
 		$(MAKE) --no-print-directory synth-run)
 
@@ -241,7 +242,7 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	signoff run signoff/einj.toml || status=1; \
 	$(MAKE) --no-print-directory ir-views BUILD_DIR=$(ECO_DIR) || status=1; \
-	$(MAKE) --no-print-directory checks BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	$(MAKE) --no-print-directory checks BUILD_DIR=$(ECO_DIR) RTL_FILES="$(RELEASED_RTL_FILES)" || status=1; \
 	exit $$status
 
 # the base layout alone, as signed off before the change

@@ -67,7 +67,8 @@
       "+test=bist_fault +bist_result=140 +sram_coupling=g_bank[6]:126:129:100:0 +sram_stuck=u_sched:255:31:0",
       "+test=registers",
       "+test=resets",
-      "+test=reset_timing"
+      "+test=reset_timing",
+      "+test=log_stop"
     ]
   },
   "spec": "doc/interface.rst",

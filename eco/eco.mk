@@ -1,10 +1,19 @@
-# the LOG_STOP change, made in metal on the routed base layout of build/einj
+# the base layers' rtl and testbench, release 1.1's function, as a copy of rtl/ and tb/ with the patch applied
+BASE_SRC = build/base/src
+BASE_PATCH = eco/base.patch
 
+.PHONY: base-sources
+
+base-sources:
+	@rm -rf $(BASE_SRC)
+	@mkdir -p $(BASE_SRC)
+	@cp -r rtl tb $(BASE_SRC)/
+	@patch --quiet --no-backup-if-mismatch -d $(BASE_SRC) -p1 < $(BASE_PATCH)
+	@echo "base: $(BASE_PATCH) applied to a copy in $(BASE_SRC)"
+
+# release 1.2: the LOG_STOP register, made in metal on the routed base layout of build/einj
 BASE_DIR = build/einj
 ECO_DIR = build/eco
-ECO_PATCH = eco/log_stop.patch
-ECO_DESIGN = eco/design.json
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 LOG_STOP_SCRIPTS = eco/eco.mk eco/log_stop.tcl eco/log_stop_anchors.txt eco/log_stop_hold.txt eco/match_nets.py eco/patch_paths.tcl flow/fastroute.tcl
 
 # combinational kinds of the spare clusters, which the patch may use
@@ -12,19 +21,11 @@ SPARE_KINDS = INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NOR2xp33_
 	AOI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R AO22x1_ASAP7_75t_R \
 	OAI21xp5_ASAP7_75t_R AOI21xp5_ASAP7_75t_R
 
-.PHONY: eco-sources eco-synth eco-patch eco-layout eco-views eco-signoff
+.PHONY: eco-synth eco-patch eco-layout eco-views
 
-# the changed rtl and testbench, as a copy of rtl/ and tb/ with the patch applied
-eco-sources:
-	@rm -rf $(ECO_DIR)/src
-	@mkdir -p $(ECO_DIR)/src
-	@cp -r rtl tb $(ECO_DIR)/src/
-	@patch --quiet --no-backup-if-mismatch -d $(ECO_DIR)/src -p1 < $(ECO_PATCH)
-	@echo "eco: $(ECO_PATCH) applied to a copy in $(ECO_DIR)/src"
-
-# the new rtl, synthesized as the base was, for the sign-off's equivalence
-eco-synth: eco-sources
-	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+# the released rtl, synthesized as the base was, for the sign-off's equivalence
+eco-synth:
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_DIR) RTL_FILES="$(RELEASED_RTL_FILES)"
 
 # the patch cones on the spare kinds
 eco-patch: BUILD_DIR = $(ECO_DIR)
@@ -63,3 +64,4 @@ eco-layout: eco-synth eco-patch
 # hand-off views of the changed layout
 eco-views: eco-layout
 	$(MAKE) --no-print-directory views-only BUILD_DIR=$(ECO_DIR)
+

@@ -27,6 +27,7 @@ module einj #(
   logic          reg_rst;
 
   logic          inj_enable;
+  logic          inj_run;
   logic          inj_start;
   logic          cfg_x8;
   logic          cfg_reversed;
@@ -147,6 +148,7 @@ module einj #(
     .core_clk                (core_clk),
     .core_rst                (rst),
     .inj_enable              (inj_enable),
+    .inj_run                 (inj_run),
     .inj_start               (inj_start),
     .cfg_x8                  (cfg_x8),
     .cfg_reversed            (cfg_reversed),
@@ -244,7 +246,7 @@ module einj #(
     .clk             (core_clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .inj_enable      (inj_enable),
+    .inj_enable      (inj_run),
     .inj_start       (inj_start),
     .decide          (decide),
     .flit_type       (flit_type),

@@ -12,6 +12,7 @@ module einj_csr #(
   input  logic         core_clk,
   input  logic         core_rst,
   output logic         inj_enable,
+  output logic         inj_run,
   output logic         inj_start,
   output logic         cfg_x8,
   output logic         cfg_reversed,
@@ -192,6 +193,7 @@ module einj_csr #(
 
   // register read data
   logic        inj_enable_q;
+  logic        log_stop_q;
   logic        cfg_x8_q;
   logic        cfg_reversed_q;
   logic        refused_q;
@@ -201,7 +203,7 @@ module einj_csr #(
     register_rdata = '0;
     if (register_page) begin
       case (register_index)
-        4'h1: register_rdata = {31'b0, inj_enable_q};
+        4'h1: register_rdata = {30'b0, log_stop_q, inj_enable_q};
         4'h2: register_rdata = {30'b0, cfg_reversed_q, cfg_x8_q};
         4'h4: register_rdata = {25'b0, log_full, program_end, refused_q, bist_fail, bist_done, bist_busy, inj_enable_q};
         4'h5: register_rdata = {22'b0, bist_result};
@@ -255,6 +257,7 @@ module einj_csr #(
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       inj_enable_q <= 1'b0;
+      log_stop_q <= 1'b0;
       inj_start <= 1'b0;
       cfg_x8_q <= 1'b0;
       cfg_reversed_q <= 1'b0;
@@ -272,6 +275,7 @@ module einj_csr #(
 
       if (enable_write && !enable_refused) begin
         inj_enable_q <= access_wdata_q[0];
+        log_stop_q <= access_wdata_q[1];
       end
 
       if (link_write && !link_refused) begin
@@ -288,6 +292,10 @@ module einj_csr #(
   end
 
   assign inj_enable = inj_enable_q;
+
+  // a full log holds the scheduler while LOG_STOP is set; LOG_COUNT counts each
+  // injection before the next flit can be decided, so no decision slips past
+  assign inj_run = inj_enable_q && !(log_stop_q && log_full);
   assign cfg_x8 = cfg_x8_q;
   assign cfg_reversed = cfg_reversed_q;
 

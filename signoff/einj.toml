@@ -1,5 +1,5 @@
 include = "signoff/einj_layout.toml"
-design = "eco/design.json"
+design = "design.json"
 
 # release 1.2: the LOG_STOP change in metal on the signed-off base of signoff/einj_base.toml
 [files]
@@ -24,25 +24,25 @@ built = "build/eco/views/einj_pins.csv"
 # mutants of the LOG_STOP logic, which the bench must catch
 [[fault]]
 name = "log_stop_no_hold"
-build = "make eco-sources && python3 tests/faults/log_stop_mutants.py no_hold"
+build = "python3 tests/faults/log_stop_mutants.py no_hold"
 fails = "bench"
 
 [[fault]]
 name = "log_stop_late_full"
-build = "make eco-sources && python3 tests/faults/log_stop_mutants.py late_full"
+build = "python3 tests/faults/log_stop_mutants.py late_full"
 fails = "bench"
 
 [[fault]]
 name = "log_stop_refused_write"
-build = "make eco-sources && python3 tests/faults/log_stop_mutants.py refused_write"
+build = "python3 tests/faults/log_stop_mutants.py refused_write"
 fails = "bench"
 
 [[fault]]
 name = "log_stop_no_reset"
-build = "make eco-sources && python3 tests/faults/log_stop_mutants.py no_reset"
+build = "python3 tests/faults/log_stop_mutants.py no_reset"
 fails = "bench"
 
 [[fault]]
 name = "log_stop_no_readback"
-build = "make eco-sources && python3 tests/faults/log_stop_mutants.py no_readback"
+build = "python3 tests/faults/log_stop_mutants.py no_readback"
 fails = "bench"

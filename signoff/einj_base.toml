@@ -1,5 +1,5 @@
 include = "signoff/einj_layout.toml"
-design = "design.json"
+design = "eco/base_design.json"
 
 [files]
 synth = "build/einj/synth.v"

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""deliberate test bugs: mutants of the LOG_STOP logic, planted in the patched copy of the rtl.
+"""deliberate test bugs: mutants of the LOG_STOP logic, planted in the rtl of a copy of the project.
 
-Run from the project's root after make eco-sources, with the mutant's name.
+Run from the root of that copy, with the mutant's name.
 """
 import sys
 
-CSR = "build/eco/src/rtl/einj_csr.sv"
+CSR = "rtl/einj_csr.sv"
 
 HOLD = "  assign inj_run = inj_enable_q && !(log_stop_q && log_full);\n"
 WRITE = "        inj_enable_q <= access_wdata_q[0];\n        log_stop_q <= access_wdata_q[1];\n      end\n"

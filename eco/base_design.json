@@ -1,25 +1,25 @@
 {
   "top": "einj",
   "files": [
-    "build/eco/src/rtl/einj_code_pkg.sv",
-    "build/eco/src/rtl/einj_clock_gate.sv",
-    "build/eco/src/rtl/einj_sync.sv",
-    "build/eco/src/rtl/einj_reset_sync.sv",
-    "build/eco/src/rtl/einj_sram_256x128.sv",
-    "build/eco/src/rtl/einj_sram_256x32.sv",
-    "build/eco/src/rtl/einj_check_delta.sv",
-    "build/eco/src/rtl/einj_rx_xbar.sv",
-    "build/eco/src/rtl/einj_tx_xbar.sv",
-    "build/eco/src/rtl/einj_flit_align.sv",
-    "build/eco/src/rtl/einj_mask_store.sv",
-    "build/eco/src/rtl/einj_mask_xor.sv",
-    "build/eco/src/rtl/einj_beat_control.sv",
-    "build/eco/src/rtl/einj_beat_stage.sv",
-    "build/eco/src/rtl/einj_sched.sv",
-    "build/eco/src/rtl/einj_event_log.sv",
-    "build/eco/src/rtl/einj_csr.sv",
-    "build/eco/src/rtl/einj_mbist.sv",
-    "build/eco/src/rtl/einj.sv"
+    "build/base/src/rtl/einj_code_pkg.sv",
+    "build/base/src/rtl/einj_clock_gate.sv",
+    "build/base/src/rtl/einj_sync.sv",
+    "build/base/src/rtl/einj_reset_sync.sv",
+    "build/base/src/rtl/einj_sram_256x128.sv",
+    "build/base/src/rtl/einj_sram_256x32.sv",
+    "build/base/src/rtl/einj_check_delta.sv",
+    "build/base/src/rtl/einj_rx_xbar.sv",
+    "build/base/src/rtl/einj_tx_xbar.sv",
+    "build/base/src/rtl/einj_flit_align.sv",
+    "build/base/src/rtl/einj_mask_store.sv",
+    "build/base/src/rtl/einj_mask_xor.sv",
+    "build/base/src/rtl/einj_beat_control.sv",
+    "build/base/src/rtl/einj_beat_stage.sv",
+    "build/base/src/rtl/einj_sched.sv",
+    "build/base/src/rtl/einj_event_log.sv",
+    "build/base/src/rtl/einj_csr.sv",
+    "build/base/src/rtl/einj_mbist.sv",
+    "build/base/src/rtl/einj.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,8 +49,8 @@
   "bench": {
     "top": "einj_tb",
     "files": [
-      "build/eco/src/tb/einj_model.sv",
-      "build/eco/src/tb/einj_tb.sv"
+      "build/base/src/tb/einj_model.sv",
+      "build/base/src/tb/einj_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -67,12 +67,11 @@
       "+test=bist_fault +bist_result=140 +sram_coupling=g_bank[6]:126:129:100:0 +sram_stuck=u_sched:255:31:0",
       "+test=registers",
       "+test=resets",
-      "+test=reset_timing",
-      "+test=log_stop"
+      "+test=reset_timing"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco/src/tb/einj_model.sv",
+  "model": "build/base/src/tb/einj_model.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32"
