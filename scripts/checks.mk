@@ -6,7 +6,9 @@ include tools/checks.mk
 
 # design under check
 CHECK_NETLIST ?= $(BUILD_DIR)/final.v
-CHECK_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+SCAN_TABLE ?= $(BUILD_DIR)/views/einj_scan_chains.txt
+# the flop of INJ_CTRL.LOG_STOP, found by the net on its QN. The base layout has none, so its checks set it empty.
+LOG_STOP_NET ?= eco_log_stop_n
 CHECK_LAYOUT ?= $(BUILD_DIR)/final.def
 CHECK_OUTLINE ?= $(BUILD_DIR)/outline.txt
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -23,7 +25,7 @@ CHECK_CORNERS ?= slow typical fast
 CHECK_MODES ?= func shift mbist
 RESET_SEEDS ?= 1 2 3
 
-.PHONY: checks scan-shift reset-xcheck clock-skew clock-slew cell-mix
+.PHONY: checks scan-table scan-shift reset-xcheck clock-skew clock-slew cell-mix
 
 checks: scan-shift reset-xcheck clock-skew clock-slew cell-mix check-views
 
@@ -47,9 +49,12 @@ $(CELL_MODELS): $(KIT_CELL_MODELS) scripts/checks.mk
 		done; \
 	done
 
+scan-table:
+	scripts/scan_table.py $(CHECK_NETLIST) $(BUILD_DIR)/views/einj_scan_chains.txt
+
 scan-shift: $(CELL_MODELS)
 	SIMULATE="$(SIMULATE_NETLIST)" CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)" CHECK_DIR=$(CHECK_DIR) \
-		scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_CHAINS)
+		LOG_STOP_NET=$(LOG_STOP_NET) scripts/scan_shift.sh $(CHECK_NETLIST) $(SCAN_TABLE)
 
 reset-xcheck: $(CELL_MODELS)
 	@status=0; \

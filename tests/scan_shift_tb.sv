@@ -5,10 +5,18 @@ module scan_shift_tb;
   localparam int CHAINS = 16;
   localparam int RANDOM_BITS = 64;
   localparam int WALK_BITS = 16;
-  localparam int PATTERN_BITS = RANDOM_BITS + 2 * WALK_BITS;
+  localparam int FLUSH_BITS = RANDOM_BITS + 2 * WALK_BITS;
   localparam real PERIOD_NS = 10.0;
+  localparam int REPORTS = 20;
+
+  `include "scan_chains.svh"
+
+  localparam int POSITION_BITS = $clog2(LONGEST);
+  localparam int ADDRESS_BITS = $clog2(CHAINS) + POSITION_BITS;
 
   logic shift_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic scan_en = 1'b1;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
   logic tx_valid;
@@ -17,9 +25,15 @@ module scan_shift_tb;
   logic csr_ack;
   logic [31:0] csr_rdata;
 
-  int length [CHAINS];
-  logic [PATTERN_BITS-1:0] pattern [CHAINS];
-  int longest = 0;
+  // scan_in values that each position holds now, x where unknown
+  logic [LONGEST-1:0] shifted [CHAINS];
+
+  logic [LONGEST-1:0] stored [CHAINS];
+  string names [CHAINS][LONGEST];
+  logic [LONGEST-1:0] target [CHAINS];
+  logic [FLUSH_BITS-1:0] pattern [CHAINS];
+  int checked [CHAINS];
+  int shift_count = 0;
   int errors = 0;
   int seed = 1;
 
@@ -27,7 +41,7 @@ module scan_shift_tb;
   einj dut (
     .core_clk      (shift_clk),
     .reg_clk       (shift_clk),
-    .core_rst_n    (1'b1),
+    .core_rst_n    (core_rst_n),
     .reg_rst_n     (1'b1),
     .rx_data       ('0),
     .rx_valid      (1'b0),
@@ -41,7 +55,7 @@ module scan_shift_tb;
     .csr_wdata     ('0),
     .csr_ack       (csr_ack),
     .csr_rdata     (csr_rdata),
-    .scan_en       (1'b1),
+    .scan_en       (scan_en),
     .test_mode     (1'b1),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
@@ -49,23 +63,105 @@ module scan_shift_tb;
 
   always #(PERIOD_NS / 2) shift_clk = ~shift_clk;
 
-  // chain lengths and the seed from the command line
-  initial begin
-    string key;
-    void'($value$plusargs("seed=%d", seed));
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      key = $sformatf("length%0d=%%d", chain);
-      if (!$value$plusargs(key, length[chain]) || length[chain] < 1) begin
-        $fatal(1, "scan: no length for chain %0d", chain);
-      end
-      if (length[chain] > longest) longest = length[chain];
-    end
-  end
+  `include "scan_registers.svh"
 
-  // a random block, then a walking one and a walking zero
+  function automatic void report(string message);
+    if (errors < REPORTS) $display("scan: %s", message);
+    errors++;
+  endfunction
+
+  // scan_out is read before the edge, so it shows the last position of the chain
+  task automatic shift(input logic [CHAINS-1:0] bits);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      logic expected;
+      expected = shifted[chain][LENGTH[chain] - 1] ^ CHAIN_INVERTED[chain];
+      if (!$isunknown(expected)) begin
+        if (scan_out[chain] !== expected) begin
+          report($sformatf("chain %0d after %0d shifts: scan_out %b, expected %b", chain, shift_count,
+                           scan_out[chain], expected));
+        end
+        checked[chain]++;
+      end
+    end
+    scan_in = bits;
+    @(posedge shift_clk);
+    #(PERIOD_NS / 2 - 0.5);
+    shift_count++;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      shifted[chain] = {shifted[chain][LONGEST-2:0], bits[chain]};
+    end
+  endtask
+
+  // shift until every position stores its target bit
+  task automatic load();
+    logic [CHAINS-1:0] bits;
+    for (int count = 0; count < LONGEST; count++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        int position;
+        position = LONGEST - 1 - count;
+        bits[chain] = position < LENGTH[chain] ? target[chain][position] ^ INVERTED[chain][position] : 1'b0;
+      end
+      shift(bits);
+    end
+  endtask
+
+  task automatic compare_stored(string load_name);
+    read_stored();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < LENGTH[chain]; position++) begin
+        logic expected;
+        expected = shifted[chain][position] ^ INVERTED[chain][position];
+        if (stored[chain][position] !== expected) begin
+          report($sformatf("%s: chain %0d position %0d (%s) stores %b, expected %b", load_name, chain,
+                           position, names[chain][position], stored[chain][position], expected));
+        end
+      end
+    end
+  endtask
+
+  // the all-zero load leaves the register block's core state at CORE_IDLE, so decode and every
+  // register write are 0 in the capture cycle, and LOG_STOP takes its own value or the core reset
+  task automatic capture_log_stop(logic value, logic reset_n);
+    logic next_state;
+    logic captured;
+    int shifts;
+    foreach (target[chain]) target[chain] = '0;
+    target[LOG_STOP_CHAIN][LOG_STOP_POSITION] = value;
+    load();
+    compare_stored($sformatf("LOG_STOP load %b", value));
+
+    scan_en = 1'b0;
+    core_rst_n = reset_n;
+    @(posedge shift_clk);
+    #(PERIOD_NS / 2 - 0.5);
+    scan_en = 1'b1;
+    core_rst_n = 1'b1;
+
+    next_state = reset_n ? value : 1'b0;
+    foreach (shifted[chain]) shifted[chain] = 'x;
+    shifts = LENGTH[LOG_STOP_CHAIN] - 1 - LOG_STOP_POSITION;
+    for (int count = 0; count < shifts; count++) begin
+      shift('0);
+    end
+    captured = scan_out[LOG_STOP_CHAIN] ^ INVERTED[LOG_STOP_CHAIN][LOG_STOP_POSITION] ^ CHAIN_INVERTED[LOG_STOP_CHAIN];
+    if (captured !== next_state) begin
+      report($sformatf("LOG_STOP %b, core_rst_n %b in capture: captured %b, expected %b (scan_out[%0d] %b after %0d shifts)",
+                       value, reset_n, captured, next_state, LOG_STOP_CHAIN, scan_out[LOG_STOP_CHAIN], shifts));
+    end else begin
+      $display("scan: LOG_STOP %b, core_rst_n %b in capture: captured %b (scan_out[%0d] %b after %0d shifts)",
+               value, reset_n, captured, LOG_STOP_CHAIN, scan_out[LOG_STOP_CHAIN], shifts);
+    end
+    shifted[LOG_STOP_CHAIN] = 'x;
+  endtask
+
   initial begin
     int state;
-    #0;
+    int total;
+    void'($value$plusargs("seed=%d", seed));
+    name_positions();
+    foreach (shifted[chain]) shifted[chain] = 'x;
+
+    // a random block, then a walking one and a walking zero
     state = seed;
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int bit_index = 0; bit_index < RANDOM_BITS; bit_index++) begin
@@ -76,45 +172,56 @@ module scan_shift_tb;
         pattern[chain][RANDOM_BITS + WALK_BITS + bit_index] = (bit_index != chain % WALK_BITS);
       end
     end
-  end
 
-  // shift, with the input changed and the output read between the edges.
-  // every flop returns its scan input inverted, so a chain of odd length inverts the pattern.
-  initial begin
-    int checked [CHAINS];
-    logic expected;
+    // flush from an unknown state
     #1;
-    for (int edge_count = 0; edge_count < longest + PATTERN_BITS; edge_count++) begin
+    for (int count = 0; count < LONGEST + FLUSH_BITS; count++) begin
+      logic [CHAINS-1:0] bits;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        scan_in[chain] = edge_count < PATTERN_BITS ? pattern[chain][edge_count] : 1'b0;
+        bits[chain] = count < FLUSH_BITS ? pattern[chain][count] : 1'b0;
       end
-      @(posedge shift_clk);
-      #(PERIOD_NS / 2 - 0.5);
+      shift(bits);
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("scan: chain %0d, %0d registers, %s, %0d bits of the flush checked at scan_out", chain,
+               LENGTH[chain], CHAIN_INVERTED[chain] ? "inverting" : "non-inverting", checked[chain]);
+    end
+
+    // all zero, then each bit of the chain and position, so that no two registers read alike
+    foreach (target[chain]) target[chain] = '0;
+    load();
+    compare_stored("zero load");
+    for (int address_bit = 0; address_bit < ADDRESS_BITS; address_bit++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
-        int position;
-        position = edge_count + 1 - length[chain];
-        if (position >= 0 && position < PATTERN_BITS) begin
-          expected = pattern[chain][position] ^ length[chain][0];
-          if (scan_out[chain] !== expected) begin
-            if (errors < 20) begin
-              $display("scan: chain %0d bit %0d after %0d edges: scan_out %b, expected %b",
-                       chain, position, edge_count + 1, scan_out[chain], expected);
-            end
-            errors++;
-          end
-          checked[chain]++;
+        for (int position = 0; position < LONGEST; position++) begin
+          int address;
+          address = chain * 2 ** POSITION_BITS + position;
+          target[chain][position] = position < LENGTH[chain] ? address[address_bit] : 1'b0;
         end
       end
+      load();
+      compare_stored($sformatf("address bit %0d load", address_bit));
+    end
+    $display("scan: %0d loads read back at every register", ADDRESS_BITS + 1);
+
+    if (LOG_STOP_CHAIN >= 0) begin
+      capture_log_stop(1'b0, 1'b1);
+      capture_log_stop(1'b1, 1'b1);
+      capture_log_stop(1'b1, 1'b0);
     end
 
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("scan: chain %0d, %0d registers, %0d bits checked, %s", chain, length[chain],
-               checked[chain], length[chain][0] ? "inverting" : "non-inverting");
+    // unload whatever is still known
+    for (int count = 0; count < LONGEST; count++) begin
+      shift('0);
     end
+
+    total = 0;
+    foreach (checked[chain]) total += checked[chain];
     if (errors != 0) begin
-      $error("scan: FAIL, %0d bits wrong", errors);
+      $error("scan: FAIL, %0d errors", errors);
     end else begin
-      $display("scan: PASS, %0d chains flushed with %0d bits each", CHAINS, PATTERN_BITS);
+      $display("scan: PASS, %0d chains flushed, %0d bits checked at scan_out in %0d shifts, order and inversions read back%s",
+               CHAINS, total, shift_count, LOG_STOP_CHAIN >= 0 ? ", LOG_STOP captured 3 times" : "");
     end
     $finish;
   end
