@@ -231,26 +231,27 @@ include scripts/checks.mk
 include scripts/ir.mk
 include eco/eco.mk
 
-# everything from a clean checkout: the base layout to GDS and views, the LOG_STOP change in metal on it with
-# its views, the floorplan check, the sign-off command on the changed layout, the IR maps from its power table,
-# then the own checks. every step runs, and the target fails if any of them failed.
+# everything from a clean checkout: the base layout to GDS and views, the metal-only changes of releases 1.2
+# and 1.3 on it with their views, the floorplan check, the sign-off command on the layout of release 1.3,
+# the IR maps from its power table, then the own checks. every step runs, and the target fails if any of them failed.
 .PHONY: signoff signoff-base
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory views-layout || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory scan-views || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	signoff run signoff/einj.toml || status=1; \
-	$(MAKE) --no-print-directory ir-views BUILD_DIR=$(ECO_DIR) || status=1; \
-	$(MAKE) --no-print-directory checks BUILD_DIR=$(ECO_DIR) RTL_FILES="$(RELEASED_RTL_FILES)" || status=1; \
+	$(MAKE) --no-print-directory ir-views BUILD_DIR=$(SCAN_DIR) || status=1; \
+	$(MAKE) --no-print-directory checks BUILD_DIR=$(SCAN_DIR) RTL_FILES="$(RELEASED_RTL_FILES)" SCAN_TABLE=views/einj_scan_chains.txt || status=1; \
 	exit $$status
 
-# the base layout alone, as signed off before the change
+# the base layout alone, as signed off before the changes; it has no LOG_STOP register
 signoff-base:
 	@status=0; \
 	$(MAKE) --no-print-directory views-layout || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	signoff run signoff/einj_base.toml || status=1; \
 	$(MAKE) --no-print-directory ir-views IR_POWER=build/signoff/einj_base/power/instances.tsv || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks LOG_STOP_NET= || status=1; \
 	exit $$status

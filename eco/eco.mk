@@ -65,3 +65,46 @@ eco-layout: eco-synth eco-patch
 eco-views: eco-layout
 	$(MAKE) --no-print-directory views-only BUILD_DIR=$(ECO_DIR)
 
+# release 1.3: the LOG_STOP register on a scan chain, made in metal on the layout of release 1.2
+SCAN_DIR = build/scan
+SCAN_ECO_SCRIPTS = eco/eco.mk eco/scan_log_stop.tcl eco/scan_log_stop_hold.txt flow/fastroute.tcl
+
+.PHONY: scan-layout scan-views
+
+scan-layout: BUILD_DIR = $(SCAN_DIR)
+scan-layout: ORFS_RESULTS = $(SCAN_DIR)/orfs/results/asap7/einj/base
+scan-layout: eco-layout
+	$(call stage,final,$(ECO_DIR)/final.stamp $(SCAN_ECO_SCRIPTS),\
+		mkdir -p $(SCAN_DIR)/reports $(ORFS_RESULTS) $(SCAN_DIR)/orfs/logs/asap7/einj/base && \
+		DESIGN_DB=$(ECO_DIR)/final.odb DESIGN_OUT=$(SCAN_DIR)/final.odb \
+			HOLD_PINS=eco/scan_log_stop_hold.txt REPORT_DIR=$(SCAN_DIR)/reports \
+			$(LAYOUT_SCRIPT) eco/scan_log_stop.tcl > $(SCAN_DIR)/scan_log_stop.log 2>&1 && grep -E '^eco' $(SCAN_DIR)/scan_log_stop.log && \
+		cp $(SCAN_DIR)/final.odb $(ORFS_RESULTS)/6_final.odb && \
+		cp $(SCAN_DIR)/final.def $(ORFS_RESULTS)/6_final.def && \
+		cp $(SCAN_DIR)/final.v $(ORFS_RESULTS)/6_final.v && \
+		$(LAYOUT_FLOW) do-gds && \
+		cp $(ORFS_RESULTS)/6_final.gds $(SCAN_DIR)/final.gds && \
+		cp $(ECO_DIR)/synth.v $(ECO_DIR)/outline.txt $(SCAN_DIR)/ && \
+		$(MAKE) --no-print-directory report-stage BUILD_DIR=$(SCAN_DIR) STAGE=final PARASITICS=extraction SPEF=1)
+
+# hand-off views of the layout with LOG_STOP on its chain, the scan chain table among them
+scan-views: scan-layout
+	$(MAKE) --no-print-directory views-only BUILD_DIR=$(SCAN_DIR)
+	$(MAKE) --no-print-directory scan-table BUILD_DIR=$(SCAN_DIR)
+
+# the scan hops around LOG_STOP and its function paths, setup at SS and hold at FF, on a layout and the
+# sign-off's parasitics of it: make scan-hops HOP_DB=build/scan/final.odb HOP_PARASITICS=build/signoff/einj/parasitics
+HOP_DB ?= $(SCAN_DIR)/final.odb
+HOP_PARASITICS ?= build/signoff/einj/parasitics
+HOP_PREVIOUS = u_mbist.we_q$$_DFFE_PP_
+HOP_NEXT = u_csr.ack_rdata_q[11]$$_DFFE_PP_
+
+.PHONY: scan-hops
+scan-hops:
+	@mkdir -p build/hops
+	@for mode in shift func; do for corner in slow fast; do \
+		PREVIOUS='$(HOP_PREVIOUS)' NEXT='$(HOP_NEXT)' MODE=$$mode CORNER=$$corner DESIGN_DB=$(HOP_DB) \
+			SPEF=$(HOP_PARASITICS)/$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi).spef \
+			$(LAYOUT_SCRIPT) eco/hop_paths.tcl > build/hops/$${mode}_$$corner.log 2>&1 || { tail -5 build/hops/$${mode}_$$corner.log; exit 1; }; \
+		grep -E '^hop' build/hops/$${mode}_$$corner.log; \
+	done; done

@@ -35,3 +35,21 @@ einj_base,synth_cells,42907
 einj_base,throughput_gbyte_per_s,144
 einj_base,timed_endpoints,76001
 einj_base,wire_length_um,814613
+einj_log_stop,bench_egress_bytes_per_cycle,128
+einj_log_stop,bench_latency_cycles,9
+einj_log_stop,bench_virus_end_ns,6117.4
+einj_log_stop,bench_virus_start_ns,4299.7
+einj_log_stop,cell_area_um2,8726.04
+einj_log_stop,core_area_um2,39731.3
+einj_log_stop,die_area_um2,41629
+einj_log_stop,excepted_endpoints,1098
+einj_log_stop,exceptions,15
+einj_log_stop,hold_slack_ns,0.003305
+einj_log_stop,max_delays_ns,0.888889
+einj_log_stop,period_ns,0.888889
+einj_log_stop,power_mw,73.1123
+einj_log_stop,setup_slack_ns,0.04858
+einj_log_stop,synth_cells,42857
+einj_log_stop,throughput_gbyte_per_s,144
+einj_log_stop,timed_endpoints,76004
+einj_log_stop,wire_length_um,814785

@@ -1,25 +1,29 @@
 include = "signoff/einj_layout.toml"
 design = "design.json"
 
-# release 1.2: the LOG_STOP change in metal on the signed-off base of signoff/einj_base.toml
+# release 1.3: the LOG_STOP register on a scan chain, in metal on the layout of release 1.2 (signoff/einj_log_stop.toml)
 [files]
-synth = "build/eco/synth.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+synth = "build/scan/synth.v"
+def = "build/scan/final.def"
+gds = "build/scan/final.gds"
 
 [frozen]
-start = "build/einj/final.def"
+start = "build/eco/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "the change uses spare cells of the base layout and reroutes only the nets whose pins it changed"
+reason = "the scan mux of LOG_STOP uses spare cells of the base layout, and only the nets whose pins it changed are routed again"
 
-# hand-off views that the change must leave as they were
+# hand-off views that the change must leave as they were, and the chains, which a later change must leave alone
 [[rebuilt]]
 committed = "views/einj.lef"
-built = "build/eco/views/einj.lef"
+built = "build/scan/views/einj.lef"
 
 [[rebuilt]]
 committed = "views/einj_pins.csv"
-built = "build/eco/views/einj_pins.csv"
+built = "build/scan/views/einj_pins.csv"
+
+[[rebuilt]]
+committed = "views/einj_scan_chains.txt"
+built = "build/scan/views/einj_scan_chains.txt"
 
 # mutants of the LOG_STOP logic, which the bench must catch
 [[fault]]

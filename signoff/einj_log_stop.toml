@@ -1,0 +1,22 @@
+include = "signoff/einj_layout.toml"
+design = "design.json"
+
+# release 1.2: the LOG_STOP register in metal on the signed-off base of signoff/einj_base.toml
+[files]
+synth = "build/eco/synth.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+[frozen]
+start = "build/einj/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "the change uses spare cells of the base layout and reroutes only the nets whose pins it changed"
+
+# hand-off views that the change must leave as they were
+[[rebuilt]]
+committed = "views/einj.lef"
+built = "build/eco/views/einj.lef"
+
+[[rebuilt]]
+committed = "views/einj_pins.csv"
+built = "build/eco/views/einj_pins.csv"
