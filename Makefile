@@ -228,6 +228,7 @@ spare-map:
 
 # the project's own checks and the static IR script
 include scripts/checks.mk
+include scripts/seeds.mk
 include scripts/ir.mk
 include eco/eco.mk
 

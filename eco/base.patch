@@ -89,7 +89,16 @@
      logic [1:0] link;
      bit refused;
      bit program_end;
-@@ -696,7 +695,6 @@
+@@ -623,8 +622,6 @@
+     int unsigned inject_count;
+     int unsigned align_count;
+     int unsigned log_count;
+-    bit inject_due;
+-    bit log_due;
+     int bist_state;
+     int bist_age;
+     logic [31:0] staged [3];
+@@ -698,7 +695,6 @@
          forget_small_memories();
        end
        enable = 1'b0;
@@ -97,7 +106,16 @@
        link = 2'b00;
        refused = 1'b0;
        program_end = 1'b0;
-@@ -726,7 +724,6 @@
+@@ -707,8 +703,6 @@
+       inject_count = 0;
+       align_count = 0;
+       log_count = 0;
+-      inject_due = 1'b0;
+-      log_due = 1'b0;
+       bist_state = 0;
+       bist_age = 0;
+       entry = 0;
+@@ -730,7 +724,6 @@
        einj_core_model twin;
        twin = new(memory);
        twin.enable = enable;
@@ -105,7 +123,26 @@
        twin.link = link;
        twin.refused = refused;
        twin.program_end = program_end;
-@@ -781,9 +778,6 @@
+@@ -739,8 +732,6 @@
+       twin.inject_count = inject_count;
+       twin.align_count = align_count;
+       twin.log_count = log_count;
+-      twin.inject_due = inject_due;
+-      twin.log_due = log_due;
+       twin.bist_state = bist_state;
+       twin.bist_age = bist_age;
+       twin.staged = staged;
+@@ -777,8 +768,7 @@
+           program_end != other.program_end || program_end_unsure != other.program_end_unsure ||
+           flit_count != other.flit_count ||
+           inject_count != other.inject_count || align_count != other.align_count ||
+-          log_count != other.log_count || inject_due != other.inject_due || log_due != other.log_due ||
+-          bist_state != other.bist_state ||
++          log_count != other.log_count || bist_state != other.bist_state ||
+           (bist_state == 1 && bist_age != other.bist_age) ||
+           entry != other.entry || remaining != other.remaining ||
+           entry_fresh != other.entry_fresh || position != other.position ||
+@@ -788,9 +778,6 @@
            landed_ignore != other.landed_ignore) begin
          return 1'b0;
        end
@@ -115,7 +152,7 @@
        for (int w = 0; w < 3; w++) begin
          if (staged[w] != other.staged[w] || staged_known[w] != other.staged_known[w]) begin
            return 1'b0;
-@@ -886,7 +880,7 @@
+@@ -893,7 +880,7 @@
          return bank_data[32*word +: 32];
        end
        case (address)
@@ -124,7 +161,7 @@
          ADDR_LINK_CFG: return {30'b0, link};
          ADDR_STATUS: begin
            landed_ignore[STATUS_PROGRAM_END] = program_end_unsure;
-@@ -968,9 +962,6 @@
+@@ -975,9 +962,6 @@
            end else if (!data[0]) begin
              enable = 1'b0;
            end
@@ -134,7 +171,20 @@
          end
          ADDR_LINK_CFG: begin
            if (enable) begin
-@@ -1098,11 +1089,6 @@
+@@ -1021,12 +1005,6 @@
+         reset_core();
+         return;
+       end
+-
+-      // INJECT_COUNT and LOG_COUNT count an injected flit one edge after FLIT_COUNT counts it
+-      inject_count += inject_due;
+-      log_count += log_due;
+-      inject_due = 1'b0;
+-      log_due = 1'b0;
+       if (bist_state == 1) begin
+         bist_age++;
+         if (bist_age == BIST_CYCLES) begin
+@@ -1111,11 +1089,6 @@
          program_end = 1'b1;
          return;
        end
@@ -146,9 +196,108 @@
        if (entry_fresh) begin
          remaining = (word[15:9] == 0) ? 128 : word[15:9];
          entry_fresh = 1'b0;
+@@ -1137,11 +1110,11 @@
+       if (mode == 2) begin
+         stage[0].crc_expected = memory.mask_crc_passes(mask_index);
+       end
+-      inject_due = 1'b1;
++      inject_count++;
+       if (log_count < 256) begin
+         log_word[log_count] = {7'b0, 2'(mode), 7'(mask_index), flit[8*237 +: 8], flit[8*238 +: 8]};
+         log_known[log_count] = 1'b1;
+-        log_due = 1'b1;
++        log_count++;
+       end
+       remaining--;
+       if (remaining == 0) begin
 --- a/tb/einj_tb.sv
 +++ b/tb/einj_tb.sv
-@@ -1458,12 +1458,12 @@
+@@ -26,19 +26,6 @@
+   int reg_phase_ps = 1;
+   int reg_stretch_ps = 0;
+ 
+-  // Every thread that draws seeds its own generator from +seed before its first draw, because $urandom(seed)
+-  // reaches only the calling thread. Verilator shares one generator and ignores srandom.
+-  bit [2:0] seeded_streams = '0;
+-
+-  function automatic void seed_thread(int stream);
+-    process thread;
+-    if (!seeded_streams[stream]) begin
+-      seeded_streams[stream] = 1'b1;
+-      thread = process::self();
+-      thread.srandom(seed * 8 + stream);
+-    end
+-  endfunction
+-
+   // clocks and resets
+   logic core_clk = 1'b0;
+   logic reg_clk = 1'b0;
+@@ -278,7 +265,7 @@
+     int count;
+     bit reset_ends;
+     longint now;
+-    now = now_ps();
++    now = longint'($realtime * 1000.0 + 0.5);
+     reset_ends = core_in_reset && core_timed_second;
+     core_in_reset = !core_timed_second;
+     core_edges++;
+@@ -413,7 +400,6 @@
+ 
+   // receiver decode of every complete egress flit whose ingress was a codeword
+   flit_t egress_flit = '0;
+-  lanes_t egress_held [4];
+   int decoded [4] = '{0, 0, 0, 0};
+   int corrected_flits = 0;
+   int spliced_flits = 0;
+@@ -432,16 +418,10 @@
+   task automatic decode_egress(stage_t beat);
+     flit_t corrected;
+     bit located;
+-    egress_held[beat.index] = tx_data;
++    egress_flit = destripe(egress_flit, tx_data, beat.link, beat.index);
+     if (!beat.last) begin
+       return;
+     end
+-
+-    // A read can drop a hypothesis between two beats of one flit, so the beats are destriped together at the
+-    // last one, with the link of the hypothesis that decided the flit.
+-    for (int index = 0; index <= beat.index; index++) begin
+-      egress_flit = destripe(egress_flit, egress_held[index], beat.link, index);
+-    end
+     if (!beat.codeword) begin
+       spliced_flits++;
+       return;
+@@ -481,7 +461,6 @@
+   always @(negedge core_clk) begin
+     einj_core_model survivors [$];
+     rx_beat_t beat;
+-    seed_thread(0);
+     survivors.delete();
+     if (core_checks_on) begin
+       foreach (models[i]) begin
+@@ -653,7 +632,6 @@
+   always @(negedge reg_clk) begin
+     logic ack;
+     logic [31:0] rdata;
+-    seed_thread(1);
+     ack = csr_ack;
+     rdata = csr_rdata;
+ 
+@@ -850,12 +828,7 @@
+ 
+   // reset pins move only where no clock edge falls
+   function automatic longint now_ps();
+-    realtime now;
+-
+-    // $realtime is copied first because Verilator truncates it to whole nanoseconds inside an expression.
+-    // The division by 1ps holds for any time unit, and the cast rounds to the nearest picosecond.
+-    now = $realtime;
+-    return longint'(now / 1ps);
++    return longint'($realtime * 1000.0 + 0.5);
+   endfunction
+ 
+   task automatic move_to_slot();
+@@ -1485,12 +1458,12 @@
      write_register(ADDR_LINK_CFG, 32'hFFFFFFFE);
      expect_register(ADDR_LINK_CFG, 32'h2);
      write_register(ADDR_INJ_CTRL, 32'hFFFFFFFE);
@@ -163,7 +312,7 @@
      set_link(2'b01);
      expect_register(ADDR_LINK_CFG, 32'h2);
      expect_register(ADDR_STATUS, 32'h31);
-@@ -1789,417 +1789,6 @@
+@@ -1816,410 +1789,6 @@
      end
    endtask
  
@@ -177,13 +326,6 @@
 -  longint watch_first_start = -1;
 -  int burst_sequence [$];
 -
--  // The simulator truncates $realtime to whole nanoseconds inside a product, so it is read into a real first.
--  function automatic longint exact_ps();
--    real now;
--    now = $realtime;
--    return longint'(now * 1000.0);
--  endfunction
--
 -  // core edges up to a time, edge n falling at (2n - 1) half periods
 -  function automatic longint edge_at(longint time_ps);
 -    return (time_ps + core_half_ps) / (2 * core_half_ps);
@@ -193,7 +335,7 @@
 -    rx_beat_t sent;
 -    ingress_history.push_back('{valid: rx_valid, start: rx_flit_start, data: rx_data});
 -    if (watch_on && watch_first_start < 0 && rx_valid === 1'b1 && rx_flit_start === 1'b1) begin
--      watch_first_start = edge_at(exact_ps());
+-      watch_first_start = edge_at(now_ps());
 -    end
 -    if (ingress_history.size() > LATENCY) begin
 -      sent = ingress_history.pop_front();
@@ -299,9 +441,9 @@
 -  longint last_reg_rise_ps = 0;
 -
 -  always @(posedge reg_clk) begin
--    last_reg_rise_ps = exact_ps();
+-    last_reg_rise_ps = now_ps();
 -    if (placement_armed && csr_req === 1'b1) begin
--      placement_sample_ps = exact_ps();
+-      placement_sample_ps = now_ps();
 -      placement_armed = 1'b0;
 -    end
 -  end
@@ -451,9 +593,9 @@
 -        // csr_req rises at the fall of reg_clk before the chosen edge
 -        do begin
 -          @(posedge reg_clk);
--        end while (exact_ps() < rise - REG_PERIOD_PS);
--        if (exact_ps() != rise - REG_PERIOD_PS || reg_stretch_ps != 0) begin
--          fail($sformatf("reg_clk rose at %0d ps, %0d ps expected", exact_ps(), rise - REG_PERIOD_PS));
+-        end while (now_ps() < rise - REG_PERIOD_PS);
+-        if (now_ps() != rise - REG_PERIOD_PS || reg_stretch_ps != 0) begin
+-          fail($sformatf("reg_clk rose at %0d ps, %0d ps expected", now_ps(), rise - REG_PERIOD_PS));
 -        end
 -        placement_armed = 1'b1;
 -        write_register(ADDR_INJ_CTRL, second[variant]);
@@ -581,12 +723,100 @@
    task automatic finish_run();
      drain();
      reg_cycles(4);
-@@ -2305,14 +1894,6 @@
+@@ -2239,7 +1808,6 @@
+   initial begin
+     wait (started);
+     if (test_name == "workload") begin
+-      seed_thread(2);
+       test_workload();
+       finish_run();
+     end
+@@ -2248,7 +1816,6 @@
+   initial begin
+     wait (started);
+     if (test_name == "modes") begin
+-      seed_thread(2);
+       test_modes();
+       finish_run();
+     end
+@@ -2257,7 +1824,6 @@
+   initial begin
+     wait (started);
+     if (test_name == "program") begin
+-      seed_thread(2);
+       test_program();
+       finish_run();
+     end
+@@ -2266,7 +1832,6 @@
+   initial begin
+     wait (started);
+     if (test_name == "lanes") begin
+-      seed_thread(2);
+       test_lanes();
+       finish_run();
+     end
+@@ -2275,7 +1840,6 @@
+   initial begin
+     wait (started);
+     if (test_name == "link_change") begin
+-      seed_thread(2);
+       test_link_change();
+       finish_run();
+     end
+@@ -2284,7 +1848,6 @@
+   initial begin
+     wait (started);
+     if (test_name == "alignment") begin
+-      seed_thread(2);
+       test_alignment();
+       finish_run();
+     end
+@@ -2293,7 +1856,6 @@
+   initial begin
+     wait (started);
+     if (test_name == "bist") begin
+-      seed_thread(2);
+       test_bist();
+       finish_run();
+     end
+@@ -2302,7 +1864,6 @@
+   initial begin
+     wait (started);
+     if (test_name == "bist_fault") begin
+-      seed_thread(2);
+       test_bist_fault();
+       finish_run();
+     end
+@@ -2311,7 +1872,6 @@
+   initial begin
+     wait (started);
+     if (test_name == "registers") begin
+-      seed_thread(2);
+       test_registers();
+       finish_run();
+     end
+@@ -2320,7 +1880,6 @@
+   initial begin
+     wait (started);
+     if (test_name == "resets") begin
+-      seed_thread(2);
+       test_resets();
+       finish_run();
+     end
+@@ -2329,22 +1888,12 @@
+   initial begin
+     wait (started);
+     if (test_name == "reset_timing") begin
+-      seed_thread(2);
+       test_reset_timing();
+       finish_run();
+     end
    end
  
    initial begin
 -    wait (started);
 -    if (test_name == "log_stop") begin
+-      seed_thread(2);
 -      test_log_stop();
 -      finish_run();
 -    end
@@ -596,7 +826,7 @@
      einj_core_model first_model;
      logic [9:0] failing;
      string code_trouble;
-@@ -2323,7 +1904,7 @@
+@@ -2355,7 +1904,7 @@
        memory.failing = failing;
      end
      trace = $test$plusargs("trace");
