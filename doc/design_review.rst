@@ -7,6 +7,7 @@ Rows R1 to R9 are serious findings and L1 to L7 lesser ones.
 A second reading of the revised plan gave rows S1 to S5 and X1.
 A reading of the signed-off layout before hand-off gave rows C1 to C5, worked cases on the revised check code gave K1 to K4, and the hand-off views gave H1 and H2.
 The LOG_STOP change of release 1.2 was worked the same way, through the cases where it meets the other parts, and gave rows E1 to E7.
+Release 1.2 read as a block handed to a chip gave rows T1 to T4, and the seed regression that T1 called for found T5 to T7.
 Each row gives the failing case, the fix now in the Itaugua-EINJ specification or in Ports and registers, and the testbench run (+test=NAME) or the record in runs/ that covers it.
 The state column says whether the covering test or run has passed, on the release layout (record Release 1.0).
 
@@ -260,3 +261,45 @@ The state column says whether the covering test or run has passed, on the releas
      - The ECO moves only the loads of the enable whose fan-out reaches no register outside the scheduler, and stops if a load feeds both.
      - The sign-off's equivalence of the changed layout with the resynthesized new RTL.
      - closed: the equivalence passes (record Release 1.2 runs)
+   * - T1
+     - +test=bist is run at a seed other than the default. The testbench's ``now_ps`` drops the fraction of a nanosecond in Verilator, so a read timed to a core edge lands one edge late and the run fails (seeds 6, 7, 9, 10, 11, 13, 14 and 16). The bench is trusted at one seed only.
+     - lesser
+     - ``now_ps`` takes ``$realtime`` into a variable before it scales it, and every thread that draws seeds its own generator from +seed.
+     - make seeds: every run at seeds 1 to 16, in Verilator and in the simulator (record Seed regression of the testbench).
+     - closed: bist and bist_fault pass at every seed
+   * - T2
+     - A chip takes rtl/ as the block's RTL. rtl/ and tb/ held release 1.1, and LOG_STOP existed only as a patch applied in the build folder, so that chip would get a block without LOG_STOP.
+     - serious
+     - rtl/ and tb/ hold the released function, and ``eco/base.patch`` makes the base layers' RTL and testbench from them in a copy.
+     - The empty diff against release 1.2's patched RTL and testbench, the signed-off sha256 of the base and release 1.2 layouts from the copy, and the sign-off's equivalence of the release 1.3 layout with rtl/ (record Release 1.3 runs).
+     - closed
+   * - T3
+     - The LOG_STOP flop is outside the scan chains. Its state can be neither loaded nor observed in test, and a stuck-at fault in its input cone is seen only through the registers that it feeds.
+     - serious
+     - In metal, the flop joins chain 8 through a scan mux of spare cells, at the hop that costs the least wire.
+     - make scan-shift: LOG_STOP loaded by shift, captured with scan_en low for both values and under the core reset, and unloaded. The same check fails on the release 1.2 layout. Sign-off frozen, slack in shift mode and equivalence.
+     - closed (record Release 1.3 runs)
+   * - T4
+     - The chip's test insertion needs the chains' order and inversions, which it would have to trace from the netlist.
+     - lesser
+     - The views carry the scan chain table, written from the final netlist and listed as a rebuilt view, so that a later metal-only change shows whether it left the chains alone.
+     - make scan-shift takes the order from the table and fails on a table that differs from the netlist. Sign-off rebuilt.
+     - closed (record Release 1.3 runs)
+   * - T5
+     - A write clears FLIT_COUNT while flits complete. The register block registers the clear, so the counter clears one core_clk edge after the write's action, and a flit completed on that edge is lost, while Ports and registers loads a written register at the action.
+     - lesser
+     - None in this release, which changes no RTL. The clear must be taken from the write's action itself.
+     - make seeds: the registers run at seeds 1 to 16 (Verilator seed 2: read of 0008 gave 0000002a, expected 0000002b).
+     - open: tb/pending, row seeds:registers
+   * - T6
+     - A read of INJECT_COUNT whose action falls one edge after the edge that samples an injected flit's last beat. The RTL counts the flit in FLIT_COUNT at that edge and in INJECT_COUNT and LOG_COUNT one edge later, and the specification gave no edge for either.
+     - lesser
+     - Ports and registers, section Log and counters, states the RTL's edges, and the model follows them.
+     - make seeds: the resets run at seeds 1 to 16.
+     - closed: the run passes at every seed
+   * - T7
+     - A core reset meets a LINK_CFG write, and the read that settles the link is acknowledged between the two beats of a flit. The testbench destriped each beat with the link that it believed at that beat, and reported a flit that the RTL had sent correctly as no codeword.
+     - lesser
+     - The testbench destripes a flit's beats together at its last beat, with the link of the hypothesis that decided the flit.
+     - make seeds: the reset_timing run at seeds 1 to 16.
+     - closed: the run passes at every seed

@@ -299,6 +299,11 @@ every register  11,492    36       36.2 um       72.9 um
 The other units are the beat stages 2 to 6, the check delta, the mask store, the MBIST
 controller and the reset synchronizers.
 
+Release 1.2 used 14 spares: the flop and 12 gates of the event log's cluster 2 and the
+register block's clusters 0 and 2, and a buffer of the lane band. Release 1.3 took the
+AO22 and an inverter of the event log's cluster 2 for the LOG_STOP flop's scan mux, so
+524 spares remain free.
+
 Routing layers
 --------------
 

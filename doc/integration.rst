@@ -7,7 +7,7 @@ The exerciser chip places two of them, one for each direction of the x16 link.
 Each engine sits with its south edge against the PHY strip, receives the PHY's receive bus and drives the PHY's transmit bus.
 The behavior at the ports is specified in Ports and registers, and the floorplan in Floorplan and power grid.
 
-Unless a row names another run, the figures below come from the release 1.2 layout, the base layers of commit 0f2929e with the LOG_STOP change made in metal (record Release 1.2 runs).
+Unless a row names another run, the figures below come from the release 1.3 layout, the base layers of commit 0f2929e with the changes of releases 1.2 and 1.3 made in metal (record Release 1.3 runs).
 ``make views`` and ``make check-views`` on that layout gave the insertion delays and port slack, and its whole sign-off run and ``make ir`` on the same layout gave power and drop.
 
 Release 1.2
@@ -44,6 +44,35 @@ A chip that has taken the release 1.2 base layers and then takes the change need
    * - IR maps
      - take again, from the new layout's power
 
+Release 1.3
+===========
+
+Release 1.3 changes no function.
+It puts the LOG_STOP flop on scan chain 8, in metal on the release 1.2 layout, and adds the scan chain table to the views (section Scan).
+Only wires and vias changed: 7 nets were routed again, two spare cells joined the logic as the flop's scan mux, and no cell was added, moved, resized or removed.
+A chip that has taken release 1.2 needs the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - View
+     - After the scan change
+   * - einj.lef, einj_pins.csv
+     - unchanged, and rebuilt and compared by the sign-off as before
+   * - einj_func.sdc, einj_shift.sdc, einj_mbist.sdc
+     - unchanged
+   * - einj_scan_chains.txt
+     - new: chain 8 holds 761 flops, with LOG_STOP at position 659
+   * - einj.gds, einj.v
+     - take again: the metal and via layers changed, and two spares joined the logic
+   * - einj_slow.spef, einj_fast.spef
+     - take again: 7 nets have new wires
+   * - einj_slow.lib, einj_typical.lib, einj_fast.lib, insertion tables
+     - take again: the new wires moved the clock arrivals by up to 1.0 ps through coupling, which moved the register that the port budgets count from
+   * - IR maps
+     - take again, from the new layout's power
+
 Hand-off views
 ==============
 
@@ -71,6 +100,8 @@ Hand-off views
      - the clock arrival that the port budgets count from, for each clock at that corner (section Clock insertion delay)
    * - einj_pins.csv
      - the pin table: name, direction, edge, layer, center (um) and index along the edge
+   * - einj_scan_chains.txt
+     - the scan chain table (section Scan)
    * - einj_ir_vdd.png, einj_ir_vss.png, einj_ir_vdd.csv, einj_ir_vss.csv
      - the IR maps: for each rail, a picture and a table (x_um, y_um, drop_mv in 2 um bins) of the static drop at 1.25 times the power-virus workload's power of each instance, with the macros at the specification's estimates
 
@@ -148,18 +179,18 @@ A chip that clocks the block otherwise adds its own early and late arrival at th
      - Of which at the root, early and late
    * - core_clk
      - SS
-     - 348.4 ps
-     - 407.4 ps
+     - 347.4 ps
+     - 408.4 ps
      - 13.1 and 15.7 ps
    * - core_clk
      - TT
-     - 243.9 ps
-     - 284.6 ps
+     - 243.4 ps
+     - 285.1 ps
      - 8.8 and 10.6 ps
    * - core_clk
      - FF
-     - 185.4 ps
-     - 216.0 ps
+     - 185.1 ps
+     - 216.2 ps
      - 6.9 and 8.2 ps
    * - reg_clk
      - SS
@@ -178,7 +209,7 @@ A chip that clocks the block otherwise adds its own early and late arrival at th
      - 3.0 and 3.6 ps
 
 The views' min_clock_tree_path and max_clock_tree_path on each clock pin span the whole register tree, so they are not the budgets' reference.
-The port registers lie within 33.5 ps of the mean at SS (sign-off clocks, whole sign-off run of release 1.2).
+The port registers lie within 33.5 ps of the mean at SS (sign-off clocks, whole sign-off run of release 1.3).
 
 Port budgets
 ============
@@ -212,9 +243,9 @@ Port budgets
 Every input is budgeted for a BUFx4 driver and every output for a 2 fF load.
 The PHY budgets assume that the PHY is the adjacent neighbor, clocked by core_clk within the chip's skew of the block's mean arrival.
 
-Timed in a chip top by the Liberty views, with these budgets moved by the reference register's arrival on each side, the worst slack of every port group agrees with the flat run within 1.3 ps at SS and FF once the flat run's clock reconvergence credit is taken out.
-That credit is 11.1 ps for setup and hold of the transmit ports at SS, and 5.5 ps at FF, and no other group has any.
-It is for the part of the tree that a transmit register shares inside the block with the reference register, which the PHY's flops do not share, so the Liberty figure is the one that the chip must meet: 28.8 ps of setup and 64.9 ps of hold slack at SS, and 226.0 and 25.9 ps at FF (make check-views; the method is in the record Liberty views against the flat layout).
+Timed in a chip top by the Liberty views, with these budgets moved by the reference register's arrival on each side, the worst slack of every port group agrees with the flat run within 1.4 ps at SS and FF once the flat run's clock reconvergence credit is taken out.
+That credit is 20.1 ps for setup and 14.5 ps for hold of the transmit ports at SS, and 11.5 and 7.9 ps at FF, and no other group has any.
+It is for the part of the tree that a transmit register shares inside the block with the reference register, which the PHY's flops do not share, so the Liberty figure is the one that the chip must meet: 27.8 ps of setup and 63.9 ps of hold slack at SS, and 225.7 and 25.7 ps at FF (make check-views; the method is in the record Liberty views against the flat layout).
 Every input has a buffer at its pin, so the view's pin capacitance is that of one short net.
 
 Power and IR drop
@@ -228,23 +259,23 @@ Power and IR drop
      - Value
      - Run
    * - power of the virus workload at SS
-     - 73.11 mW, 116 mA per rail at 0.63 V
-     - sign-off power, whole sign-off run of release 1.2
+     - 73.47 mW, 117 mA per rail at 0.63 V
+     - sign-off power, whole sign-off run of release 1.3
    * - workload power at 1.25 times, macros at the estimates
-     - 50.0 mW, 79.4 mA per rail
+     - 50.4 mW, 80.0 mA per rail
      - ``make ir``, workload case
    * - regional virus estimate at 1.25 times
      - 127.0 mW, 201.6 mA per rail
      - ``make ir``, regional case
    * - worst static drop at 1.25 times, workload case
-     - 6.08 mV (0.96%) on VDD, 7.53 mV (1.20%) on VSS
+     - 6.11 mV (0.97%) on VDD, 7.53 mV (1.20%) on VSS
      - ``make ir``
    * - worst static drop at 1.25 times, regional case
      - 13.52 mV (2.15%) on VDD, 13.24 mV (2.10%) on VSS
      - ``make ir``
    * - worst static drop at 1.0 times
      - 7.28 mV on VDD, 7.03 mV on VSS
-     - sign-off ir, whole sign-off run of release 1.2
+     - sign-off ir, whole sign-off run of release 1.3
 
 The sign-off's power adds the macro estimates to the macros' own Liberty power, while the IR script replaces that power with the estimates, so the workload case is the lower figure.
 The regional case spreads 80 mW of logic by cell area and is kept as a bound above the workload.
@@ -259,13 +290,45 @@ The IR maps in the views show where the drop lies, and the IR record of the bloc
 Scan
 ====
 
-The block has 16 scan chains, from scan_in[i] to scan_out[i].
-Chains 0 to 14 hold 759 or 760 core_clk flops each and chain 15 holds the 89 reg_clk flops, so no chain mixes the two clocks (floorplan check on the placed layout of the same build).
+The block has 16 scan chains, from scan_in[i] to scan_out[i], with 11,489 flops in all.
 The chip shifts all 16 together at 100 MHz with scan_en = 1 and test_mode = 1.
 scan_en opens every clock gate, and test_mode lets the reset pins drive the logic's reset directly, so the chip controls both resets from the pins in test.
-The reset synchronizer flops and the ten macros are not on the chains.
+The reset synchronizer flops, the unused spare flops and the ten macros are not on the chains.
 The chains invert at every stage, because the scan flops have only an inverted output.
 In functional operation scan_en and test_mode must be 0, and scan_out carries no meaning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops each
+     - scan_out after the last shift
+   * - 0
+     - core_clk
+     - 759
+     - inverted
+   * - 1 to 7, 9 to 14
+     - core_clk
+     - 760
+     - not inverted
+   * - 8
+     - core_clk
+     - 761
+     - inverted
+   * - 15
+     - reg_clk
+     - 89
+     - inverted
+
+Since release 1.3 the LOG_STOP flop (spare_event_log_02_dff_1) is on chain 8, at position 659 counted from scan_in[8], between u_mbist.we_q and u_csr.ack_rdata_q[11].
+A plain flop without a scan input, it takes its D through a scan mux of spare cells (an AO22 with an inverter on scan_en), so it shifts and captures as the scan flops do.
+It stores the value of LOG_STOP.
+
+The scan chain table, ``einj_scan_chains.txt`` among the views, gives for each chain its scan_in, scan_out, clock, length and whether scan_out is inverted, and for each position the flop's instance and whether the bit that it stores is the complement of the bit applied at scan_in.
+It is written from the final netlist by ``scripts/scan_table.py``, which traces the chains from the ports.
+``make scan-shift`` takes the order from the table and fails where the netlist differs from it.
 
 Memory BIST
 ===========
@@ -284,10 +347,9 @@ Known limits
 * The SRAM timing views are typical only and carry a 10% derate at every corner, so every timing figure that passes through a macro is an estimate.
 * The macro power figures are the specification's estimates, so the power and IR figures are estimates too.
 * The block has 54,130 placed logic cells, 540 of them spares (census of the release 1.2 base), 8% over the specification's estimate of about 50,000. Release 1.1 had 53,992 and release 1.0 65,245.
-* Hold inside the block is +3.3 ps at FF at its worst, because the flow's repairs aim only at the 6 ps that cover the difference between their estimates and the sign-off. A chip that times the block flat must see that margin with its own clock arrival at core_clk.
-* The sign-off's flat port check credits the transmit ports with clock reconvergence on the block's own tree, 11.1 ps at SS in the flat run of make check-views, which the chip does not get, as stated under Port budgets.
+* Hold inside the block is +4.3 ps at FF at its worst, because the flow's repairs aim only at the 6 ps that cover the difference between their estimates and the sign-off. A chip that times the block flat must see that margin with its own clock arrival at core_clk.
+* The sign-off's flat port check credits the transmit ports with clock reconvergence on the block's own tree, 20.1 ps at SS in the flat run of make check-views, which the chip does not get, as stated under Port budgets.
 * The clock tree's worst pin at SS is 55.5 ps against the limit of 60 ps.
 * The latency is 9 cycles, equal to the limit, with no spare.
 * Link widths are x16 and x8, normal and reversed. x4 is not supported.
 * The log holds 256 entries. With LOG_STOP at 0, later injections are counted but not logged, and with LOG_STOP at 1 injection stops until the log restarts or LOG_STOP is cleared.
-* The LOG_STOP flop is outside the scan chains.

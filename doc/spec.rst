@@ -180,6 +180,7 @@ The register port reaches the program, log and mask SRAMs only while injection i
 With INJ_CTRL.LOG_STOP set, the register block holds the scheduler's enable while LOG_COUNT is 256, so the scheduler neither decides an injection nor fetches an entry, and its current entry stays.
 LOG_COUNT counts an injection two edges after the cycle of its decision, and a complete flit takes at least two cycles, so the next decision always sees the count.
 The bit came with release 1.2 as a change in metal on the spare cells of the base layers (Floorplan and power grid, section Spare cells).
+Release 1.3 put its flop on scan chain 8 in metal, through a scan mux of two more spare cells (Integration notes, section Scan).
 
 The kit's simulation models OR a write into the old word and return unknown read data after a cycle with ce_in low.
 The project's own models in sim/ replace the word on a write, keep the unknown read data after a cycle with ce_in low, and are used in every simulation.

@@ -26,3 +26,5 @@ base-1.2,0f2929e,GDS and whole sign-off of signoff/einj_base.toml with --record 
 eco-first,0f2929e base with the LOG_STOP ECO,whole sign-off of signoff/einj.toml (FAIL: hold -0.05 ps at SS on rx_data[662]),+48.6,0,-0.05 (SS),,0,54130 (13 spares used),8726,release-1.2-runs.rst
 eco-second,0f2929e base with the LOG_STOP ECO and a spare hold delay,whole sign-off of signoff/einj.toml with --record (PASS),+48.6,0,+3.3 (FF; +12.8 SS),,0,54130 (14 spares used),8726,release-1.2-runs.rst
 release-1.2,2fea87f,clean rebuild: base and changed layout to GDS and views, whole sign-off (PASS), own checks (pass),+48.6,0,+3.3 (FF),,0,54130 (14 spares used),8726,release-1.2.rst
+scan-1.3,a4d0e99 (release 1.2 layout with the LOG_STOP scan ECO),sign-off of frozen logic timing and clocks (PASS) and of layout and decks (PASS),+48.6,0,+4.3 (FF; +11.6 SS),,0,54130 (16 spares used),8726,release-1.3-runs.rst
+scan-1.3-record,de4e7cb,whole sign-off of signoff/einj.toml with --record (PASS); own checks (pass),+48.6,0,+4.3 (FF; +11.6 SS),,0,54130 (16 spares used),8726,release-1.3-runs.rst

@@ -85,6 +85,7 @@ A read at its action returns FLIT_COUNT with every flit whose last beat came bef
 A read whose action falls on edge e + 1 tells the two apart, and the failing read fell there.
 The specification gives no edge for either increment, and it leaves the decision delay free, so the model assumed more than it states.
 The model now counts an injected flit in INJECT_COUNT and LOG_COUNT at the edge after the one at which it counts it in FLIT_COUNT.
+Ports and registers, section Log and counters, now states that edge.
 
 Egress decode across two links
 ------------------------------
@@ -230,5 +231,4 @@ Not checked
 
 The netlists, seeds above 16, and Verilator seeds other than ``+verilator+seed+1`` were not run.
 The Verilator build gives the clock gate cell a latch of its own and leaves out the sign-off's probe of clocks and reset, which only observes them.
-The sentence that states the increment edge of INJECT_COUNT and LOG_COUNT is not yet in the interface specification.
 A row of tb/pending holds every failure of its run open, so a second fault in the registers run would show only as a different message among the open ones.

@@ -1,22 +1,22 @@
 name,figure,value
 einj,bench_egress_bytes_per_cycle,128
 einj,bench_latency_cycles,9
-einj,bench_virus_end_ns,6117.4
-einj,bench_virus_start_ns,4299.7
+einj,bench_virus_end_ns,5989.6
+einj,bench_virus_start_ns,4171.8
 einj,cell_area_um2,8726.04
 einj,core_area_um2,39731.3
 einj,die_area_um2,41629
 einj,excepted_endpoints,1098
 einj,exceptions,15
-einj,hold_slack_ns,0.003305
+einj,hold_slack_ns,0.004332
 einj,max_delays_ns,0.888889
 einj,period_ns,0.888889
-einj,power_mw,73.1123
+einj,power_mw,73.4669
 einj,setup_slack_ns,0.04858
 einj,synth_cells,42857
 einj,throughput_gbyte_per_s,144
-einj,timed_endpoints,76004
-einj,wire_length_um,814785
+einj,timed_endpoints,76005
+einj,wire_length_um,814782
 einj_base,bench_egress_bytes_per_cycle,128
 einj_base,bench_latency_cycles,9
 einj_base,bench_virus_end_ns,6117.4
