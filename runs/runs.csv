@@ -28,3 +28,4 @@ eco-second,0f2929e base with the LOG_STOP ECO and a spare hold delay,whole sign-
 release-1.2,2fea87f,clean rebuild: base and changed layout to GDS and views, whole sign-off (PASS), own checks (pass),+48.6,0,+3.3 (FF),,0,54130 (14 spares used),8726,release-1.2.rst
 scan-1.3,a4d0e99 (release 1.2 layout with the LOG_STOP scan ECO),sign-off of frozen logic timing and clocks (PASS) and of layout and decks (PASS),+48.6,0,+4.3 (FF; +11.6 SS),,0,54130 (16 spares used),8726,release-1.3-runs.rst
 scan-1.3-record,de4e7cb,whole sign-off of signoff/einj.toml with --record (PASS); own checks (pass),+48.6,0,+4.3 (FF; +11.6 SS),,0,54130 (16 spares used),8726,release-1.3-runs.rst
+release-1.3,af449b5,clean rebuild: base and both changes to GDS and views, whole sign-off (PASS), own checks (pass), release run (PASS),+48.6,0,+4.3 (FF),,0,54130 (16 spares used),8726,release-1.3.rst
