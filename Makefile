@@ -4,7 +4,7 @@ UNIT ?= einj_check_delta
 include tools/tools.mk
 
 # rtl/ holds the released function. The flow builds the base layers from release 1.1's rtl, which
-# eco/base.patch makes from rtl/ in a copy, and the metal-only changes of eco/ then bring the layout
+# the patches of eco/ make from rtl/ in a copy, and the metal-only changes of eco/ then bring the layout
 # to the released function.
 RELEASED_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BASE_DESIGN = eco/base_design.json
@@ -232,19 +232,29 @@ include scripts/seeds.mk
 include scripts/ir.mk
 include eco/eco.mk
 
-# everything from a clean checkout: the base layout to GDS and views, the metal-only changes of releases 1.2
-# and 1.3 on it with their views, the floorplan check, the sign-off command on the layout of release 1.3,
+# everything from a clean checkout: the base layout to GDS and views, the metal-only changes of releases 1.2,
+# 1.3 and 1.4 on it with their views, the floorplan check, the sign-off command on the layout of release 1.4,
 # the IR maps from its power table, then the own checks. every step runs, and the target fails if any of them failed.
-.PHONY: signoff signoff-base
+.PHONY: signoff signoff-base signoff-earlier
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory views-layout || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
 	$(MAKE) --no-print-directory scan-views || status=1; \
+	$(MAKE) --no-print-directory clear-views || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	signoff run signoff/einj.toml || status=1; \
-	$(MAKE) --no-print-directory ir-views BUILD_DIR=$(SCAN_DIR) || status=1; \
-	$(MAKE) --no-print-directory checks BUILD_DIR=$(SCAN_DIR) RTL_FILES="$(RELEASED_RTL_FILES)" SCAN_TABLE=views/einj_scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory ir-views BUILD_DIR=$(CLEAR_DIR) || status=1; \
+	$(MAKE) --no-print-directory checks BUILD_DIR=$(CLEAR_DIR) RTL_FILES="$(RELEASED_RTL_FILES)" SCAN_TABLE=views/einj_scan_chains.txt || status=1; \
+	exit $$status
+
+# the sign-off configurations of the earlier layouts, each on this checkout's rebuild of its layout, after make signoff
+signoff-earlier:
+	@status=0; \
+	$(MAKE) --no-print-directory release12-sources base-sources || status=1; \
+	for name in einj_base einj_log_stop einj_scan; do \
+		signoff run signoff/$$name.toml || status=1; \
+	done; \
 	exit $$status
 
 # the base layout alone, as signed off before the changes; it has no LOG_STOP register

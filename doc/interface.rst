@@ -382,7 +382,7 @@ INJECT_COUNT counts injected flits.
 INJECT_COUNT and LOG_COUNT count an injected flit one core_clk edge after FLIT_COUNT counts it, so a read whose action is at the edge after the one that samples the flit's last beat sees the flit in FLIT_COUNT but not yet in INJECT_COUNT or LOG_COUNT.
 ALIGN_ERROR_COUNT counts alignment error events, one for each event.
 The three are 32 bits wide and wrap.
-A register write of any value to a counter clears it.
+A register write of any value to a counter clears it at the core's action, so a read whose action is at a later edge sees only the increments sampled after the action edge.
 
 Alignment
 =========

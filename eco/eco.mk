@@ -1,15 +1,63 @@
-# the base layers' rtl and testbench, release 1.1's function, as a copy of rtl/ and tb/ with the patch applied
+# rtl/ and tb/ hold release 1.4. Release 1.3's rtl and testbench (also release 1.2's rtl) are a copy with
+# eco/counter_clear.patch taken back out, and the base layers' (release 1.1) that copy with eco/base.patch
+# applied. Each copy is checked file by file against the sums of its release.
+RELEASE13_SRC = build/release13/src
+COUNTER_CLEAR_PATCH = eco/counter_clear.patch
 BASE_SRC = build/base/src
 BASE_PATCH = eco/base.patch
+RELEASE13_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/release13_design.json"))["files"]))')
 
-.PHONY: base-sources
+.PHONY: base-sources release13-sources
 
-base-sources:
+release13-sources:
+	@rm -rf $(RELEASE13_SRC)
+	@mkdir -p $(RELEASE13_SRC)
+	@cp -r rtl tb $(RELEASE13_SRC)/
+	@patch --quiet --reverse --no-backup-if-mismatch -d $(RELEASE13_SRC) -p1 < $(COUNTER_CLEAR_PATCH)
+	@cd $(RELEASE13_SRC) && sha256sum --quiet --strict -c $(CURDIR)/eco/release13_sources.sha256
+	@echo "release 1.3: $(COUNTER_CLEAR_PATCH) taken out of a copy in $(RELEASE13_SRC)"
+
+# release 1.2's testbench, which release 1.3 changed; its rtl is release 1.3's
+RELEASE12_SRC = build/release12/src
+RELEASE12_TESTBENCH_PATCH = eco/release12_testbench.patch
+
+.PHONY: release12-sources
+release12-sources: release13-sources
+	@rm -rf $(RELEASE12_SRC)
+	@mkdir -p $(RELEASE12_SRC)
+	@cp -r $(RELEASE13_SRC)/rtl $(RELEASE13_SRC)/tb $(RELEASE12_SRC)/
+	@patch --quiet --no-backup-if-mismatch -d $(RELEASE12_SRC) -p1 < $(RELEASE12_TESTBENCH_PATCH)
+	@cd $(RELEASE12_SRC) && sha256sum --quiet --strict -c $(CURDIR)/eco/release12_sources.sha256
+	@echo "release 1.2: $(RELEASE12_TESTBENCH_PATCH) applied to a copy in $(RELEASE12_SRC)"
+
+base-sources: release13-sources
 	@rm -rf $(BASE_SRC)
 	@mkdir -p $(BASE_SRC)
-	@cp -r rtl tb $(BASE_SRC)/
+	@cp -r $(RELEASE13_SRC)/rtl $(RELEASE13_SRC)/tb $(BASE_SRC)/
 	@patch --quiet --no-backup-if-mismatch -d $(BASE_SRC) -p1 < $(BASE_PATCH)
+	@cd $(BASE_SRC) && sha256sum --quiet --strict -c $(CURDIR)/eco/base_sources.sha256
 	@echo "base: $(BASE_PATCH) applied to a copy in $(BASE_SRC)"
+
+# the sums above, written from the commits of the releases, and the patches between them
+RELEASE13_COMMIT = af449b5
+RELEASE12_COMMIT = cf8f0ca
+BASE_COMMIT = 0f2929e
+
+# the change of release 1.4, as the difference of rtl/ and tb/ from release 1.3's commit
+.PHONY: release-sums counter-clear-patch release12-testbench-patch
+counter-clear-patch:
+	git diff --no-color $(RELEASE13_COMMIT) -- rtl tb > $(COUNTER_CLEAR_PATCH)
+
+release12-testbench-patch:
+	git diff --no-color $(RELEASE13_COMMIT) $(RELEASE12_COMMIT) -- tb > $(RELEASE12_TESTBENCH_PATCH)
+
+release-sums:
+	@for pair in $(RELEASE13_COMMIT):eco/release13_sources.sha256 $(RELEASE12_COMMIT):eco/release12_sources.sha256 $(BASE_COMMIT):eco/base_sources.sha256; do \
+		commit=$${pair%%:*}; sums=$${pair#*:}; work=$$(mktemp -d); \
+		git archive $$commit rtl tb | tar -x -C $$work && \
+		( cd $$work && find rtl tb -type f | LC_ALL=C sort | xargs sha256sum ) > $$sums && \
+		rm -rf $$work && echo "$$sums: $$(wc -l < $$sums) files of $$commit"; \
+	done
 
 # release 1.2: the LOG_STOP register, made in metal on the routed base layout of build/einj
 BASE_DIR = build/einj
@@ -23,9 +71,9 @@ SPARE_KINDS = INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NOR2xp33_
 
 .PHONY: eco-synth eco-patch eco-layout eco-views
 
-# the released rtl, synthesized as the base was, for the sign-off's equivalence
-eco-synth:
-	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_DIR) RTL_FILES="$(RELEASED_RTL_FILES)"
+# release 1.2's rtl, synthesized as the base was, for the sign-off's equivalence
+eco-synth: release13-sources
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_DIR) RTL_FILES="$(RELEASE13_RTL_FILES)"
 
 # the patch cones on the spare kinds
 eco-patch: BUILD_DIR = $(ECO_DIR)
@@ -108,3 +156,48 @@ scan-hops:
 			$(LAYOUT_SCRIPT) eco/hop_paths.tcl > build/hops/$${mode}_$$corner.log 2>&1 || { tail -5 build/hops/$${mode}_$$corner.log; exit 1; }; \
 		grep -E '^hop' build/hops/$${mode}_$$corner.log; \
 	done; done
+
+# release 1.4: the counters cleared at the write's action, made in metal on the layout of release 1.3
+CLEAR_DIR = build/clear
+CLEAR_ECO_SCRIPTS = eco/eco.mk eco/counter_clear.tcl flow/fastroute.tcl
+
+.PHONY: clear-synth clear-layout clear-views clear-paths
+
+# the released rtl, synthesized as the base was, for the sign-off's equivalence
+clear-synth:
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(CLEAR_DIR) RTL_FILES="$(RELEASED_RTL_FILES)"
+
+clear-layout: BUILD_DIR = $(CLEAR_DIR)
+clear-layout: ORFS_RESULTS = $(CLEAR_DIR)/orfs/results/asap7/einj/base
+clear-layout: scan-layout clear-synth
+	$(call stage,final,$(SCAN_DIR)/final.stamp $(CLEAR_ECO_SCRIPTS),\
+		mkdir -p $(CLEAR_DIR)/reports $(ORFS_RESULTS) $(CLEAR_DIR)/orfs/logs/asap7/einj/base && \
+		DESIGN_DB=$(SCAN_DIR)/final.odb DESIGN_OUT=$(CLEAR_DIR)/final.odb REPORT_DIR=$(CLEAR_DIR)/reports \
+			$(LAYOUT_SCRIPT) eco/counter_clear.tcl > $(CLEAR_DIR)/counter_clear.log 2>&1 && grep -E '^eco' $(CLEAR_DIR)/counter_clear.log && \
+		cp $(CLEAR_DIR)/final.odb $(ORFS_RESULTS)/6_final.odb && \
+		cp $(CLEAR_DIR)/final.def $(ORFS_RESULTS)/6_final.def && \
+		cp $(CLEAR_DIR)/final.v $(ORFS_RESULTS)/6_final.v && \
+		$(LAYOUT_FLOW) do-gds && \
+		cp $(ORFS_RESULTS)/6_final.gds $(CLEAR_DIR)/final.gds && \
+		cp $(SCAN_DIR)/outline.txt $(CLEAR_DIR)/ && \
+		$(MAKE) --no-print-directory report-stage BUILD_DIR=$(CLEAR_DIR) STAGE=final PARASITICS=extraction SPEF=1)
+
+# hand-off views of the layout of release 1.4, the scan chain table among them
+clear-views: clear-layout
+	$(MAKE) --no-print-directory views-only BUILD_DIR=$(CLEAR_DIR)
+	$(MAKE) --no-print-directory scan-table BUILD_DIR=$(CLEAR_DIR)
+
+# setup at SS and hold at FF of the counters' clear paths, on a layout and the sign-off's parasitics of it:
+# make clear-paths CLEAR_DB=build/scan/final.odb CLEAR_PARASITICS=build/signoff/einj_scan/parasitics
+CLEAR_DB ?= $(CLEAR_DIR)/final.odb
+CLEAR_PARASITICS ?= build/signoff/einj/parasitics
+CLEAR_PATHS_DIR ?= build/clear_paths/$(notdir $(patsubst %/,%,$(dir $(CLEAR_DB))))
+
+clear-paths:
+	@mkdir -p $(CLEAR_PATHS_DIR)
+	@for corner in slow fast; do \
+		CHANGES=$(CLEAR_DIR)/reports/eco_changes.txt CORNER=$$corner DESIGN_DB=$(CLEAR_DB) \
+			SPEF=$(CLEAR_PARASITICS)/$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi).spef \
+			$(LAYOUT_SCRIPT) eco/clear_paths.tcl > $(CLEAR_PATHS_DIR)/$$corner.log 2>&1 || { tail -5 $(CLEAR_PATHS_DIR)/$$corner.log; exit 1; }; \
+		grep -E '^clear' $(CLEAR_PATHS_DIR)/$$corner.log; \
+	done

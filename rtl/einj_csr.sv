@@ -263,15 +263,9 @@ module einj_csr #(
       cfg_reversed_q <= 1'b0;
       bist_start <= 1'b0;
       refused_q <= 1'b0;
-      clear_flit_count <= 1'b0;
-      clear_inject_count <= 1'b0;
-      clear_align_error_count <= 1'b0;
     end else begin
       inj_start <= enable_rise;
       bist_start <= bist_write && !bist_refused;
-      clear_flit_count <= register_write && register_index == 4'h8;
-      clear_inject_count <= register_write && register_index == 4'h9;
-      clear_align_error_count <= register_write && register_index == 4'hA;
 
       if (enable_write && !enable_refused) begin
         inj_enable_q <= access_wdata_q[0];
@@ -290,6 +284,11 @@ module einj_csr #(
       end
     end
   end
+
+  // a written counter clears at the write's action, as every register loads
+  assign clear_flit_count = register_write && register_index == 4'h8;
+  assign clear_inject_count = register_write && register_index == 4'h9;
+  assign clear_align_error_count = register_write && register_index == 4'hA;
 
   assign inj_enable = inj_enable_q;
 

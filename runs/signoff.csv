@@ -6,17 +6,17 @@ einj,bench_virus_start_ns,4171.8
 einj,cell_area_um2,8726.04
 einj,core_area_um2,39731.3
 einj,die_area_um2,41629
-einj,excepted_endpoints,1098
+einj,excepted_endpoints,1094
 einj,exceptions,15
 einj,hold_slack_ns,0.004332
 einj,max_delays_ns,0.888889
 einj,period_ns,0.888889
-einj,power_mw,73.4669
+einj,power_mw,113.674
 einj,setup_slack_ns,0.04858
-einj,synth_cells,42857
+einj,synth_cells,42952
 einj,throughput_gbyte_per_s,144
-einj,timed_endpoints,76005
-einj,wire_length_um,814782
+einj,timed_endpoints,76006
+einj,wire_length_um,814801
 einj_base,bench_egress_bytes_per_cycle,128
 einj_base,bench_latency_cycles,9
 einj_base,bench_virus_end_ns,6117.4
@@ -53,3 +53,21 @@ einj_log_stop,synth_cells,42857
 einj_log_stop,throughput_gbyte_per_s,144
 einj_log_stop,timed_endpoints,76004
 einj_log_stop,wire_length_um,814785
+einj_scan,bench_egress_bytes_per_cycle,128
+einj_scan,bench_latency_cycles,9
+einj_scan,bench_virus_end_ns,5989.6
+einj_scan,bench_virus_start_ns,4171.8
+einj_scan,cell_area_um2,8726.04
+einj_scan,core_area_um2,39731.3
+einj_scan,die_area_um2,41629
+einj_scan,excepted_endpoints,1098
+einj_scan,exceptions,15
+einj_scan,hold_slack_ns,0.004332
+einj_scan,max_delays_ns,0.888889
+einj_scan,period_ns,0.888889
+einj_scan,power_mw,73.4669
+einj_scan,setup_slack_ns,0.04858
+einj_scan,synth_cells,42857
+einj_scan,throughput_gbyte_per_s,144
+einj_scan,timed_endpoints,76005
+einj_scan,wire_length_um,814782

@@ -1,7 +1,8 @@
 include = "signoff/einj_layout.toml"
-design = "design.json"
+design = "eco/release12_design.json"
 
-# release 1.2: the LOG_STOP register in metal on the signed-off base of signoff/einj_base.toml
+# release 1.2: the LOG_STOP register in metal on the signed-off base of signoff/einj_base.toml, with its rtl and
+# testbench, which make release12-sources makes from rtl/ and tb/
 [files]
 synth = "build/eco/synth.v"
 def = "build/eco/final.def"

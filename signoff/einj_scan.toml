@@ -1,7 +1,8 @@
 include = "signoff/einj_layout.toml"
-design = "design.json"
+design = "eco/release13_design.json"
 
-# release 1.3: the LOG_STOP register on a scan chain, in metal on the layout of release 1.2 (signoff/einj_log_stop.toml)
+# release 1.3: the LOG_STOP register on a scan chain, in metal on the layout of release 1.2 (signoff/einj_log_stop.toml),
+# with its rtl and testbench, which make release13-sources takes out of rtl/ and tb/
 [files]
 synth = "build/scan/synth.v"
 def = "build/scan/final.def"
@@ -28,25 +29,25 @@ built = "build/scan/views/einj_scan_chains.txt"
 # mutants of the LOG_STOP logic, which the bench must catch
 [[fault]]
 name = "log_stop_no_hold"
-build = "python3 tests/faults/log_stop_mutants.py no_hold"
+build = "python3 tests/faults/log_stop_mutants.py no_hold build/release13/src/rtl/einj_csr.sv"
 fails = "bench"
 
 [[fault]]
 name = "log_stop_late_full"
-build = "python3 tests/faults/log_stop_mutants.py late_full"
+build = "python3 tests/faults/log_stop_mutants.py late_full build/release13/src/rtl/einj_csr.sv"
 fails = "bench"
 
 [[fault]]
 name = "log_stop_refused_write"
-build = "python3 tests/faults/log_stop_mutants.py refused_write"
+build = "python3 tests/faults/log_stop_mutants.py refused_write build/release13/src/rtl/einj_csr.sv"
 fails = "bench"
 
 [[fault]]
 name = "log_stop_no_reset"
-build = "python3 tests/faults/log_stop_mutants.py no_reset"
+build = "python3 tests/faults/log_stop_mutants.py no_reset build/release13/src/rtl/einj_csr.sv"
 fails = "bench"
 
 [[fault]]
 name = "log_stop_no_readback"
-build = "python3 tests/faults/log_stop_mutants.py no_readback"
+build = "python3 tests/faults/log_stop_mutants.py no_readback build/release13/src/rtl/einj_csr.sv"
 fails = "bench"

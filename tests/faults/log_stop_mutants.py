@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
 """deliberate test bugs: mutants of the LOG_STOP logic, planted in the rtl of a copy of the project.
 
-Run from the root of that copy, with the mutant's name.
+Run from the root of that copy, with the mutant's name and, for an earlier release's copy of the rtl, the path of its einj_csr.sv.
 """
 import sys
 
-CSR = "rtl/einj_csr.sv"
 
 HOLD = "  assign inj_run = inj_enable_q && !(log_stop_q && log_full);\n"
 WRITE = "        inj_enable_q <= access_wdata_q[0];\n        log_stop_q <= access_wdata_q[1];\n      end\n"
@@ -31,6 +30,7 @@ MUTANTS = {
                      "4'h1: register_rdata = {31'b0, inj_enable_q};")],
 }
 
+CSR = sys.argv[2] if len(sys.argv) > 2 else "rtl/einj_csr.sv"
 text = open(CSR).read()
 for old, new in MUTANTS[sys.argv[1]]:
     if text.count(old) != 1:
