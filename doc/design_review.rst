@@ -8,6 +8,7 @@ A second reading of the revised plan gave rows S1 to S5 and X1.
 A reading of the signed-off layout before hand-off gave rows C1 to C5, worked cases on the revised check code gave K1 to K4, and the hand-off views gave H1 and H2.
 The LOG_STOP change of release 1.2 was worked the same way, through the cases where it meets the other parts, and gave rows E1 to E7.
 Release 1.2 read as a block handed to a chip gave rows T1 to T4, and the seed regression that T1 called for found T5 to T7.
+Release 1.3's open items gave T8 to T10, and the first attempt at the release 1.4 change in metal gave T11.
 Each row gives the failing case, the fix now in the Itaugua-EINJ specification or in Ports and registers, and the testbench run (+test=NAME) or the record in runs/ that covers it.
 The state column says whether the covering test or run has passed, on the release layout (record Release 1.0).
 
@@ -288,9 +289,9 @@ The state column says whether the covering test or run has passed, on the releas
    * - T5
      - A write clears FLIT_COUNT while flits complete. The register block registers the clear, so the counter clears one core_clk edge after the write's action, and a flit completed on that edge is lost, while Ports and registers loads a written register at the action.
      - lesser
-     - None in this release, which changes no RTL. The clear must be taken from the write's action itself.
-     - make seeds: the registers run at seeds 1 to 16 (Verilator seed 2: read of 0008 gave 0000002a, expected 0000002b).
-     - open: tb/pending, row seeds:registers
+     - Release 1.4 takes the clear from the write's decode at the action, in rtl/einj_csr.sv and in metal on the release 1.3 layout.
+     - The registers run's directed case of T8, which fails on release 1.3's RTL at the default seed. make seeds: 192 of 192 in both simulators. Fault late_clear. The sign-off's equivalence of the release 1.4 layout with rtl/.
+     - closed (records Seed regression of the testbench, Release 1.4 runs)
    * - T6
      - A read of INJECT_COUNT whose action falls one edge after the edge that samples an injected flit's last beat. The RTL counts the flit in FLIT_COUNT at that edge and in INJECT_COUNT and LOG_COUNT one edge later, and the specification gave no edge for either.
      - lesser
@@ -303,3 +304,27 @@ The state column says whether the covering test or run has passed, on the releas
      - The testbench destripes a flit's beats together at its last beat, with the link of the hypothesis that decided the flit.
      - make seeds: the reset_timing run at seeds 1 to 16.
      - closed: the run passes at every seed
+   * - T8
+     - The registers run clears the counters against random traffic, so whether an increment falls on the edge after a clear's action is left to the draw. At the sign-off's default seed none does, and the bench passes with the late clear of T5.
+     - serious
+     - A directed case places a write to each counter one edge before an increment and on the same edge as one, and checks that the action and the increment landed on the planned edges.
+     - The registers run at the default seed: it fails on release 1.3's RTL in Verilator and in the simulator, and passes on release 1.4's. Fault late_clear in the release 1.4 configuration.
+     - closed (record Seed regression of the testbench)
+   * - T9
+     - The testbench changes of release 1.3 moved the workload run's window from 4,299.7 to 4,171.8 ns and raised the sign-off's power by 0.36 mW, with no change of the virus. The power configuration gave no window, so power and IR drop came from the average of a run whose virus is 26% of it and whose length follows the seed.
+     - serious
+     - The move comes from the thread seeding, which takes draws from Verilator's one generator, and is no testbench fault. Release 1.4's configuration counts power from virus_start_ns to virus_end_ns.
+     - Each testbench change applied alone to release 1.2's testbench at seed 1. signoff run --only power,ir on the release 1.3 layout with and without the window (113.67 against 73.47 mW). The release 1.4 sign-off's power and ir, and make ir.
+     - closed for release 1.4. The configurations of the earlier layouts keep the whole-run average at which they were recorded (record Seed regression of the testbench)
+   * - T10
+     - signoff/einj_log_stop.toml kept release 1.2's record rows, taken with release 1.2's testbench, but named the testbench of tb/, so a run of it failed its record. The same would follow for release 1.3's configuration once release 1.4 took tb/.
+     - lesser
+     - Each earlier configuration names the RTL and testbench of its own release, which make release12-sources and release13-sources make from rtl/ and tb/ by the patches of eco/ and check against the sums of their release's files.
+     - make signoff-earlier: each earlier configuration on this checkout's rebuild of its layout.
+     - closed (record Release 1.4 runs)
+   * - T11
+     - The clear registers reset synchronously, so the core reset is ORed into the decode that feeds them. Taking the clear from that decode put the test-mode path from the core_rst_n pin through the decode and then through the counter's own reset logic, and shift mode missed setup at SS by 55.6 ps at 45 endpoints.
+     - serious
+     - The ECO takes the decode's input from before the OR with the reset, since the counters reset through their own logic.
+     - The final stage's timing of the release 1.4 layout in every mode, and the sign-off's slack and equivalence.
+     - closed (record Release 1.4 runs)

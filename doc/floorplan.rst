@@ -301,8 +301,9 @@ controller and the reset synchronizers.
 
 Release 1.2 used 14 spares: the flop and 12 gates of the event log's cluster 2 and the
 register block's clusters 0 and 2, and a buffer of the lane band. Release 1.3 took the
-AO22 and an inverter of the event log's cluster 2 for the LOG_STOP flop's scan mux, so
-524 spares remain free.
+AO22 and an inverter of the event log's cluster 2 for the LOG_STOP flop's scan mux, and
+release 1.4 an inverter of the register block's cluster 2 for a counter clear, so 523
+spares remain free.
 
 Routing layers
 --------------

@@ -7,7 +7,7 @@ The exerciser chip places two of them, one for each direction of the x16 link.
 Each engine sits with its south edge against the PHY strip, receives the PHY's receive bus and drives the PHY's transmit bus.
 The behavior at the ports is specified in Ports and registers, and the floorplan in Floorplan and power grid.
 
-Unless a row names another run, the figures below come from the release 1.3 layout, the base layers of commit 0f2929e with the changes of releases 1.2 and 1.3 made in metal (record Release 1.3 runs).
+Unless a row names another run, the figures below come from the release 1.4 layout, the base layers of commit 0f2929e with the changes of releases 1.2, 1.3 and 1.4 made in metal (record Release 1.4 runs).
 ``make views`` and ``make check-views`` on that layout gave the insertion delays and port slack, and its whole sign-off run and ``make ir`` on the same layout gave power and drop.
 
 Release 1.2
@@ -72,6 +72,41 @@ A chip that has taken release 1.2 needs the following.
      - take again: the new wires moved the clock arrivals by up to 1.0 ps through coupling, which moved the register that the port budgets count from
    * - IR maps
      - take again, from the new layout's power
+
+Release 1.4
+===========
+
+Release 1.4 clears FLIT_COUNT, INJECT_COUNT and ALIGN_ERROR_COUNT at the core's action of the write, as Ports and registers states for every written register.
+Up to release 1.3 the counter cleared one core_clk edge later, so an increment that fell on the edge after the action was lost.
+A read after a clear can now show one count more than release 1.3 gave, the increment on the edge after the action, and nothing else changes at the ports.
+
+The change was made in metal on the release 1.3 layout.
+Each counter's clear now comes from the decode of the write, which fed the clear's register, and that decode no longer takes the core reset, which the counters take themselves.
+Only wires and vias changed: 10 nets were routed again, one spare inverter joined the logic, and no cell was added, moved, resized or removed.
+The three registers that held the clears (``u_csr.clear_flit_count``, ``u_csr.clear_inject_count`` and ``u_csr.clear_align_error_count``) keep their places on chains and in the scan chain table, and still capture the decode, but nothing in the function reads them.
+The OR gate that merged the reset into the decodes is left without loads.
+Removing these cells would have needed a change of the base layers, so they stay.
+The clear registers capture other values in test than in release 1.3, so scan patterns made from the release 1.3 netlist must be made again from the new one.
+A chip that has taken release 1.3 needs the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - View
+     - After the counter change
+   * - einj.lef, einj_pins.csv, einj_scan_chains.txt
+     - unchanged, and rebuilt and compared by the sign-off
+   * - einj_func.sdc, einj_shift.sdc, einj_mbist.sdc
+     - unchanged
+   * - einj.gds, einj.v
+     - take again: the metal and via layers changed, and one spare joined the logic
+   * - einj_slow.spef, einj_fast.spef
+     - take again: 10 nets have new wires
+   * - einj_slow.lib, einj_typical.lib, einj_fast.lib, insertion tables
+     - take again: the new wires moved arcs by up to 0.44 ps through coupling and changed the typical corner's reference register, whose arrivals moved by 0.5 ps; the port slack of every group and the SS and FF insertion tables are as in release 1.3
+   * - IR maps
+     - take again: they now come from the power of the virus alone (section Power and IR drop)
 
 Hand-off views
 ==============
@@ -258,32 +293,33 @@ Power and IR drop
    * - Figure
      - Value
      - Run
-   * - power of the virus workload at SS
-     - 73.47 mW, 117 mA per rail at 0.63 V
-     - sign-off power, whole sign-off run of release 1.3
-   * - workload power at 1.25 times, macros at the estimates
-     - 50.4 mW, 80.0 mA per rail
+   * - power of the virus at SS, from its first to its last egress beat
+     - 113.67 mW, 180 mA per rail at 0.63 V
+     - sign-off power, whole sign-off run of release 1.4
+   * - virus power at 1.25 times, macros at the estimates
+     - 95.3 mW, 151.2 mA per rail
      - ``make ir``, workload case
    * - regional virus estimate at 1.25 times
      - 127.0 mW, 201.6 mA per rail
      - ``make ir``, regional case
    * - worst static drop at 1.25 times, workload case
-     - 6.11 mV (0.97%) on VDD, 7.53 mV (1.20%) on VSS
+     - 10.97 mV (1.74%) on VDD, 13.04 mV (2.07%) on VSS
      - ``make ir``
    * - worst static drop at 1.25 times, regional case
      - 13.52 mV (2.15%) on VDD, 13.24 mV (2.10%) on VSS
      - ``make ir``
    * - worst static drop at 1.0 times
-     - 7.28 mV on VDD, 7.03 mV on VSS
-     - sign-off ir, whole sign-off run of release 1.3
+     - 8.72 mV on VDD, 9.78 mV on VSS
+     - sign-off ir, whole sign-off run of release 1.4
 
+Up to release 1.3 the sign-off counted power over the whole workload run, of which the virus is about a quarter, and gave 73.47 mW, with 6.11 and 7.53 mV in the workload case. From release 1.4 it counts the virus alone.
 The sign-off's power adds the macro estimates to the macros' own Liberty power, while the IR script replaces that power with the estimates, so the workload case is the lower figure.
 The regional case spreads 80 mW of logic by cell area and is kept as a bound above the workload.
 
 M8 and M9 carry the block's power mesh, and the chip feeds it from bumps at a 50 um pitch placed over the block, VDD and VSS alternating in a checkerboard.
 Signals route on M1 to M7, and the chip routes no signal over the block.
 The block's share of the static drop is 3% per rail (18.9 mV at 0.63 V) at 1.25 times the virus power, counted from the bumps.
-The block uses at most 7.53 mV of it in the workload case and 13.52 mV in the regional case, so at least 5.3 mV of the block's share is unused.
+The block uses at most 13.04 mV of it in the workload case and 13.52 mV in the regional case, so at least 5.3 mV of the block's share is unused.
 The drop of the package, the bumps and anything above them is outside this share and must be budgeted by the chip.
 The IR maps in the views show where the drop lies, and the IR record of the block lists its three worst hot spots.
 

@@ -445,8 +445,9 @@ Power virus
    The virus toggles every mask bit every cycle, reads all eight banks each cycle and patches every flit in mode 3.
    The plan estimated about 80 mW in the logic and 21.6 mW in the macros (8 x 2.5 mW and 2 x 0.8 mW), all estimates because the macros have no characterized power.
    That is about 2.4 W/mm2 at 1.0 times and 3.0 W/mm2 at 1.25 times.
-   The sign-off measures the workload run on the release 1.2 layout at SS at 73.11 mW, of which 18.40 mW in the cells and 54.71 mW that it takes for the macros from their Liberty views and the estimates together (whole sign-off run of release 1.2).
-   The IR analysis uses both figures. Its workload case takes each cell's power from the sign-off's table with the macros at the estimates, 40.0 mW at 1.0 times, and its regional case spreads the plan's 80 mW over the cells by area, as a bound above the workload.
+   The sign-off measures the virus from its first to its last egress beat (virus_start_ns to virus_end_ns of the workload run), because the register set-up before it takes about three quarters of the run.
+   On the release 1.4 layout at SS that is 113.67 mW, of which 54.61 mW in the cells and 59.06 mW that it takes for the macros from their Liberty views and the estimates together (whole sign-off run of release 1.4).
+   The IR analysis uses both figures. Its workload case takes each cell's power from the sign-off's table with the macros at the estimates, 76.2 mW at 1.0 times, and its regional case spreads the plan's 80 mW over the cells by area, as a bound above the workload.
 
 IR drop
    The limit is 3% per rail at 1.25 times virus power, which is 18.9 mV at 0.63 V.

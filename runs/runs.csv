@@ -14,18 +14,22 @@ clock-trunks,1876a4a,detailed route (tree and routing from the signed-off placem
 code-and-tree,8159d62,GDS and whole sign-off (FAIL: record only),+89.1,0,+9.0,3108 (global route),0,60867,,signoff-4.rst
 port-row-straps,a397fca,GDS,+39.7 (flow report),0,+8.3 (FF),,0,62880,,ir-hotspots.rst
 release-candidate,46cbf9e,GDS and whole sign-off (PASS),+41.4,0,+9.7,3208 (global route),0,65245,9577,signoff-4.rst
-release-1.0,d809628,clean rebuild: GDS, views and whole sign-off (PASS), release run (PASS),+41.4,0,+9.7,3208 (global route),0,65245,9577,release.rst
+release-1.0,d809628,clean rebuild: GDS; views and whole sign-off (PASS); release run (PASS),+41.4,0,+9.7,3208 (global route),0,65245,9577,release.rst
 hold-diagnosis,d809628,hold census and hold repair trials on the release 1.0 layout,,,,,,13636 hold buffers of 65245,,hold-diagnosis.rst
 run-a,afcbb1b with the delay cells taken out of the barred list,ECO (flow report; dropped: new placement),+21.7 (flow),0,+6.1 (FF flow),,,54010,,release-1.1-runs.rst
 run-b,afcbb1b,GDS and sign-off of slack and limits (PASS),+56.1,0,+3.7,3134 (global route),0,53992,8719,release-1.1-runs.rst
 fifth-signoff,afcbb1b,GDS and whole sign-off (FAIL: record only),+56.1,0,+3.7,3134 (global route),0,53992,8719,release-1.1-runs.rst
 sixth-signoff,afcbb1b,whole sign-off with --record (PASS),+56.1,0,+3.7,3134 (global route),0,53992,8719,release-1.1-runs.rst
-release-1.1,95ba176,clean rebuild: GDS, views and whole sign-off (PASS), release run (PASS),+56.1,0,+3.7,3134 (global route),0,53992,8719,release-1.1.rst
+release-1.1,95ba176,clean rebuild: GDS; views and whole sign-off (PASS); release run (PASS),+56.1,0,+3.7,3134 (global route),0,53992,8719,release-1.1.rst
 spares-trial,afcbb1b with flow/spares.tcl,GDS and sign-off of slack and limits (setup 1.0 ps under the base's bar),+40.4,0,+0.4 (SS),,0,54130,,release-1.2-runs.rst
 base-1.2,0f2929e,GDS and whole sign-off of signoff/einj_base.toml with --record (PASS),+48.6,0,+1.1 (SS; +4.6 FF),,0,54130,8726,release-1.2-runs.rst
 eco-first,0f2929e base with the LOG_STOP ECO,whole sign-off of signoff/einj.toml (FAIL: hold -0.05 ps at SS on rx_data[662]),+48.6,0,-0.05 (SS),,0,54130 (13 spares used),8726,release-1.2-runs.rst
 eco-second,0f2929e base with the LOG_STOP ECO and a spare hold delay,whole sign-off of signoff/einj.toml with --record (PASS),+48.6,0,+3.3 (FF; +12.8 SS),,0,54130 (14 spares used),8726,release-1.2-runs.rst
-release-1.2,2fea87f,clean rebuild: base and changed layout to GDS and views, whole sign-off (PASS), own checks (pass),+48.6,0,+3.3 (FF),,0,54130 (14 spares used),8726,release-1.2.rst
+release-1.2,2fea87f,clean rebuild: base and changed layout to GDS and views; whole sign-off (PASS); own checks (pass),+48.6,0,+3.3 (FF),,0,54130 (14 spares used),8726,release-1.2.rst
 scan-1.3,a4d0e99 (release 1.2 layout with the LOG_STOP scan ECO),sign-off of frozen logic timing and clocks (PASS) and of layout and decks (PASS),+48.6,0,+4.3 (FF; +11.6 SS),,0,54130 (16 spares used),8726,release-1.3-runs.rst
 scan-1.3-record,de4e7cb,whole sign-off of signoff/einj.toml with --record (PASS); own checks (pass),+48.6,0,+4.3 (FF; +11.6 SS),,0,54130 (16 spares used),8726,release-1.3-runs.rst
-release-1.3,af449b5,clean rebuild: base and both changes to GDS and views, whole sign-off (PASS), own checks (pass), release run (PASS),+48.6,0,+4.3 (FF),,0,54130 (16 spares used),8726,release-1.3.rst
+release-1.3,af449b5,clean rebuild: base and both changes to GDS and views; whole sign-off (PASS); own checks (pass); release run (PASS),+48.6,0,+4.3 (FF),,0,54130 (16 spares used),8726,release-1.3.rst
+clear-1.4-first,95a2286 before its reset step (release 1.3 layout with the counter clear ECO),final stage timing: shift setup missed at SS,-55.6 (shift SS),-996.0,+2.9 (FF),,0,54130 (17 spares used),8726,release-1.4-runs.rst
+clear-1.4-record,95a2286,whole sign-off of signoff/einj.toml with --record (PASS); own checks (pass),+48.6,0,+4.3 (FF; +11.6 SS),,0,54130 (17 spares used),8726,release-1.4-runs.rst
+earlier-1.4,95a2286 (rebuilds of the base and the release 1.2 and 1.3 layouts),whole sign-off of signoff/einj_base.toml einj_log_stop.toml and einj_scan.toml (PASS all three),+48.6,0,+1.1 (base SS) +3.3 and +4.3 (FF),,0,54130,8726,release-1.4-runs.rst
+release-1.4,ca9ec89,clean rebuild: base and the three changes to GDS and views; whole sign-off (PASS); own checks (pass); release run (PASS),+48.6,0,+4.3 (FF),,0,54130 (17 spares used),8726,release-1.4.rst

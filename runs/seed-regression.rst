@@ -71,7 +71,7 @@ Seed
 ``$urandom(seed)`` seeds the generator of the calling thread only.
 In the simulator every other thread keeps the generator that it was given at time 0, so +seed changed little more than the phase of reg_clk, and the resets run failed with the same value at 14 of 16 seeds.
 Each thread that draws (the test, and the always blocks of the ingress beats and of the host) now seeds its own generator from +seed, on a stream of its own, before its first draw.
-Verilator keeps one generator for all threads, which +seed already reached, and ignores ``srandom``, so its draws are those of the testbench before the fix.
+Verilator keeps one generator for all threads, which +seed already reached, and ``srandom`` on a thread's process does not give the thread a generator of its own there. The draws of each thread still come from the shared generator, and each call of ``process::self()`` takes two draws from it, so the sequence after time 0 differs from that of the testbench before the fix (section Workload window).
 
 Counter increments
 ------------------
@@ -209,8 +209,8 @@ The sign-off's function checks pass with the fixed testbench and the pending row
    * - faults
      - the five LOG_STOP faults caught, each by the log_stop run
 
-Open
-----
+Release 1.3 open row
+--------------------
 
 The registers run still fails at most seeds in both simulators::
 
@@ -223,12 +223,109 @@ A copy of the model that clears the counters one edge late passed every run at a
 
 The fault stands in tb/pending under the key ``seeds:registers``, which make seeds reads.
 The sign-off's bench runs the default seed, at which the registers run passes, and a row ``einj:bench:registers`` failed the bench check with "nothing fails under the pending row einj:bench:registers: remove the row".
-Its fix in the RTL would change rtl/ of a released layout and is not part of this work.
-With the row in place, ``make seeds`` passes and prints the open failures, and on seeds 1 and 9 alone it reports that the row can be removed.
+Its fix in the RTL would have changed rtl/ of a released layout and was left to release 1.4 (section Counter clear at the action).
+With the row in place, ``make seeds`` passed and printed the open failures, and on seeds 1 and 9 alone it reported that the row could be removed.
+
+Counter clear at the action
+---------------------------
+
+The registers run now opens with a directed case for each of the three counters.
+With every flit injected, the testbench queues one increment, an idle gap and a second increment, so that the second lands on a known core edge, and places a write to the counter whose action falls one edge before that increment, and then one whose action falls on the same edge.
+The reg_clk phase before the write is stretched as for the BIST reads, and the testbench checks that the action landed on the planned edge and that the model counted the increment at the planned edge, so that a drift of the traffic fails the run instead of moving the case off its edge.
+A write one edge before the increment must leave the counter at 1, and one on the same edge must leave it at 0 (the clear wins) and at 1 after one more increment.
+Shifting the gap by one edge in a scratch copy failed the run with "increment placed at core edge X counted at Y".
+
+On release 1.3's RTL (a copy made by ``make release13-sources``) with the new testbench, the registers run fails at the sign-off's default seed in both simulators, at the first case::
+
+   Verilator:  BENCH FAIL registers: read of 0008 gave 00000000, expected 00000001 (ignoring 00000000, 1 hypotheses), FLIT_COUNT written at core edge 9793, the edge before its increment at 9794 (time 8793.521 ns, core edge 9903)
+   simulator:  BENCH FAIL registers: read of 0008 gave 00000000, expected 00000001 (ignoring 00000000, 1 hypotheses), FLIT_COUNT written at core edge 9602, the edge before its increment at 9603 (time 8615.913 ns, core edge 9703)
+
+Copies whose loop starts at INJECT_COUNT and at ALIGN_ERROR_COUNT failed the same way in the simulator (``read of 0009 gave 00000000, expected 00000001`` and ``read of 000a gave 00000000, expected 00000001``).
+On release 1.3's RTL only the case one edge before the increment fails; a scratch RTL in which the increment wins over the clear failed the same-edge case (``read of 0008 gave 00000003, expected 00000000``).
+On the RTL of release 1.4 the run prints ``counter clears: 6 writes placed at or one edge before an increment`` and passes at the default seed in both simulators.
+The fault ``late_clear`` of tests/faults/counter_clear_mutants.py plants the registered clear of release 1.3 back into rtl/einj_csr.sv, which then equals release 1.3's file, and fails the run at the default seed in Verilator with the line above.
+
+.. list-table:: Release 1.4, seeds 1 to 16
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Regression
+     - Result
+     - Wall time
+   * - Verilator, 4 jobs
+     - 192 of 192 passed, none open
+     - 103.5 s (build 64 s)
+   * - Simulator, 2 jobs of 2 threads
+     - 192 of 192 passed, none open
+     - 324 s
+
+The row ``seeds:registers`` has left tb/pending, which is empty.
+
+Workload window
+---------------
+
+With the testbench of release 1.3 the workload run's window moved from 4,299.7 to 4,171.8 ns and its end from 6,117.4 to 5,989.6 ns, at the default seed in Verilator.
+Each change of release 1.3's testbench was applied alone to release 1.2's testbench, on release 1.3's RTL (``make seeds SEED_RUNS=workload``, seed 1).
+Only the seeding of the drawing threads moves the window, and a copy in which it is replaced by two discarded ``$urandom`` draws for each thread gives the same figures to the edge.
+In Verilator each call of ``process::self()`` takes two draws from the one shared generator, and the six draws of the three threads change every later draw.
+The draws that set the start are the reset timing at start-up and the 0 to 2 reg_clk cycles that the host holds csr_req after each acknowledge.
+At seed 1 the first access starts one reg_clk cycle earlier, the 73 mask and program writes hold csr_req 67 cycles in all instead of 80, and the INJ_CTRL write holds it 0 cycles instead of 2, so the set-up is 16 reg_clk cycles (128 ns) shorter and the first egress beat comes 144 core_clk periods (127.9 ns) earlier.
+The window keeps its 2,048 beats over 2,047 periods at every seed with both testbenches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Testbench, seed 1
+     - Start (ns)
+     - End (ns)
+     - Core edges
+   * - release 1.2
+     - 4299.7
+     - 6117.4
+     - 7895
+   * - release 1.2 with ``now_ps``, the destripe or the counter edges alone
+     - 4299.7
+     - 6117.4
+     - 7895
+   * - release 1.2 with the thread seeding alone
+     - 4171.8
+     - 5989.6
+     - 7706
+   * - release 1.3
+     - 4171.8
+     - 5989.6
+     - 7706
+
+This is no fault of the testbench: +seed reaches the shared generator, and the start varies over seeds 1 to 16 (4,170.9 to 4,338.8 ns).
+The fault is in the sign-off's power configuration of releases 1.1 to 1.3, whose ``[power]`` table gave no window, so that power and IR drop came from the average over the whole run.
+The virus takes 26% of it, and the set-up and closing checks around it draw 58.9 mW.
+The shorter run of release 1.3 moved that average by 0.36 mW towards the virus, while the power inside the window stayed at 113.66 and 113.67 mW.
+
+.. list-table:: Release 1.3 layout, ``signoff run --only power,ir``
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Whole run, as configured
+     - Virus window
+   * - power
+     - 73.47 mW
+     - 113.67 mW
+   * - IR, VDD
+     - 7.28 mV (1.16%)
+     - 8.72 mV (1.38%)
+   * - IR, VSS
+     - 7.03 mV (1.12%)
+     - 9.78 mV (1.55%)
+
+Release 1.4's configuration sets ``from_ns`` and ``to_ns`` to the run's virus_start_ns and virus_end_ns, so its power, its IR drop and the project's own IR script (which takes the sign-off's power of each instance) count the virus alone.
+The configurations kept for the earlier layouts keep the whole-run average, at which their records were taken.
 
 Not checked
 -----------
 
 The netlists, seeds above 16, and Verilator seeds other than ``+verilator+seed+1`` were not run.
 The Verilator build gives the clock gate cell a latch of its own and leaves out the sign-off's probe of clocks and reset, which only observes them.
-A row of tb/pending holds every failure of its run open, so a second fault in the registers run would show only as a different message among the open ones.
+The whole-run power at seeds other than 1 was not measured.
+Nothing of the window was run in the simulator, where ``srandom`` does act for each thread.
