@@ -16,6 +16,15 @@ While the testbench was being changed the release 1.3 check failed on tb/einj_tb
 Release 1.2's and 1.3's synthesis now reads the copy, whose paths differ, so both changes ran again on the unchanged base.
 Their final DEFs kept the signed-off sha256: base 9cf91a8f0247..., release 1.2 2a80d148b2ea..., release 1.3 dca4a66de013....
 
+Directed case
+-------------
+
+The registers run's new case fails on release 1.3's RTL at the sign-off's default seed in Verilator and in the simulator, and passes on release 1.4's, and both seed regressions pass 192 of 192 (record Seed regression of the testbench, section Counter clear at the action)::
+
+   BENCH FAIL registers: read of 0008 gave 00000000, expected 00000001 (ignoring 00000000, 1 hypotheses), FLIT_COUNT written at core edge 9793, the edge before its increment at 9794 (time 8793.521 ns, core edge 9903)
+   counter clears: 6 writes placed at or one edge before an increment
+   BENCH PASS
+
 Counter clears in the netlist
 -----------------------------
 
