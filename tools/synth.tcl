@@ -29,7 +29,11 @@ set_design_rules -same_polarity
 
 set_thread_count $threads
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(RTL_FILES)
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# a netlist built for area reads no clock
+if {$::env(SYNTH_FOR_AREA) ne "1"} {
+    read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
+}
 
 synthesize -effort medium -stages $::env(SYNTH_STAGES)
 report_results
