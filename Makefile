@@ -9,17 +9,23 @@ include tools/tools.mk
 RELEASED_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BASE_DESIGN = eco/base_design.json
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BASE_DESIGN)"))["files"]))')
+# the sources that synthesis reads are made first
+BASE_SOURCES ?= base-sources
+
+# constraints of the grade that the build folder holds
+export SDC_DIR ?= constraints
 
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/asap7/einj/base
-HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
-HOLD_CELLS := $(shell sed -n 's/^export HOLD_CELLS *= *//p' flow/config.mk)
-SDC_FILES = $(wildcard constraints/*.sdc)
-FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_edges.tcl
-PLACE_SCRIPTS = flow/config.mk flow/scan_stitch.tcl flow/spares.tcl flow/export.tcl flow/port_buffers.tcl
-CTS_SCRIPTS = flow/config.mk tools/tools.mk flow/cts_before.tcl flow/cts_after.tcl flow/scan_order.tcl
-ROUTE_SCRIPTS = flow/config.mk tools/tools.mk flow/fastroute.tcl flow/grt_before.tcl
-ECO_SCRIPTS = flow/config.mk tools/tools.mk flow/libraries.tcl flow/eco.tcl
-FINAL_SCRIPTS = flow/config.mk tools/tools.mk flow/libraries.tcl flow/final.tcl
+HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk $(GRADE_FLOW_CONFIG) | tail -1)
+HOLD_CELLS := $(shell sed -n 's/^export HOLD_CELLS *= *//p' flow/config.mk $(GRADE_FLOW_CONFIG) | tail -1)
+SYNTH_FOR_AREA := $(shell sed -n 's/^export SYNTH_FOR_AREA *= *//p' flow/config.mk $(GRADE_FLOW_CONFIG) | tail -1)
+SDC_FILES = $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc))
+FLOORPLAN_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_edges.tcl
+PLACE_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) flow/scan_stitch.tcl flow/spares.tcl flow/export.tcl flow/port_buffers.tcl
+CTS_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) tools/tools.mk flow/cts_before.tcl flow/cts_after.tcl flow/scan_order.tcl
+ROUTE_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) tools/tools.mk flow/fastroute.tcl flow/grt_before.tcl
+ECO_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) tools/tools.mk flow/libraries.tcl flow/eco.tcl
+FINAL_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) tools/tools.mk flow/libraries.tcl flow/final.tcl
 VIEW_SCRIPTS = flow/libraries.tcl flow/views.tcl scripts/pin_order.tcl
 
 # a stage runs again only when the content of its inputs, or the stamp of the stage before it, has changed.
@@ -38,13 +44,13 @@ endef
 .PHONY: synth synth-unit floorplan place check-place check-floorplan equiv equiv-synth ci-flow clean \
 	congestion pictures cts route eco final views views-layout report-stage
 
-synth: base-sources
-	$(call stage,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES),\
+synth: $(BASE_SOURCES)
+	$(call stage,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(GRADE_FLOW_CONFIG),\
 		$(MAKE) --no-print-directory synth-run)
 
 .PHONY: synth-run
 synth-run: SYNTH_TOP = einj
-synth-run: SYNTH_SDC = constraints/einj_flow.sdc
+synth-run: SYNTH_SDC = $(SDC_DIR)/einj_flow.sdc
 synth-run: SYNTH_STAGES = $(BUILD_DIR)/synth_stages
 synth-run: SYNTH_REPORT = $(BUILD_DIR)/synth_cells.rpt
 synth-run: SYNTH_NETLIST = $(BUILD_DIR)/synth.v
@@ -67,7 +73,7 @@ floorplan: synth
 	$(call stage,floorplan,$(BUILD_DIR)/synth.stamp $(FLOORPLAN_SCRIPTS) $(SDC_FILES),\
 		mkdir -p $(ORFS_RESULTS) && \
 		cp $(BUILD_DIR)/synth.v $(ORFS_RESULTS)/1_2_yosys.v && \
-		cp constraints/einj_flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc && \
+		cp $(SDC_DIR)/einj_flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc && \
 		$(LAYOUT_FLOW) do-1_synth do-floorplan && \
 		cp $(ORFS_RESULTS)/2_floorplan.odb $(BUILD_DIR)/floorplan.odb && \
 		cp $(ORFS_RESULTS)/outline.txt $(BUILD_DIR)/outline.txt)
@@ -157,7 +163,7 @@ route: cts
 eco: route
 	$(call stage,eco,$(BUILD_DIR)/route.stamp $(ECO_SCRIPTS) $(SDC_FILES),\
 		mkdir -p $(BUILD_DIR)/reports && \
-		DESIGN_DB=$(BUILD_DIR)/route.odb DESIGN_OUT=$(BUILD_DIR)/eco.odb REPORT_DIR=$(BUILD_DIR)/reports FLOW_SDC=constraints/einj_flow.sdc \
+		DESIGN_DB=$(BUILD_DIR)/route.odb DESIGN_OUT=$(BUILD_DIR)/eco.odb REPORT_DIR=$(BUILD_DIR)/reports FLOW_SDC=$(SDC_DIR)/einj_flow.sdc \
 			HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) HOLD_CELLS="$(HOLD_CELLS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
 			$(LAYOUT_SCRIPT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 && grep -E '^eco' $(BUILD_DIR)/eco.log && \
 		$(MAKE) --no-print-directory report-stage STAGE=eco PARASITICS=extraction)
@@ -232,9 +238,10 @@ include scripts/seeds.mk
 include scripts/ir.mk
 include eco/eco.mk
 
-# everything from a clean checkout: the base layout to GDS and views, the metal-only changes of releases 1.2,
-# 1.3 and 1.4 on it with their views, the floorplan check, the sign-off command on the layout of release 1.4,
-# the IR maps from its power table, then the own checks. every step runs, and the target fails if any of them failed.
+# everything from a clean checkout, for both grades. the 1.125 GHz grade: the base layout to GDS and views, the
+# metal-only changes of releases 1.2, 1.3 and 1.4 on it with their views, the floorplan check, the sign-off command
+# on the layout of release 1.4, the IR maps from its power table and the own checks. the 1.2 GHz grade: its layout
+# to GDS and views, then the same checks on it. every step runs, and the target fails if any of them failed.
 .PHONY: signoff signoff-base signoff-earlier
 signoff:
 	@status=0; \
@@ -246,6 +253,11 @@ signoff:
 	signoff run signoff/einj.toml || status=1; \
 	$(MAKE) --no-print-directory ir-views BUILD_DIR=$(CLEAR_DIR) || status=1; \
 	$(MAKE) --no-print-directory checks BUILD_DIR=$(CLEAR_DIR) RTL_FILES="$(RELEASED_RTL_FILES)" SCAN_TABLE=views/einj_scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory grade-views-layout || status=1; \
+	$(MAKE) --no-print-directory grade-check-floorplan || status=1; \
+	signoff run signoff/einj_1200.toml || status=1; \
+	$(MAKE) --no-print-directory grade-ir-views || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 
 # the sign-off configurations of the earlier layouts, each on this checkout's rebuild of its layout, after make signoff
@@ -266,3 +278,42 @@ signoff-base:
 	$(MAKE) --no-print-directory ir-views IR_POWER=build/signoff/einj_base/power/instances.tsv || status=1; \
 	$(MAKE) --no-print-directory checks LOG_STOP_NET= || status=1; \
 	exit $$status
+
+# the 1.2 GHz grade: a layout of its own from rtl/, with the grade's constraints and design description,
+# in a build folder of its own (make grade-route, grade-views, grade-checks)
+GRADE_DIR = build/einj_1200
+# the regional IR case scales the plan's 80 mW of logic power with the clock, as the macro estimates are
+GRADE = BUILD_DIR=$(GRADE_DIR) SDC_DIR=constraints/einj_1200 BASE_DESIGN=design_1200.json BASE_SOURCES= \
+	GRADE_FLOW_CONFIG=flow/einj_1200.mk \
+	IR_LIMITS=signoff/einj_1200.limits.toml IR_LOGIC_MW=85.3 IR_POWER=build/signoff/einj_1200/power/instances.tsv \
+	SEED_DESIGN=design_1200.json SCAN_TABLE=views/einj_1200/einj_scan_chains.txt LOG_STOP_NET= LOG_STOP_FLOP=u_csr.log_stop_q
+grade-%:
+	$(MAKE) --no-print-directory $* $(GRADE)
+
+# the release 1.4 layout timed at the grade's period, with the sign-off's parasitics of that layout:
+# the worst path of each class and the port register arrivals against the mean
+START_DB ?= build/clear/final.odb
+START_PARASITICS ?= build/signoff/einj/parasitics
+START_DIR ?= build/grade_start
+.PHONY: grade-start
+grade-start:
+	@mkdir -p $(START_DIR)
+	@status=0; \
+	for run in func:slow mbist:slow func:fast; do \
+		mode=$${run%:*}; corner=$${run#*:}; \
+		MODE=$$mode CORNER=$$corner SDC_DIR=constraints/einj_1200 DESIGN_DB=$(START_DB) REPORT_DIR=$(START_DIR) \
+			SPEF=$(START_PARASITICS)/$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi).spef \
+			$(LAYOUT_SCRIPT) scripts/grade_paths.tcl > $(START_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -E '^(class|arrival)|Error' $(START_DIR)/$${mode}_$$corner.log; \
+	done; \
+	exit $$status
+
+# what the flow's extraction reads above the sign-off's parasitics for hold at FF, which the flow's hold margin
+# must cover, and the worst hold slack that this timer reads on the sign-off's parasitics
+MARGIN_SPEF ?= build/signoff/einj/parasitics/FF.spef
+.PHONY: hold-margin
+hold-margin:
+	@mkdir -p $(BUILD_DIR)/reports
+	@DESIGN_DB=$(BUILD_DIR)/final.odb FLOW_SPEF=$(BUILD_DIR)/final_fast.spef SIGNOFF_SPEF=$(MARGIN_SPEF) \
+		$(LAYOUT_SCRIPT) scripts/hold_margin.tcl > $(BUILD_DIR)/reports/hold_margin.log 2>&1; \
+		status=$$?; grep -E '^margin|Error' $(BUILD_DIR)/reports/hold_margin.log; exit $$status

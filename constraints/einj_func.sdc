@@ -1,12 +1,4 @@
 set core_period 888.889
+set core_func_period 888.889
 set reg_period 8000
-source constraints/einj_clocks.sdc
-
-# functional mode
-# scan shift is off in functional operation
-set_case_analysis 0 [get_ports scan_en]
-# the reset synchronizers drive the resets, not the reset pins
-set_case_analysis 0 [get_ports test_mode]
-
-source constraints/einj_ports.sdc
-source constraints/einj_crossings.sdc
+source constraints/mode_func.sdc

@@ -1,13 +1,6 @@
 # the chip drives both clock ports from its 100 MHz shift clock
 set core_period 10000
 set reg_period 10000
-source constraints/einj_clocks.sdc
-
-# scan shift
-# the scan flops take their scan inputs and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-# test mode passes the reset pins straight to the logic
-set_case_analysis 1 [get_ports test_mode]
-
-source constraints/einj_ports.sdc
-source constraints/einj_crossings.sdc
+# the crossings keep their functional bound
+set core_func_period 888.889
+source constraints/mode_shift.sdc

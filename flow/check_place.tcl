@@ -13,7 +13,7 @@ foreach flavour {LVT RVT SLVT} {
 read_liberty $libs/fakeram_256x128.lib
 read_liberty $libs/fakeram7_256x32.lib
 
-read_sdc constraints/einj_$mode.sdc
+read_sdc $::env(SDC_DIR)/einj_$mode.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 

@@ -9,7 +9,9 @@ export BUILD_DIR ?= build/einj
 # netlist from synthesis
 export VERILOG_FILES = $(BUILD_DIR)/synth.v
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth.v
-export SDC_FILE = $(CONSTRAINTS_DIR)/einj_flow.sdc
+# the grade's constraints
+export SDC_DIR ?= $(CONSTRAINTS_DIR)
+export SDC_FILE = $(SDC_DIR)/einj_flow.sdc
 
 # libraries and corners
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -77,3 +79,8 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_before.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# settings of a grade that differ from these
+ifneq ($(GRADE_FLOW_CONFIG),)
+include $(GRADE_FLOW_CONFIG)
+endif

@@ -5,7 +5,7 @@ set_thread_count $::env(NUM_CORES)
 source flow/libraries.tcl
 read_corner_libraries slow
 read_db $::env(DESIGN_DB)
-read_sdc constraints/einj_func.sdc
+read_sdc $::env(SDC_DIR)/einj_func.sdc
 source flow/fastroute.tcl
 
 # route without timing, keeping the overflow for the map

@@ -29,7 +29,7 @@ switch $::env(PARASITICS) {
 
 # port budgets follow the tree once it stands
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
-read_sdc constraints/einj_$mode.sdc
+read_sdc $::env(SDC_DIR)/einj_$mode.sdc
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 set drivers {}
 rename set_driving_cell kept_set_driving_cell
 proc set_driving_cell {args} { lappend ::drivers $args }
-read_sdc constraints/einj_func.sdc
+read_sdc $::env(SDC_DIR)/einj_func.sdc
 rename set_driving_cell {}
 rename kept_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
@@ -61,6 +61,6 @@ close $file
 
 foreach mode {func shift mbist} {
     set ::clock_tree_built 0
-    read_sdc -mode $mode constraints/einj_$mode.sdc
+    read_sdc -mode $mode $::env(SDC_DIR)/einj_$mode.sdc
     write_sdc -mode $mode $views/einj_$mode.sdc
 }

@@ -7,8 +7,10 @@ include tools/checks.mk
 # design under check
 CHECK_NETLIST ?= $(BUILD_DIR)/final.v
 SCAN_TABLE ?= $(BUILD_DIR)/views/einj_scan_chains.txt
-# the flop of INJ_CTRL.LOG_STOP, found by the net on its QN. The base layout has none, so its checks set it empty.
+# the flop of INJ_CTRL.LOG_STOP, found by the net on its QN, or on a layout built from rtl/ by its name.
+# The base layout has none, so its checks set both empty.
 LOG_STOP_NET ?= eco_log_stop_n
+LOG_STOP_FLOP ?=
 CHECK_LAYOUT ?= $(BUILD_DIR)/final.def
 CHECK_OUTLINE ?= $(BUILD_DIR)/outline.txt
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -54,7 +56,7 @@ scan-table:
 
 scan-shift: $(CELL_MODELS)
 	SIMULATE="$(SIMULATE_NETLIST)" CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)" CHECK_DIR=$(CHECK_DIR) \
-		LOG_STOP_NET=$(LOG_STOP_NET) scripts/scan_shift.sh $(CHECK_NETLIST) $(SCAN_TABLE)
+		LOG_STOP_NET=$(LOG_STOP_NET) LOG_STOP_FLOP=$(LOG_STOP_FLOP) scripts/scan_shift.sh $(CHECK_NETLIST) $(SCAN_TABLE)
 
 reset-xcheck: $(CELL_MODELS)
 	@status=0; \

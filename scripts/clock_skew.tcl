@@ -28,7 +28,7 @@ if {[file extension $layout] eq ".def"} {
 }
 set block [ord::get_db_block]
 
-read_sdc constraints/einj_func.sdc
+read_sdc $::env(SDC_DIR)/einj_func.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics from the routed metal, else from the placement

@@ -27,7 +27,7 @@ if {[file extension $layout] eq ".def"} {
 set block [ord::get_db_block]
 
 set mode $::env(MODE)
-read_sdc constraints/einj_$mode.sdc
+read_sdc $::env(SDC_DIR)/einj_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics from the routed metal, else from the placement

@@ -54,7 +54,7 @@ switch $::env(PARASITICS) {
     }
 }
 set ::clock_tree_built 1
-read_sdc constraints/einj_flow.sdc
+read_sdc $::env(SDC_DIR)/einj_flow.sdc
 set_propagated_clock [all_clocks]
 
 proc is_hold {inst} {

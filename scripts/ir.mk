@@ -1,6 +1,9 @@
 IR_DIR ?= $(BUILD_DIR)/ir
 IR_POWER ?= build/signoff/einj/power/instances.tsv
-IR_DROP = FLOW_HOME=$(FLOW_HOME) $(LAYOUT_SCRIPT) scripts/ir_drop.tcl
+# the grade's macro estimates, and the plan's logic power at virus activity for the regional case
+IR_LIMITS ?= signoff/einj.limits.toml
+IR_LOGIC_MW ?= 80.0
+IR_DROP = FLOW_HOME=$(FLOW_HOME) IR_LIMITS=$(IR_LIMITS) IR_LOGIC_MW=$(IR_LOGIC_MW) $(LAYOUT_SCRIPT) scripts/ir_drop.tcl
 
 .PHONY: ir-floorplan ir ir-views
 

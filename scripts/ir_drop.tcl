@@ -80,7 +80,21 @@ foreach inst [$block getInsts] {
         set bank_row_y [expr {min($bank_row_y, double([$box yMin]) / $dbu - 2.0)}]
     }
 }
-set macro_mw {fakeram_256x128 2.5 fakeram7_256x32 0.8}
+# the macros' power estimates of the grade's limits
+set macro_mw [dict create]
+set limits [open $::env(IR_LIMITS)]
+while {[gets $limits line] >= 0} {
+    if {[regexp {^\s*macro_mw\.(\w+)\s*=\s*([0-9.]+)} $line -> master milliwatts]} {
+        dict set macro_mw $master $milliwatts
+    }
+}
+close $limits
+foreach macro $macros {
+    if {![dict exists $macro_mw [lindex $macro 1]]} {
+        fail "$::env(IR_LIMITS) gives no power estimate for [lindex $macro 1]"
+    }
+}
+puts "power macros: [join [lmap {master milliwatts} $macro_mw { string cat "$master $milliwatts mW" }] {, }] ($::env(IR_LIMITS))"
 
 # cells that draw current, without taps, endcaps and fill
 set loads {}
@@ -169,7 +183,7 @@ proc workload_power {path block loads macro_mw scale} {
 # bank row each carry their share of the placed cell area.
 proc regional_power {block loads macro_mw scale bank_row_y} {
     set dbu [$block getDbUnitsPerMicron]
-    set logic_mw 80.0
+    set logic_mw $::env(IR_LOGIC_MW)
     set areas {lane 0.0 bank 0.0}
     foreach inst $loads {
         set master [$inst getMaster]

@@ -39,7 +39,7 @@ if {$view eq "flat"} {
     read_db $::env(DESIGN_DB)
     read_spef $::env(SPEF)
     set ::clock_tree_built 1
-    read_sdc constraints/einj_func.sdc
+    read_sdc $::env(SDC_DIR)/einj_func.sdc
     set_propagated_clock [all_clocks]
     foreach clock {core_clk reg_clk} {
         set register [lindex [at_mean_arrival $clock] end]
@@ -101,7 +101,7 @@ if {$view eq "flat"} {
     rename set_output_delay kept_set_output_delay
     proc set_input_delay {args} { shifted_delay kept_set_input_delay input $args }
     proc set_output_delay {args} { shifted_delay kept_set_output_delay output $args }
-    read_sdc constraints/einj_func.sdc
+    read_sdc $::env(SDC_DIR)/einj_func.sdc
     rename set_input_delay {}
     rename set_output_delay {}
     rename kept_set_input_delay set_input_delay

@@ -17,7 +17,7 @@ for file in "$netlist" "$table" "$CELL_MODELS"; do
 done
 
 # scan flops and the LOG_STOP register of the netlist
-awk -v net="${LOG_STOP_NET:-}" 'BEGIN { RS = ";" }
+awk -v net="${LOG_STOP_NET:-}" -v flop="${LOG_STOP_FLOP:-}" 'BEGIN { RS = ";" }
     {
         gsub(/[ \t\r\n]+/, " ")
         sub(/^ /, "")
@@ -26,6 +26,7 @@ awk -v net="${LOG_STOP_NET:-}" 'BEGIN { RS = ";" }
         sub(/^\\/, "", name)
         if (word[1] ~ /^SDFH/) print "scan", name
         else if (word[1] ~ /^DFF/) print "flop", name
+        if (flop != "" && word[1] ~ /^(SDFH|DFF)/ && index(name, flop) == 1) print "log_stop", name
         if (net != "" && match($0, /\.QN *\( *[^ )]+ *\)/)) {
             pin = substr($0, RSTART, RLENGTH)
             gsub(/^\.QN *\( *\\?| *\)$/, "", pin)
@@ -107,15 +108,15 @@ comm -13 "$work/netlist_all.txt" "$work/table_sorted.txt" | head -5 | sed 's/^/s
 # the LOG_STOP register and its place on the chains
 log_stop_chain=-1
 log_stop_position=-1
-if [ -n "${LOG_STOP_NET:-}" ]; then
+if [ -n "${LOG_STOP_NET:-}${LOG_STOP_FLOP:-}" ]; then
     log_stop=$(awk '$1 == "log_stop" { print $2 }' "$work/netlist_flops.txt")
-    [ "$(echo "$log_stop" | grep -c .)" = 1 ] || fail "no single flop of $netlist drives $LOG_STOP_NET from its QN"
+    [ "$(echo "$log_stop" | grep -c .)" = 1 ] || fail "no single flop of $netlist is named ${LOG_STOP_FLOP:-...} or drives ${LOG_STOP_NET:-...} from its QN"
     read -r log_stop_chain log_stop_position < <(awk -v name="$log_stop" '$1 == name { print $2, $3 }' "$work/table_names.txt") || true
     [ -n "$log_stop_chain" ] && [ "$log_stop_chain" -ge 0 ] \
-        || fail "the LOG_STOP register $log_stop (QN on $LOG_STOP_NET) is on no chain of $table"
+        || fail "the LOG_STOP register $log_stop is on no chain of $table"
     echo "scan: LOG_STOP register $log_stop at chain $log_stop_chain position $log_stop_position"
 else
-    echo "scan: LOG_STOP capture skipped, LOG_STOP_NET is empty"
+    echo "scan: LOG_STOP capture skipped, LOG_STOP_NET and LOG_STOP_FLOP are empty"
 fi
 printf 'localparam int LOG_STOP_CHAIN = %d;\nlocalparam int LOG_STOP_POSITION = %d;\n' \
     "$log_stop_chain" "$log_stop_position" >> "$work/scan_chains.svh"

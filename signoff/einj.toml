@@ -1,4 +1,4 @@
-include = "signoff/einj_layout.toml"
+include = ["signoff/einj.limits.toml", "signoff/einj_layout.toml"]
 design = "design.json"
 
 # release 1.4: the counters cleared at the write's action, in metal on the layout of release 1.3 (signoff/einj_scan.toml)
@@ -62,3 +62,14 @@ fails = "bench"
 [power]
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# scan pins in func and mbist: 30% of the 1.125 GHz core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.2667]
+output_ns = [0.0, 0.2667]
+
+# the 1.125 GHz grade's constraints
+[vars]
+sdc_dir = "constraints"

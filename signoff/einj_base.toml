@@ -1,4 +1,4 @@
-include = "signoff/einj_layout.toml"
+include = ["signoff/einj.limits.toml", "signoff/einj_layout.toml"]
 design = "eco/base_design.json"
 
 [files]
@@ -14,3 +14,14 @@ built = "build/einj/views/einj.lef"
 [[rebuilt]]
 committed = "views/einj_pins.csv"
 built = "build/einj/views/einj_pins.csv"
+
+# scan pins in func and mbist: 30% of the 1.125 GHz core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.2667]
+output_ns = [0.0, 0.2667]
+
+# the 1.125 GHz grade's constraints
+[vars]
+sdc_dir = "constraints"

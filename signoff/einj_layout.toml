@@ -1,4 +1,3 @@
-include = "signoff/einj.limits.toml"
 patience = 3
 
 [[macro]]
@@ -11,29 +10,23 @@ model = ["sim/fakeram7_256x32.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/einj_func.sdc"]
+sdc = ["$sdc_dir/einj_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/einj_shift.sdc"]
+sdc = ["$sdc_dir/einj_shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/einj_mbist.sdc"]
+sdc = ["$sdc_dir/einj_mbist.sdc"]
 
-# scan pins take 30% of the period of their chain's clock: 3 ns of the 10 ns shift clock in shift mode,
-# and 0.2667 ns of the core clock in the other modes, where the chains stand still
+# scan pins take 30% of the period of their chain's clock: 3 ns of the 10 ns shift clock in shift mode.
+# in the other modes, where the chains stand still, each grade's configuration gives 30% of its core period.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.2667]
-output_ns = [0.0, 0.2667]
 
 # in shift mode the PHY and register pins keep their functional budgets
 [[timing.port]]

@@ -1,4 +1,4 @@
-include = "signoff/einj_layout.toml"
+include = ["signoff/einj.limits.toml", "signoff/einj_layout.toml"]
 design = "eco/release13_design.json"
 
 # release 1.3: the LOG_STOP register on a scan chain, in metal on the layout of release 1.2 (signoff/einj_log_stop.toml),
@@ -51,3 +51,14 @@ fails = "bench"
 name = "log_stop_no_readback"
 build = "python3 tests/faults/log_stop_mutants.py no_readback build/release13/src/rtl/einj_csr.sv"
 fails = "bench"
+
+# scan pins in func and mbist: 30% of the 1.125 GHz core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.2667]
+output_ns = [0.0, 0.2667]
+
+# the 1.125 GHz grade's constraints
+[vars]
+sdc_dir = "constraints"

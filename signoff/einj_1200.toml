@@ -1,0 +1,38 @@
+include = ["signoff/einj_1200.limits.toml", "signoff/einj_layout.toml"]
+design = "design_1200.json"
+
+# the 1.2 GHz grade: a layout of its own, built from rtl/ at the grade's period, with the outline and pins of the
+# 1.125 GHz grade
+[files]
+synth = "$build_dir/synth.v"
+def = "$build_dir/final.def"
+gds = "$build_dir/final.gds"
+
+[vars]
+build_dir = "build/einj_1200"
+sdc_dir = "constraints/einj_1200"
+
+# scan pins in func and mbist: 30% of the 1.2 GHz core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+# the chip takes either grade in the same place, so the pin table is the 1.125 GHz grade's
+[[rebuilt]]
+committed = "views/einj_pins.csv"
+built = "build/einj_1200/views/einj_pins.csv"
+
+[[rebuilt]]
+committed = "views/einj_1200/einj.lef"
+built = "build/einj_1200/views/einj.lef"
+
+[[rebuilt]]
+committed = "views/einj_1200/einj_scan_chains.txt"
+built = "build/einj_1200/views/einj_scan_chains.txt"
+
+# power and IR drop from the virus alone, as for the 1.125 GHz grade
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
