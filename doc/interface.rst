@@ -3,6 +3,8 @@ Ports and registers
 ====================
 
 The engine passes 256-byte flits from the PHY's receive bus to its transmit bus with a fixed latency, and injects errors into the flits that its program selects.
+It is built in two speed grades from the same RTL, the 1.125 GHz grade and the 1.2 GHz grade (configuration einj_1200).
+They have the same ports, registers and behavior counted in core_clk cycles, and differ only in the core_clk period.
 This document specifies what is seen at its ports and registers.
 The structure and timing behind it are in the Itaugua-EINJ specification.
 
@@ -22,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 888.889 ps (1.125 GHz)
+     - core clock, 888.889 ps in the 1.125 GHz grade and 833.333 ps in the 1.2 GHz grade
    * - reg_clk
      - in
      - 1
@@ -549,6 +551,7 @@ BIST_CTRL.START
    Starting BIST clears BIST_DONE, BIST_FAIL and BIST_RESULT and sets BIST_BUSY.
    When the test ends, BIST_BUSY falls, BIST_DONE is set, and BIST_FAIL is the OR of BIST_RESULT.
    The test takes exactly 2,563 core_clk cycles: one access in each of 2,560 cycles, for the ten accesses of March C- on each of 256 words, and three more edges in which the read data of the last access is compared and its result recorded.
+   A run therefore lasts 2.278 us in the 1.125 GHz grade and 2.136 us in the 1.2 GHz grade.
    BIST_BUSY is set at the core's action of the START write, edge s, and the test ends at edge s + 2,563, where BIST_BUSY falls and BIST_DONE rises.
    A STATUS read whose action is at edge s + k therefore sees BIST_BUSY = 1 and BIST_DONE = 0 for k from 1 to 2,563, and BIST_BUSY = 0 and BIST_DONE = 1 for k of 2,564 and more.
    Flits pass without injection while BIST runs, and BIST leaves the contents of every macro undefined.
@@ -640,6 +643,7 @@ Minimum length
 --------------
 
 core_rst_n must be held low for at least 4 core_clk cycles, and reg_rst_n for at least 4 reg_clk cycles.
+For core_rst_n that is 3.556 ns in the 1.125 GHz grade and 3.333 ns in the 1.2 GHz grade.
 The four cycles are the two synchronizer flops of the release and the two timed flops.
 The pin clears the synchronizer flops at once, and the timed flops carry the reset to the logic at the second edge.
 Held for four cycles, the reset has reached the logic before the pin rises, whatever state the synchronizer started in, and every register then samples it at no fewer than six consecutive edges.
@@ -687,7 +691,8 @@ Both resets
 When both resets are asserted, each has the effect given above.
 From a known state they can be asserted and released in any order.
 
-From power-up, or from any state that no earlier reset has made known, both resets must be asserted and core_rst_n must stay low until at least 4 reg_clk cycles (32 ns) after reg_rst_n has fallen, so 36 core_clk cycles when both fall together.
+From power-up, or from any state that no earlier reset has made known, both resets must be asserted and core_rst_n must stay low until at least 4 reg_clk cycles (32 ns) after reg_rst_n has fallen.
+When both fall together, that is 36 core_clk cycles in the 1.125 GHz grade and 39 in the 1.2 GHz grade.
 This is the minimum length of the two resets together.
 The register side's request level is cleared only when the register reset reaches its logic, at the third reg_clk edge, and a core that left its reset before then could take a request level of 1 left by the start state as an access that no host made.
 An access that the host starts after the register reset ends waits until the core reset has ended too, unless it reads ID.
