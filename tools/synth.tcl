@@ -29,13 +29,14 @@ set_design_rules -same_polarity
 
 set_thread_count $threads
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
 
-# a netlist built for area reads no clock
-if {$::env(SYNTH_FOR_AREA) ne "1"} {
-    read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
+# a grade's settings may set the goal beside the clock
+set goal {}
+if {$::env(SYNTH_GOAL) ne ""} {
+    set goal [list -goal $::env(SYNTH_GOAL)]
 }
-
-synthesize -effort medium -stages $::env(SYNTH_STAGES)
+synthesize -effort medium {*}$goal -stages $::env(SYNTH_STAGES)
 report_results
 report_design_area
 report_cell_usage > $::env(SYNTH_REPORT)
