@@ -18,7 +18,7 @@ export SDC_DIR ?= constraints
 ORFS_RESULTS = $(BUILD_DIR)/orfs/results/asap7/einj/base
 HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk $(GRADE_FLOW_CONFIG) | tail -1)
 HOLD_CELLS := $(shell sed -n 's/^export HOLD_CELLS *= *//p' flow/config.mk $(GRADE_FLOW_CONFIG) | tail -1)
-SYNTH_FOR_AREA := $(shell sed -n 's/^export SYNTH_FOR_AREA *= *//p' flow/config.mk $(GRADE_FLOW_CONFIG) | tail -1)
+SYNTH_GOAL := $(shell sed -n 's/^export SYNTH_GOAL *= *//p' flow/config.mk $(GRADE_FLOW_CONFIG) | tail -1)
 SDC_FILES = $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc))
 FLOORPLAN_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_edges.tcl
 PLACE_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) flow/scan_stitch.tcl flow/spares.tcl flow/export.tcl flow/port_buffers.tcl
@@ -308,12 +308,31 @@ grade-start:
 	done; \
 	exit $$status
 
-# what the flow's extraction reads above the sign-off's parasitics for hold at FF, which the flow's hold margin
-# must cover, and the worst hold slack that this timer reads on the sign-off's parasitics
-MARGIN_SPEF ?= build/signoff/einj/parasitics/FF.spef
+# what the flow's extraction reads above the sign-off's parasitics for hold at FF and SS, which the flow's hold
+# margin must cover, and the worst hold slack that this timer reads on the sign-off's parasitics. each reading
+# finds the register nearest the mean arrival on its own parasitics, as the sign-off does.
+MARGIN_PARASITICS ?= build/signoff/einj/parasitics
 .PHONY: hold-margin
 hold-margin:
 	@mkdir -p $(BUILD_DIR)/reports
-	@DESIGN_DB=$(BUILD_DIR)/final.odb FLOW_SPEF=$(BUILD_DIR)/final_fast.spef SIGNOFF_SPEF=$(MARGIN_SPEF) \
-		$(LAYOUT_SCRIPT) scripts/hold_margin.tcl > $(BUILD_DIR)/reports/hold_margin.log 2>&1; \
-		status=$$?; grep -E '^margin|Error' $(BUILD_DIR)/reports/hold_margin.log; exit $$status
+	@status=0; \
+	for corner in fast slow; do \
+		code=$$(if [ $$corner = fast ]; then echo FF; else echo SS; fi); \
+		for source in flow signoff; do \
+			spef=$$(if [ $$source = flow ]; then echo $(BUILD_DIR)/final_$$corner.spef; else echo $(MARGIN_PARASITICS)/$$code.spef; fi); \
+			CORNER=$$corner DESIGN_DB=$(BUILD_DIR)/final.odb SPEF=$$spef OUT=$(BUILD_DIR)/reports/hold_$${source}_$$corner.tsv \
+				$(LAYOUT_SCRIPT) scripts/hold_margin.tcl > $(BUILD_DIR)/reports/hold_$${source}_$$corner.log 2>&1 || status=1; \
+			grep -E '^margin|Error' $(BUILD_DIR)/reports/hold_$${source}_$$corner.log | sed "s/^margin/margin $$source/"; \
+		done; \
+		tclsh scripts/compare_hold.tcl $$corner $(BUILD_DIR)/reports/hold_flow_$$corner.tsv $(BUILD_DIR)/reports/hold_signoff_$$corner.tsv || status=1; \
+	done; \
+	exit $$status
+
+# the layout picture of the final layout, drawn by the open tools, and a copy of 800 pixels' width
+.PHONY: layout-picture
+layout-picture:
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(BUILD_DIR)/final.def IMAGE=$(BUILD_DIR)/layout.png \
+		openroad -gui -no_splash flow/layout_picture.tcl > $(BUILD_DIR)/layout_picture.log 2>&1 || { tail -20 $(BUILD_DIR)/layout_picture.log; exit 1; }
+	! grep -E 'GUI-0078|Error' $(BUILD_DIR)/layout_picture.log
+	convert $(BUILD_DIR)/layout.png -resize 800x -colors 256 $(BUILD_DIR)/layout_small.png
+	ls $(BUILD_DIR)/layout.png $(BUILD_DIR)/layout_small.png

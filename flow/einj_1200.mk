@@ -1,10 +1,10 @@
 # synthesis
-# built for the 833 ps clock, synthesis upsized the netlist (43,929 cells against 41,647 for area), and the
-# tree over it came out 36 ps longer with the port registers up to 37 ps from the mean against 19 ps, so
-# the grade's netlist is built for area and the placement's repairs size it for the clock
-export SYNTH_FOR_AREA = 1
+# synthesis takes the grade's clock with the area goal. with the default goal it upsized the netlist to meet
+# its own estimate, and the layout met setup by 19.0 ps against 36.7 ps with the area goal. without a clock
+# the layout met setup by 47.2 ps, but the smaller netlist started the fixed core at 46.99%.
+export SYNTH_GOAL = area
 
 # hold margin of every repair
-# on the first layout of the grade the flow's extraction read hold up to 6.9 ps above the sign-off's
-# parasitics, and the layout tool's timer 1.2 ps above the sign-off's, so the margin covers 8.1 ps
+# on the grade's layouts the flow's extraction read hold up to 6.9 ps above the sign-off's parasitics, with
+# the same timer within 0.2 ps, so the margin covers 6.9 ps with 2.1 ps to spare
 export HOLD_SLACK_MARGIN = 9

@@ -52,14 +52,17 @@ foreach {stage cells} [list S0 $receive S8 $transmit] {
     set prefix [expr {$stage eq "S0" ? "u_stage0." : "u_stage8."}]
     foreach pin [get_pins -quiet -of_objects $cells -filter "name == CLK"] {
         if {[string first $prefix [get_full_name $pin]] != 0} continue
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
-        lappend offsets [expr {($early + $late) / 2 - $mean}]
+        lappend offsets [list [expr {($early + $late) / 2 - $mean}] [get_full_name $pin]]
     }
     if {![llength $offsets]} {
         error "no clock pin among the port registers of $stage"
     }
-    set sum [tcl::mathop::+ {*}$offsets]
-    puts [format "arrival %s %s %s: %d port registers, %+.1f to %+.1f ps from the mean %.1f ps, average %+.1f ps" $mode $corner $stage \
-        [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean [expr {$sum / [llength $offsets]}]]
+    set offsets [lsort -real -index 0 $offsets]
+    set sum [tcl::mathop::+ {*}[lmap offset $offsets { lindex $offset 0 }]]
+    puts [format "arrival %s %s %s: %d port registers, %+.1f (%s) to %+.1f ps (%s) from the mean %.1f ps, average %+.1f ps" \
+        $mode $corner $stage [llength $offsets] [lindex $offsets 0 0] [lindex $offsets 0 1] [lindex $offsets end 0] \
+        [lindex $offsets end 1] $mean [expr {$sum / [llength $offsets]}]]
 }
