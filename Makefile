@@ -241,7 +241,7 @@ include eco/eco.mk
 # everything from a clean checkout, for both grades. the 1.125 GHz grade: the base layout to GDS and views, the
 # metal-only changes of releases 1.2, 1.3 and 1.4 on it with their views, the floorplan check, the sign-off command
 # on the layout of release 1.4, the IR maps from its power table and the own checks. the 1.2 GHz grade: its layout
-# to GDS and views, then the same checks on it. every step runs, and the target fails if any of them failed.
+# to GDS and views with its scan chain table, then the same checks on it. every step runs, and the target fails if any of them failed.
 .PHONY: signoff signoff-base signoff-earlier
 signoff:
 	@status=0; \
@@ -254,6 +254,7 @@ signoff:
 	$(MAKE) --no-print-directory ir-views BUILD_DIR=$(CLEAR_DIR) || status=1; \
 	$(MAKE) --no-print-directory checks BUILD_DIR=$(CLEAR_DIR) RTL_FILES="$(RELEASED_RTL_FILES)" SCAN_TABLE=views/einj_scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory grade-views-layout || status=1; \
+	$(MAKE) --no-print-directory grade-scan-table || status=1; \
 	$(MAKE) --no-print-directory grade-check-floorplan || status=1; \
 	signoff run signoff/einj_1200.toml || status=1; \
 	$(MAKE) --no-print-directory grade-ir-views || status=1; \
