@@ -9,6 +9,7 @@ A reading of the signed-off layout before hand-off gave rows C1 to C5, worked ca
 The LOG_STOP change of release 1.2 was worked the same way, through the cases where it meets the other parts, and gave rows E1 to E7.
 Release 1.2 read as a block handed to a chip gave rows T1 to T4, and the seed regression that T1 called for found T5 to T7.
 Release 1.3's open items gave T8 to T10, and the first attempt at the release 1.4 change in metal gave T11.
+The plan of the 1.2 GHz grade was read the same way against its budgets, its modes and the two grades in one repository, and gave rows G1 to G6.
 Each row gives the failing case, the fix now in the Itaugua-EINJ specification or in Ports and registers, and the testbench run (+test=NAME) or the record in runs/ that covers it.
 The state column says whether the covering test or run has passed, on the release layout (record Release 1.0).
 
@@ -328,3 +329,39 @@ The state column says whether the covering test or run has passed, on the releas
      - The ECO takes the decode's input from before the OR with the reset, since the counters reset through their own logic.
      - The final stage's timing of the release 1.4 layout in every mode, and the sign-off's slack and equivalence.
      - closed (record Release 1.4 runs)
+   * - G1
+     - The PHY port budget of a faster grade was written as 40% of the period. At 0.8 ns that is 320 ps, less than the PHY's own 355 ps, and with 355 ps kept the release 1.4 transmit paths (457.6 ps flat at SS) read about -40 ps flat and -61 ps by the Liberty view.
+     - serious
+     - The grade keeps 355 ps in and out, and runs at 1.2 GHz, where port paths get 451.3 ps.
+     - make grade-start: the release 1.4 layout at 833.333 ps with its sign-off parasitics, by class (transmit -5.0 ps flat, -27.7 ps by the view, SRAM to column partial -7.5 ps). The grade's sign-off slack and make check-views on its layout.
+     - closed (record Release 1.5 runs)
+   * - G2
+     - The port budgets count from the mean arrival over S0 and S8 together, so clocking S8 early to buy transmit setup clocks S0 late and costs receive hold cells.
+     - serious
+     - Both buses near the mean, no useful skew, and the transmit paths recovered by drive and threshold.
+     - make grade-start on the release 1.4 layout and on the grade's: S0 and S8 against the mean at SS and FF. make census: receive hold cells against the 1,047 of the 1.125 GHz layout.
+     - closed: S0 and S8 within 35.0 ps of the mean at SS; 1,388 receive hold cells, more than the 1,047, because the receive pins are repaired 7 ps early (record Release 1.5 runs)
+   * - G3
+     - The sign-off runs the testbench and the power workload at the design description's first clock, 0.888889 ns, so power and IR of the grade would fail at 0.833 ns and count the 1.125 GHz activity. The project's IR script read the 1.125 GHz macro estimates.
+     - serious
+     - The grade has its own design description (design_1200.json, core_clk 0.833333 ns). The IR script reads the macro estimates from the grade's limits and spreads 85.3 mW of logic in its regional case.
+     - The grade's sign-off bench, gatesim, power and ir, and make grade-ir at 1.25 times.
+     - closed (record Release 1.5 runs)
+   * - G4
+     - Any change to rtl/ breaks the rebuild of the 1.125 GHz grade, whose earlier releases are made from rtl/ by reversed patches checked against release sums.
+     - serious
+     - rtl/ is not changed: the grade closes on the RTL of release 1.4.
+     - make signoff from a clean clone: the four 1.125 GHz layouts with their signed-off sha256, and SIGNOFF PASS of signoff/einj.toml, in the same run as the grade's.
+     - closed (record Release 1.5)
+   * - G5
+     - The shared layout configuration included the 1.125 GHz limits, so the grade would carry both clocks and both macro estimates. Its scan budget of 0.2667 ns is 30% of the old period, and the committed scan chain table fails on a new layout.
+     - serious
+     - signoff/einj_layout.toml includes no limits and names each mode's constraints through a variable of the grade. Each grade's configuration includes its own limits and gives 30% of its core period to the scan ports in func and mbist. The grade has its own scan chain table and abstract in views/einj_1200.
+     - The grade's lock, sdc and rebuilt checks. The 1.125 GHz grade's sdc check after the change.
+     - closed (record Release 1.5 runs)
+   * - G6
+     - The plan's hazard list still gave the latency a spare cycle, and Ports and registers gave the reset length in core cycles at 1.125 GHz only.
+     - lesser
+     - All 9 cycles are used. Ports and registers states every figure that counts core cycles for both clocks.
+     - Reading of Ports and registers.
+     - closed

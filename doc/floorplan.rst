@@ -8,6 +8,10 @@ crossbars, the XOR and the patch logic. The figures in this document come from t
 first placed run of the complete RTL (43,185 cells after synthesis), unless another
 run is named.
 
+The 1.2 GHz grade uses the same outline, macro placement, pin placement and power
+grid, made by the same scripts, so that the chip can take either grade in the same
+place. Its cells are placed anew from the grade's own netlist.
+
 Outline
 -------
 

@@ -6,8 +6,9 @@ Itaugua-EINJ is hardened as one flat ASAP7 block, einj, of 297.648 x 139.860 um 
 The exerciser chip places two of them, one for each direction of the x16 link.
 Each engine sits with its south edge against the PHY strip, receives the PHY's receive bus and drives the PHY's transmit bus.
 The behavior at the ports is specified in Ports and registers, and the floorplan in Floorplan and power grid.
+The block comes in two speed grades with the same outline and pins, a 1.125 GHz and a 1.2 GHz core clock, and the section Release 1.5 gives what differs for the chip between them.
 
-Unless a row names another run, the figures below come from the release 1.4 layout, the base layers of commit 0f2929e with the changes of releases 1.2, 1.3 and 1.4 made in metal (record Release 1.4 runs).
+Unless a row names another run, the figures below are the 1.125 GHz grade's and come from the release 1.4 layout, the base layers of commit 0f2929e with the changes of releases 1.2, 1.3 and 1.4 made in metal (record Release 1.4 runs).
 ``make views`` and ``make check-views`` on that layout gave the insertion delays and port slack, and its whole sign-off run and ``make ir`` on the same layout gave power and drop.
 
 Release 1.2
@@ -107,6 +108,88 @@ A chip that has taken release 1.3 needs the following.
      - take again: the new wires moved arcs by up to 0.44 ps through coupling and changed the typical corner's reference register, whose arrivals moved by 0.5 ps; the port slack of every group and the SS and FF insertion tables are as in release 1.3
    * - IR maps
      - take again: they now come from the power of the virus alone (section Power and IR drop)
+
+Release 1.5: the 1.2 GHz grade
+==============================
+
+Release 1.5 adds a second speed grade, einj_1200, with core_clk at 1.2 GHz (833.333 ps) in func and mbist.
+It has the function of release 1.4, the same ten macros, the same outline and the same pin table (views/einj_pins.csv), so the chip can place either grade in the same place, and its abstract equals the 1.125 GHz grade's.
+Its layout is its own, built from rtl/, so its netlist, parasitics, Liberty views, scan chain order and IR maps are its own.
+``make grade-views`` writes its views into build/einj_1200/views, with the same files as the section Hand-off views lists, and views/einj_1200 keeps its abstract and scan chain table.
+Unless a row names another run, the figures below come from the whole sign-off of signoff/einj_1200.toml with ``--record`` and the project's own checks on the grade's layout of commit d466104 (record Release 1.5 runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - For the chip
+     - 1.125 GHz grade
+     - 1.2 GHz grade
+   * - core_clk in func and mbist
+     - 888.889 ps
+     - 833.333 ps
+   * - reg_clk, shift clock
+     - 8 ns, 10 ns
+     - 8 ns, 10 ns
+   * - PHY input and output delay
+     - 355 ps
+     - 355 ps
+   * - scan ports in func and mbist
+     - 266.7 ps
+     - 250 ps
+   * - throughput
+     - 144 GB/s
+     - 153.6 GB/s
+   * - latency, 9 core_clk cycles
+     - 8.0 ns
+     - 7.5 ns
+   * - core_rst_n, at least 4 core_clk cycles
+     - 3.556 ns
+     - 3.333 ns
+   * - both resets from power-up, core_clk cycles after reg_rst_n falls
+     - 36
+     - 39
+   * - BIST run, 2,563 core_clk cycles
+     - 2.278 us
+     - 2.136 us
+   * - core_clk insertion at the reference register, SS (early, late)
+     - as in section Clock insertion delay
+     - 369.2 and 429.8 ps
+   * - core_clk insertion at the reference register, FF (early, late)
+     - as in section Clock insertion delay
+     - 193.7 and 225.8 ps
+   * - port registers from the mean arrival
+     - 33.5 ps, against 44.4 ps
+     - 35.1 ps, against 41.7 ps
+   * - transmit setup at SS by the Liberty view
+     - +27.8 ps
+     - +8.1 ps
+   * - hold at FF, flat
+     - +4.3 ps
+     - +7.1 ps
+   * - power of the virus at SS
+     - 113.67 mW
+     - 123.88 mW, 196.6 mA per rail at 0.63 V
+   * - macro power estimates
+     - 2.5 and 0.8 mW
+     - 2.67 and 0.86 mW
+   * - static drop at virus power (sign-off)
+     - 8.72 mV on VDD, 9.78 mV on VSS
+     - 10.5 mV on VDD, 11.7 mV on VSS
+   * - static drop at 1.25 times, workload case
+     - 10.97 mV on VDD, 13.04 mV on VSS
+     - 13.32 mV on VDD, 15.60 mV on VSS
+   * - static drop at 1.25 times, regional case
+     - 13.52 mV on VDD, 13.24 mV on VSS
+     - 14.73 mV on VDD, 13.32 mV on VSS
+   * - scan chains
+     - 16, lengths as views/einj_scan_chains.txt
+     - 16, lengths as views/einj_1200/einj_scan_chains.txt (759 or 760 on chains 0 to 14, 89 on chain 15)
+
+The block uses at most 15.60 mV of the 18.9 mV budget in the 1.2 GHz grade, so at least 3.3 mV of the block's share is unused, against 5.3 mV in the 1.125 GHz grade.
+The three worst spots of the workload case lie in the lane band at the south edge on VDD (13.32, 12.88 and 12.39 mV, under clock gates and buffers of S0 and S8) and on VSS at a transmit port buffer (15.60 mV) and in the bank row (14.37 and 13.94 mV).
+Scan patterns of the 1.125 GHz grade do not apply to the 1.2 GHz grade, whose chains hold other registers in another order.
+Its 540 spare cells are laid by the same script over the same units, and none is in use.
 
 Hand-off views
 ==============

@@ -11,7 +11,7 @@ Every 256-byte flit passes from rx_data to tx_data with the same latency of 9 co
 When its injection program selects a flit, the engine XORs one of 128 stored 2,048-bit masks onto it and patches the check fields as the injection mode requires.
 The error is then corrected by FEC, caught by the CRC or silent.
 
-The datapath runs on core_clk at 1.125 GHz and moves 128 bytes a cycle, which is half a flit at x16.
+The datapath runs on core_clk at 1.125 GHz, or at 1.2 GHz in the block's second speed grade, and moves 128 bytes a cycle, which is half a flit at x16.
 At x8 it moves a quarter flit a cycle on eight lanes, so every byte has the same latency at both widths.
 A register port on reg_clk (125 MHz, asynchronous to core_clk) loads the masks and the program, reads the log and counters, and starts memory BIST.
 What is seen at the ports and registers, including the check code and every outcome where requests meet, is specified in Ports and registers.
@@ -22,22 +22,26 @@ Clocks and resets
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 22 52
+   :widths: 12 12 15 15 46
 
    * - Clock
      - Port
-     - Period
+     - Period, 1.125 GHz grade
+     - Period, 1.2 GHz grade
      - Drives
    * - core_clk
      - core_clk
      - 888.889 ps (1.125 GHz)
+     - 833.333 ps (1.2 GHz)
      - datapath, aligner, scheduler, mask store, check delta, event log, memory BIST, the core side of the register crossing and all ten SRAMs
    * - reg_clk
      - reg_clk
      - 8 ns (125 MHz)
+     - 8 ns (125 MHz)
      - register port, ID register and the register side of the crossing
    * - shift clock
      - core_clk and reg_clk
+     - 10 ns (100 MHz)
      - 10 ns (100 MHz)
      - every scan flop, in shift mode only
 
@@ -64,22 +68,26 @@ Modes
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 28 34 28
+   :widths: 8 20 20 30 22
 
    * - Mode
-     - Clocks
+     - Clocks, 1.125 GHz grade
+     - Clocks, 1.2 GHz grade
      - Held by case analysis
      - Use
    * - func
      - core_clk 888.889 ps, reg_clk 8 ns
+     - core_clk 833.333 ps, reg_clk 8 ns
      - scan_en = 0, test_mode = 0
      - normal operation
    * - shift
+     - core_clk 10 ns, reg_clk 10 ns
      - core_clk 10 ns, reg_clk 10 ns
      - scan_en = 1, test_mode = 1
      - scan shift
    * - mbist
      - core_clk 888.889 ps, reg_clk 8 ns
+     - core_clk 833.333 ps, reg_clk 8 ns
      - scan_en = 0, test_mode = 0, u_mbist active_q = 1
      - memory BIST at speed
 
@@ -392,31 +400,36 @@ Sizes and budgets
 Throughput
    The datapath moves 1,024 bits a cycle, and 1,024 bits x 1.125 GHz = 1,152 Gb/s = 144 GB/s.
    The link carries 16 lanes x 64 GT/s = 128 GB/s, so the PHY fills 8 of every 9 cycles and inserts idle cycles only between flits.
+   In the 1.2 GHz grade it is 1,024 bits x 1.2 GHz = 1,228.8 Gb/s = 153.6 GB/s, and the PHY fills 5 of every 6 cycles.
 
 Port budgets
    The receive input delay is 355 ps, so 888.9 - 355 - 27 = 506.9 ps remain from the pin to the D input of S0, less setup and derate.
    The transmit output delay is also 355 ps, which leaves the same 506.9 ps from the clock of S8 to the pin, less derate.
-   The minimum delays are 0, counted from the mean clock arrival at the port registers, so S0 and S8 must lie within 5% of the period (44 ps) of that mean arrival.
+   In the 1.2 GHz grade both paths keep 451.3 ps (section The 1.2 GHz grade).
+   The minimum delays are 0, counted from the mean clock arrival at the port registers, so S0 and S8 must lie within 5% of the period (44 ps, and 41.7 ps in the 1.2 GHz grade) of that mean arrival.
    The register port has 4 ns in and out on reg_clk, half of its period.
+   In func and mbist the scan ports have 30% of the core period in and out, which is 266.7 ps, and 250 ps in the 1.2 GHz grade.
 
 SRAM read stage
    The macro's clock to output is 218 ps at SS (240 ps with the 10% derate), from a typical-only view, so these figures are estimates.
    With 80 ps of skew and 27 ps of uncertainty, 888.9 - 240 - 80 - 27 = 541.9 ps remain, and flop setup and the 5% derate on the logic leave about 480 ps for the XOR and the column partials.
+   In the 1.2 GHz grade 486.3 ps remain, which leaves about 425 ps for the logic.
 
 Hold margin
-   Every hold repair of the flow aims at 6 ps of hold slack in its own estimate, on top of the 8 ps of hold uncertainty in the constraints, and adds nothing to an endpoint that meets it.
+   In the 1.125 GHz grade every hold repair of the flow aims at 6 ps of hold slack in its own estimate, on top of the 8 ps of hold uncertainty in the constraints, and adds nothing to an endpoint that meets it.
    On the release 1.0 layout the flow's extraction read the register and SRAM endpoints within 30 ps of failing at most 5.3 ps above the sign-off's extraction, and the layout tool's timer read at most 0.7 ps above the sign-off's on the same parasitics, so 6 ps covers the largest difference seen.
    The estimates after the tree and on global routes read at most 5.8 ps and 4.9 ps above the sign-off, and the ECO repairs last on extracted parasitics.
    The sign-off must therefore read hold of 0 ps or more at FF with the margin fully spent, and typically reads a few picoseconds more.
    Output ports read up to 10.8 ps above the sign-off but meet hold by over 20 ps without cells.
+   The repairs of the 1.2 GHz grade aim at 9 ps, derived in the same way on that grade's first layout.
 
 Setup margin
-   The last repair on the routed layout aims at 36 ps of setup slack in its own estimate, where the others aim at 0.
-   The sign-off read setup 7.7 ps above the flow's extraction on the release 1.1 layout and 7.0 ps above it on the first base with spare cells, so 36 ps keeps the sign-off above the +41.4 ps of release 1.0 with about 1.6 ps to spare.
+   In both grades the last repair on the routed layout aims at 36 ps of setup slack in its own estimate, where the others aim at 0.
+   The sign-off read setup 7.7 ps above the flow's extraction on the release 1.1 layout and 7.0 ps above it on the first base with spare cells, so in the 1.125 GHz grade 36 ps keeps the sign-off above the +41.4 ps of release 1.0 with about 1.6 ps to spare.
    Without it, laying the spares moved the placement enough that the repairs on global routes left the sign-off at +40.4 ps (record Release 1.2 runs).
 
 Cells
-   The units sum to 43,587 cells after synthesis at RTL freeze, against the plan's 43,000, and to 42,907 with the PCI Express 6.3 check code.
+   In the 1.125 GHz grade the units sum to 43,587 cells after synthesis at RTL freeze, against the plan's 43,000, and to 42,907 with the PCI Express 6.3 check code.
    The plan allowed about 11,500 for the clock tree and repair, most of them hold buffers on the 1,188 SRAM inputs.
    Release 1.2 places 54,130 logic cells: 42,757 from synthesis after resizing and rebuilding, 5,431 repeaters and repair buffers, 1,890 port buffers, 1,352 clock-tree cells, 568 in the scan enable tree, 540 spare cells and tie cells, and 1,592 hold cells (buffer census of the release 1.2 base).
    By the hold census, which counts a cell shared by two endpoints with each, 1,047 of the hold cells are on receive ports, 315 on data paths, 227 on scan hops and scan inputs, 2 on register and test ports and 3 on SRAM inputs.
@@ -445,13 +458,66 @@ Power virus
    The virus toggles every mask bit every cycle, reads all eight banks each cycle and patches every flit in mode 3.
    The plan estimated about 80 mW in the logic and 21.6 mW in the macros (8 x 2.5 mW and 2 x 0.8 mW), all estimates because the macros have no characterized power.
    That is about 2.4 W/mm2 at 1.0 times and 3.0 W/mm2 at 1.25 times.
+   In the 1.2 GHz grade the estimates are 2.67 mW for a 256x128, 0.86 mW for a 256x32 (23.08 mW for the ten macros) and 85.3 mW in the logic, which is about 2.6 W/mm2 at 1.0 times and 3.3 W/mm2 at 1.25 times.
    The sign-off measures the virus from its first to its last egress beat (virus_start_ns to virus_end_ns of the workload run), because the register set-up before it takes about three quarters of the run.
-   On the release 1.4 layout at SS that is 113.67 mW, of which 54.61 mW in the cells and 59.06 mW that it takes for the macros from their Liberty views and the estimates together (whole sign-off run of release 1.4).
-   The IR analysis uses both figures. Its workload case takes each cell's power from the sign-off's table with the macros at the estimates, 76.2 mW at 1.0 times, and its regional case spreads the plan's 80 mW over the cells by area, as a bound above the workload.
+   On the release 1.4 layout of the 1.125 GHz grade at SS that is 113.67 mW, of which 54.61 mW in the cells and 59.06 mW that it takes for the macros from their Liberty views and the estimates together (whole sign-off run of release 1.4).
+   The IR analysis uses both figures.
+   Its workload case takes each cell's power from the sign-off's table with the macros at the estimates (76.2 mW at 1.0 times on the same layout), and its regional case spreads the plan's logic power over the cells by area (80 mW, and 85.3 mW in the 1.2 GHz grade), as a bound above the workload.
 
 IR drop
    The limit is 3% per rail at 1.25 times virus power, which is 18.9 mV at 0.63 V.
    Static drop scales with current, so the limit at 1.0 times is 3% / 1.25 = 2.4% (15.1 mV), which is the figure that the sign-off analysis checks at SS.
+
+The 1.2 GHz grade
+=================
+
+The 1.2 GHz grade is the same engine with core_clk at 833.333 ps in func and mbist.
+It has the same RTL, function, memories, ports and registers, and the same latency of 9 core_clk cycles, all of which are used, so no stage can be added for the faster clock.
+reg_clk stays at 125 MHz and the shift clock at 100 MHz, and the throughput rises to 153.6 GB/s.
+The grade is signed off as a configuration of its own, einj_1200, with its own limits and its own design description (design_1200.json), so that the testbench and the workload's activity run at the grade's clock.
+Both grades are built and signed off from the same commit.
+
+The PHY's receive and transmit delays stay 355 ps, because they are the PHY's own and do not scale with the core clock.
+The port paths therefore lose all of the 55.6 ps by which the period shrinks, and keep 833.3 - 355 - 27 = 451.3 ps from the pin to S0 and from S8 to the pin, less setup and derate.
+S0 and S8 must lie within 5% of the period (41.7 ps) of the mean clock arrival at the port registers.
+Clocking S8 early would buy transmit setup but clock S0 late by about as much, and a late receive register needs hold cells, so both buses are kept near the mean and the transmit paths are met by the drive and threshold of the S8 outputs and their port buffers.
+The SRAM read keeps 833.3 - 240 - 80 - 27 = 486.3 ps after the macro's clock to output, the skew and the uncertainty, and flop setup and the 5% derate leave about 425 ps for the XOR and the column partials.
+The scan ports have 30% of the core period in func and mbist, which is 250 ps.
+
+The macro power estimates scale with the clock.
+The specification's limits for the grade take the 1.125 GHz estimates times 1.2 / 1.125, rounded up, which gives 2.67 mW for a 256x128 and 0.86 mW for a 256x32.
+The IR analysis takes each grade's macro estimates from that grade's limits, and the regional case of this grade spreads 85.3 mW of logic (the plan's 80 mW times 1.2 / 1.125).
+The IR limit is the same 3% per rail.
+
+The grade has a layout of its own, built from synthesis on in the build folder build/einj_1200 (make grade-<target>).
+It is built from rtl/, which holds the function of release 1.4, so LOG_STOP and the counter clear are ordinary logic in it and not changes in metal.
+The outline, floorplan, macro placement, power grid and pin table are those of the 1.125 GHz grade, so the chip can take either grade in the same place.
+Its cells, clock tree, scan chain order and routing are its own, and so are its scan chain table and LEF view.
+Releases 1.0 to 1.4, and every measured figure outside this section, belong to the 1.125 GHz grade.
+
+Synthesis takes the grade's clock with the area goal (flow/einj_1200.mk).
+With the default goal it upsized the netlist to meet its own estimate, and the layout met setup by 19.0 ps against 36.7 ps with the area goal.
+Without a clock the layout met setup by 47.2 ps, but the netlist came out 2.8% smaller than the 1.125 GHz grade's and started the fixed core at 46.99%, outside one point of the 48% that fixed the outline (record Release 1.5 runs).
+
+Every hold repair of the grade aims at 9 ps of hold slack in its own estimate, on top of the 8 ps of hold uncertainty.
+On the grade's layouts the flow's extraction read hold up to 6.9 ps above the sign-off's, and the layout tool's timer read the sign-off's parasitics within 0.2 ps of the sign-off, so 9 ps covers 6.9 ps, which the 6 ps of the 1.125 GHz grade does not.
+The minimum input delay of the receive pins counts from the register nearest the mean arrival, which each timer finds on its own parasitics, and on the grade's layouts the sign-off's stood 6.9 ps earlier than the flow's.
+The flow's constraints of the grade therefore repair the receive pins against a minimum delay of -7 ps, and the sign-off's keep 0.
+
+.. list-table:: Results of the 1.2 GHz grade (whole sign-off with --record of commit d466104, make grade-ir, make grade-census)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Result
+     - Value
+   * - setup and hold slack
+     - setup +36.7 ps at SS, hold +7.1 ps at FF and +17.7 ps at SS, the same in func and mbist
+   * - placed logic cells
+     - 56,966, of which 3,446 hold cells (1,388 on receive ports), 540 spare cells and 12.2% SLVT
+   * - virus power at SS
+     - 123.88 mW, of which 60.78 mW in the cells and 63.11 mW that the sign-off takes for the macros from their Liberty views and the estimates together
+   * - worst static drop at 1.25 times
+     - 13.32 mV on VDD and 15.60 mV on VSS in the workload case, 14.73 mV on VDD in the regional case, against 18.9 mV
 
 Test
 ====

@@ -33,3 +33,11 @@ clear-1.4-first,95a2286 before its reset step (release 1.3 layout with the count
 clear-1.4-record,95a2286,whole sign-off of signoff/einj.toml with --record (PASS); own checks (pass),+48.6,0,+4.3 (FF; +11.6 SS),,0,54130 (17 spares used),8726,release-1.4-runs.rst
 earlier-1.4,95a2286 (rebuilds of the base and the release 1.2 and 1.3 layouts),whole sign-off of signoff/einj_base.toml einj_log_stop.toml and einj_scan.toml (PASS all three),+48.6,0,+1.1 (base SS) +3.3 and +4.3 (FF),,0,54130,8726,release-1.4-runs.rst
 release-1.4,ca9ec89,clean rebuild: base and the three changes to GDS and views; whole sign-off (PASS); own checks (pass); release run (PASS),+48.6,0,+4.3 (FF),,0,54130 (17 spares used),8726,release-1.4.rst
+grade-start,d466104 (release 1.4 layout at 833.333 ps),timing by class with the release 1.4 sign-off parasitics (3 setup ends fail),-7.5,,+3.7 (FF),,0,54130,8726,release-1.5-runs.rst
+grade-g1,before d8a7678 (synthesis read no clock; hold margin 6 ps),GDS; sign-off timing and clocks (PASS),+43.8,0,+2.0 (SS),3933 (global route),0,55352,,release-1.5-runs.rst
+grade-g2,before d8a7678 (synthesis at the clock; hold margin 6 ps),GDS; sign-off timing and clocks (PASS),+19.0,0,+3.8 (FF),718 (global route),0,54911,,release-1.5-runs.rst
+grade-g3,d8a7678 (no clock in synthesis; hold margin 9 ps),whole sign-off with --record (PASS),+43.8,0,+0.5 (SS),3732 (global route),0,55585,8770,release-1.5-runs.rst
+grade-g4,d8a7678 with the receive pins repaired 7 ps early,GDS; sign-off slack and clocks (PASS),+47.2,0,+7.5 (FF; +12.5 SS),3754 (global route),0,55373,,release-1.5-runs.rst
+grade-g5,d466104,whole sign-off of signoff/einj_1200.toml with --record (PASS); own checks (pass),+36.7,0,+7.1 (FF; +17.7 SS),2133 (global route),0,56966,8968,release-1.5-runs.rst
+release-1.5-first,d466104,clean rebuild of both grades: the 1.125 GHz grade PASS with own checks; the 1.2 GHz grade FAIL (rebuilt: no scan chain table built),+36.7,0,+7.1 (FF),2133 (global route),0,56966,8968,release-1.5.rst
+release-1.5,3d24d31,clean rebuild of both grades: GDS and views; whole sign-off of einj.toml and einj_1200.toml (PASS both); own checks (pass); release run of einj_1200 (PASS),+36.7,0,+7.1 (FF),2133 (global route),0,56966,8968,release-1.5.rst
