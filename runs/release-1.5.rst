@@ -77,7 +77,16 @@ Earlier configurations
 ----------------------
 
 The configurations of the base, release 1.2 and release 1.3 layouts now include the limits and the scan budget of func and mbist themselves, as signoff/einj.toml does, in place of the shared layout file.
-In the working checkout, whose rebuild of their layouts has the signed-off sha256, ``signoff run ... --only lock,sdc`` passed for each: lock 2 of 2 and sdc 30 of 30.
-They were not run whole in release 1.5.
+In the working checkout, whose rebuild of their layouts has the signed-off sha256, ``signoff run ... --only lock,sdc`` passed for each (lock 2 of 2, sdc 30 of 30), and then ``make signoff-earlier`` ran the three whole in 47 minutes, after the release run::
+
+   SIGNOFF PASS einj_base: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS einj_log_stop: 31 passed; not applicable: antenna, levels, faults
+   ERROR faults       0 of 5 items passed, 18 s
+           error log_stop_no_readback: the project could not be copied: [Errno 28] No space left on device: ...
+   SIGNOFF FAIL einj_scan (not signed off): 31 passed; failed: faults; not applicable: antenna, levels
+
+The build folders of the five trial layouts and two clean clones had filled the disk, so the sign-off could not copy the project for the planted faults.
+With those folders removed, ``signoff run signoff/einj_scan.toml --only faults`` passed 5 of 5 in 3.4 minutes.
+The einj_scan configuration was therefore not passed in one whole run in release 1.5.
 
 Nothing stands in signoff/pending, and tb/pending is empty.

@@ -41,3 +41,4 @@ grade-g4,d8a7678 with the receive pins repaired 7 ps early,GDS; sign-off slack a
 grade-g5,d466104,whole sign-off of signoff/einj_1200.toml with --record (PASS); own checks (pass),+36.7,0,+7.1 (FF; +17.7 SS),2133 (global route),0,56966,8968,release-1.5-runs.rst
 release-1.5-first,d466104,clean rebuild of both grades: the 1.125 GHz grade PASS with own checks; the 1.2 GHz grade FAIL (rebuilt: no scan chain table built),+36.7,0,+7.1 (FF),2133 (global route),0,56966,8968,release-1.5.rst
 release-1.5,3d24d31,clean rebuild of both grades: GDS and views; whole sign-off of einj.toml and einj_1200.toml (PASS both); own checks (pass); release run of einj_1200 (PASS),+36.7,0,+7.1 (FF),2133 (global route),0,56966,8968,release-1.5.rst
+earlier-1.5,b07fd1c (rebuilds of the base and the release 1.2 and 1.3 layouts),whole sign-off of einj_base.toml and einj_log_stop.toml (PASS); einj_scan.toml all but faults (disk full); its faults alone (PASS),+48.6,0,+1.1 (base SS) +3.3 and +4.3 (FF),,0,54130,8726,release-1.5.rst
