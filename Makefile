@@ -22,8 +22,8 @@ SYNTH_GOAL := $(shell sed -n 's/^export SYNTH_GOAL *= *//p' flow/config.mk $(GRA
 SDC_FILES = $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc))
 FLOORPLAN_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_edges.tcl
 PLACE_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) flow/scan_stitch.tcl flow/spares.tcl flow/export.tcl flow/port_buffers.tcl
-CTS_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) tools/tools.mk flow/cts_before.tcl flow/cts_after.tcl flow/scan_order.tcl
-ROUTE_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) tools/tools.mk flow/fastroute.tcl flow/grt_before.tcl
+CTS_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) tools/tools.mk flow/cts_before.tcl flow/cts_after.tcl flow/scan_order.tcl flow/gate_split.tcl flow/port_stages.tcl
+ROUTE_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) tools/tools.mk flow/fastroute.tcl flow/grt_before.tcl flow/grt_after.tcl
 ECO_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) tools/tools.mk flow/libraries.tcl flow/eco.tcl
 FINAL_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) tools/tools.mk flow/libraries.tcl flow/final.tcl
 VIEW_SCRIPTS = flow/libraries.tcl flow/views.tcl scripts/pin_order.tcl
@@ -132,6 +132,30 @@ pictures:
 	! grep -E 'GUI-0078|Error' $(BUILD_DIR)/pictures.log
 	ls $(BUILD_DIR)/*.png
 
+# the flow's global route: overflow by layer (the router's first report), by place in its first report, after the
+# repairs' incremental routes and, where the grade routes every net again, in that last route before detailed
+# routing, and a picture of the last report's markers over the placement after the tree
+ORFS_REPORTS = $(BUILD_DIR)/orfs/reports/asap7/einj/base
+.PHONY: route-overflow
+route-overflow:
+	@test -f $(BUILD_DIR)/orfs/logs/asap7/einj/base/5_1_grt.log
+	@sed -n '/GRT-0096/,/^Total/p' $(BUILD_DIR)/orfs/logs/asap7/einj/base/5_1_grt.log
+	@scripts/overflow_places.py $(ORFS_REPORTS)/congestion.rpt $(ORFS_REPORTS)/congestion_post_recover_power.rpt \
+		$(wildcard $(ORFS_REPORTS)/congestion_final.rpt)
+	@DESIGN_DB=$(BUILD_DIR)/cts.odb DEF_OUT=$(BUILD_DIR)/cts.def NETLIST_OUT=$(BUILD_DIR)/cts.v \
+		$(LAYOUT_SCRIPT) flow/export.tcl > $(BUILD_DIR)/cts_export.log 2>&1 || { tail -20 $(BUILD_DIR)/cts_export.log; exit 1; }
+	@mkdir -p $(BUILD_DIR)/route_overflow
+	@QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/cts.def IMAGE_DIR=$(BUILD_DIR)/route_overflow \
+		CONGESTION_REPORT=$(or $(wildcard $(ORFS_REPORTS)/congestion_final.rpt),$(ORFS_REPORTS)/congestion_post_recover_power.rpt) \
+		openroad -gui -no_splash flow/pictures.tcl > $(BUILD_DIR)/route_overflow/pictures.log 2>&1 || { tail -20 $(BUILD_DIR)/route_overflow/pictures.log; exit 1; }
+	@! grep -E 'GUI-0078|Error' $(BUILD_DIR)/route_overflow/pictures.log
+	@ls $(BUILD_DIR)/route_overflow/congestion.png
+
+# the detailed router's use of the horizontal layers across the centre crossing, on the final layout
+.PHONY: routed-use
+routed-use:
+	@scripts/routed_use.py $(BUILD_DIR)/final.def
+
 # timing by mode, setup and hold at both corners, with the clock and cell figures of the stage
 report-stage:
 	@mkdir -p $(BUILD_DIR)/reports
@@ -222,6 +246,7 @@ census:
 		STAGE_LISTS="cts=$(BUILD_DIR)/census/holds_cts.txt route=$(BUILD_DIR)/census/holds_route.txt eco=$(BUILD_DIR)/census/holds_eco.txt" \
 		$(LAYOUT_SCRIPT) scripts/hold_census.tcl > $(BUILD_DIR)/census/hold.log 2>&1
 	@grep '^census' $(BUILD_DIR)/census/hold.log
+	@scripts/hold_classes.py $(BUILD_DIR)/census/hold_census.tsv
 
 # distance from every register to the nearest spare cell of each kind, and a picture of the clusters
 .PHONY: spare-map
@@ -309,9 +334,11 @@ grade-start:
 	done; \
 	exit $$status
 
-# what the flow's extraction reads above the sign-off's parasitics for hold at FF and SS, which the flow's hold
-# margin must cover, and the worst hold slack that this timer reads on the sign-off's parasitics. each reading
-# finds the register nearest the mean arrival on its own parasitics, as the sign-off does.
+# what the flow's extraction reads above the sign-off's parasitics for hold at FF and SS, by endpoint class: the
+# register and SRAM endpoints give the hold margin of every repair. the worst hold slack that this timer reads on
+# the sign-off's parasitics, and the early arrival of the register nearest the mean on each side, which each
+# reading finds on its own parasitics as the sign-off does: how much earlier the sign-off's reference stands gives
+# the receive pins' own figure.
 MARGIN_PARASITICS ?= build/signoff/einj/parasitics
 .PHONY: hold-margin
 hold-margin:
@@ -326,7 +353,44 @@ hold-margin:
 			grep -E '^margin|Error' $(BUILD_DIR)/reports/hold_$${source}_$$corner.log | sed "s/^margin/margin $$source/"; \
 		done; \
 		tclsh scripts/compare_hold.tcl $$corner $(BUILD_DIR)/reports/hold_flow_$$corner.tsv $(BUILD_DIR)/reports/hold_signoff_$$corner.tsv || status=1; \
+		flow_early=$$(sed -n 's/^reference .* early \(.*\) ps$$/\1/p' $(BUILD_DIR)/reports/hold_flow_$$corner.log); \
+		signoff_early=$$(sed -n 's/^reference .* early \(.*\) ps$$/\1/p' $(BUILD_DIR)/reports/hold_signoff_$$corner.log); \
+		if [ -z "$$flow_early" ] || [ -z "$$signoff_early" ]; then echo "receive $$corner: FAIL, no reference arrival"; status=1; \
+		else awk -v corner=$$corner -v flow=$$flow_early -v signoff=$$signoff_early 'BEGIN { printf "receive %s: the sign-off'"'"'s reference register arrives early at %.2f ps, the flow'"'"'s at %.2f ps: %+.2f ps\n", corner, signoff, flow, flow - signoff }'; fi; \
 	done; \
+	exit $$status
+
+# the core_clk clock gates and the port stages against the mean, at SS and FF, on the final layout with the given
+# parasitics (default: the flow's own extraction)
+GATES_PARASITICS ?=
+.PHONY: clock-gates
+clock-gates:
+	@mkdir -p $(BUILD_DIR)/reports
+	@status=0; \
+	for corner in slow fast; do \
+		code=$$(if [ $$corner = fast ]; then echo FF; else echo SS; fi); \
+		spef=$$(if [ -n "$(GATES_PARASITICS)" ]; then echo $(GATES_PARASITICS)/$$code.spef; else echo $(BUILD_DIR)/final_$$corner.spef; fi); \
+		CORNER=$$corner DESIGN_DB=$(BUILD_DIR)/final.odb SPEF=$$spef OUT=$(BUILD_DIR)/reports/gates_$$corner.tsv \
+			$(LAYOUT_SCRIPT) scripts/clock_gates.tcl > $(BUILD_DIR)/reports/gates_$$corner.log 2>&1 || status=1; \
+		grep -E '^(gate [a-z]+:|arrival)|Error' $(BUILD_DIR)/reports/gates_$$corner.log; \
+		grep -E '^gate [a-z]+ u_stage0' $(BUILD_DIR)/reports/gates_$$corner.log | sort -t+ -k2 -g | tail -2; \
+	done; \
+	exit $$status
+
+# the recovery's starting point: the 1.2 GHz grade's layout of release 1.5, rebuilt from its commit into
+# START_BUILD, with its sign-off parasitics in START_PARASITICS: cells and hold cells by class, the clock gates and
+# port stages against the mean, the global route's overflow, the detailed router's use of the crossing and the
+# hold margin by endpoint class
+START_BUILD ?= build/einj_1200_r15
+START_SIGNOFF_PARASITICS ?= $(START_BUILD)/signoff_parasitics
+.PHONY: recovery-start
+recovery-start:
+	@status=0; \
+	$(MAKE) --no-print-directory census $(GRADE) BUILD_DIR=$(START_BUILD) CENSUS_SPEF=$(START_SIGNOFF_PARASITICS)/FF.spef || status=1; \
+	$(MAKE) --no-print-directory clock-gates $(GRADE) BUILD_DIR=$(START_BUILD) GATES_PARASITICS=$(START_SIGNOFF_PARASITICS) || status=1; \
+	$(MAKE) --no-print-directory route-overflow $(GRADE) BUILD_DIR=$(START_BUILD) || status=1; \
+	$(MAKE) --no-print-directory routed-use $(GRADE) BUILD_DIR=$(START_BUILD) || status=1; \
+	$(MAKE) --no-print-directory hold-margin $(GRADE) BUILD_DIR=$(START_BUILD) MARGIN_PARASITICS=$(START_SIGNOFF_PARASITICS) || status=1; \
 	exit $$status
 
 # the layout picture of the final layout, drawn by the open tools, and a copy of 800 pixels' width

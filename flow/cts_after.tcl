@@ -48,6 +48,11 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "cts: $resized trunk buffer sizes raised, among [join $sizes {, }]"
 
+# a grade's port stages at their clock offsets
+if {[info exists ::env(PORT_STAGE_OFFSETS)] && $::env(PORT_STAGE_OFFSETS) ne ""} {
+    source $::env(FLOW_DIR)/port_stages.tcl
+}
+
 # scan hops along the built tree, before hold is repaired
 source $::env(FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement

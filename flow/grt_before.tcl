@@ -9,3 +9,13 @@ if {[info procs ::stock_repair_timing_helper] eq ""} {
         set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
     }
 }
+
+
+# a grade's global-route layer adjustments in place of the floorplan's (GRT_LAYER_ADJUSTMENTS, pairs of a layer
+# and its adjustment), each from the detailed router's measured use of the layer; placement keeps the floorplan's
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)] && $::env(GRT_LAYER_ADJUSTMENTS) ne ""} {
+    foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    puts "global route: layer adjustments $::env(GRT_LAYER_ADJUSTMENTS)"
+}

@@ -33,6 +33,7 @@ dict for {edge pins} $order {
 set port_rows 8
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set moved 0
+set delayed 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
@@ -41,6 +42,15 @@ foreach bterm [$block getBTerms] {
     set inst [[lindex $iterms 0] getInst]
     set master [$inst getMaster]
     if {![regexp {^(BUF|INV)} [$master getName]]} continue
+
+    # a grade's receive data pins take a delay cell as their input buffer (RECEIVE_DELAY_CELL), kept from repair
+    if {[info exists ::env(RECEIVE_DELAY_CELL)] && $::env(RECEIVE_DELAY_CELL) ne "" &&
+        [string match {rx_data\[*} [$bterm getName]] && [regexp {^BUF} [$master getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $::env(RECEIVE_DELAY_CELL)]
+        set master [$inst getMaster]
+        set_dont_touch [get_cells [string map {\\ ""} [$inst getName]]]
+        incr delayed
+    }
 
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
@@ -56,4 +66,4 @@ foreach bterm [$block getBTerms] {
     set_dont_touch [get_nets [$net getName]]
     incr moved
 }
-puts "input buffers: $moved moved to their pins"
+puts "input buffers: $moved moved to their pins, $delayed of them made delay cells"

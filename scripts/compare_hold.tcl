@@ -19,7 +19,9 @@ proc read_slacks {file} {
 set flow [read_slacks $flow_file]
 set signoff [read_slacks $signoff_file]
 
-foreach kind {register receive port} {
+# the margin of every repair comes from the register and SRAM endpoints; the receive registers' readings carry the
+# reference register's difference, which the receive pins' own figure covers
+foreach kind {register sram {register and SRAM} receive port} {
     set differences {}
     set worst_name ""
     set worst -1e9
@@ -27,8 +29,11 @@ foreach kind {register receive port} {
         if {$slack > 30} continue
         set is_port [expr {[string first / $name] < 0}]
         set is_receive [string match u_stage0.* $name]
+        set is_sram [string match *.u_sram.u_macro/* $name]
         switch $kind {
-            register { if {$is_port || $is_receive} continue }
+            register { if {$is_port || $is_receive || $is_sram} continue }
+            sram { if {!$is_sram} continue }
+            {register and SRAM} { if {$is_port || $is_receive} continue }
             receive { if {!$is_receive} continue }
             port { if {!$is_port} continue }
         }

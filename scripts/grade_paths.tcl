@@ -22,6 +22,7 @@ set classes [list \
     receive_ports [list -from [get_ports {rx_data[*] rx_valid rx_flit_start}]] \
     scheduler_decision [list -to [get_cells u_sched.*]] \
     receive_crossbar [list -to [get_cells u_stage1.*]] \
+    out_of_s0 [list -from [get_cells u_stage0.*]] \
     transmit_crossbar [list -to [get_cells u_stage8.*]] \
     register_block [list -to [get_cells u_csr.*]] \
     any [list]]

@@ -11,7 +11,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_DIR)/einj_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
-puts "margin $corner: reference [lindex [at_mean_arrival core_clk] end], worst hold [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+set reference [lindex [at_mean_arrival core_clk] end]
+puts "margin $corner: reference [get_full_name $reference], worst hold [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+# the early arrival of the reference register, from which the receive pins' minimum delay counts
+puts [format "reference %s: %s early %.2f ps" $corner [get_full_name $reference] [get_property $reference arrival_min_rise]]
 
 # hold slack of every endpoint within 200 ps
 set out [open $::env(OUT) w]
