@@ -365,3 +365,27 @@ The state column says whether the covering test or run has passed, on the releas
      - All 9 cycles are used. Ports and registers states every figure that counts core cycles for both clocks.
      - Reading of Ports and registers.
      - closed
+   * - P1
+     - An early S0 moves receive hold onto the paths out of S0: the receive crossbar and the scheduler start at S0, are 1,024 bits wide and had +9.7 and +11.9 ps of hold at FF, so S0 15 ps early at SS would put them near 0 ps and move the delay cells to the inputs of S1.
+     - serious
+     - S0 stays on the mean and its late tail is pulled in at its cause: every clock gate whose registers spread over 80 um is split into parts of at most 80 um, and one over 40 um moves among its registers. Only S8 is clocked early.
+     - make clock-gates on the release 1.5 layout and on g16 with their sign-off parasitics: S0 from -14.5 to +35.0 ps at SS, then -7.7 to +20.7 ps (average +0.8 ps), and S8 from -23.9 to +6.6 ps (average -12.5 ps). make grade-start, hold at FF by class: paths out of S0 +12.9 then +10.5 ps, receive crossbar +9.7 then +7.5 ps. make census: 18 then 1 hold cells on the paths out of S0, 1,388 then 378 on the receive pins.
+     - closed (record Release 1.6 runs)
+   * - P2
+     - The hold reference bound costs cells, and the margin counted the same error twice: the 9 ps margin was set by readings at receive registers that came from the reference register, which the 7 ps receive figure already covered.
+     - serious
+     - The margin of every repair comes from register and SRAM endpoints alone: 6 ps. The receive pins take one early figure of their own, measured on the new layouts as how much earlier the sign-off's reference register arrives than the flow's: 5 ps. Both are stated as covering what was measured, not as bounds.
+     - make hold-margin by endpoint class on release 1.5, g8, g10 and g16: register and SRAM endpoints at most 5.50 ps above the sign-off, reference registers at most 4.30 ps earlier at SS and 1.32 ps at FF. make census by class. The sign-off's hold: +5.0 ps at FF and +13.9 ps at SS.
+     - closed (record Release 1.6 runs)
+   * - P3
+     - The cell target and the hold target contradicted each other: release 1.5 placed 53,520 cells that are not hold cells, so 1,592 hold cells give 55,112, over the 55,000.
+     - serious
+     - The cell count binds, and the hold cells stay under what it leaves.
+     - make census on g16: 54,082 placed cells, of which 766 hold cells (378 on the receive pins) and 53,316 others.
+     - closed (record Release 1.6 runs)
+   * - P4
+     - The floorplan check was relaxed without need: dropping its lower bound only admits a netlist more than a point smaller, such as the rejected 46.99%.
+     - lesser
+     - The check keeps 47 to 49%; a smaller start would be listed as a miss, never padded.
+     - The floorplan check in CI on the grade's placed layout and make grade-checks on g16: a start of 47.65%.
+     - closed (record Release 1.6 runs)

@@ -191,6 +191,67 @@ The three worst spots of the workload case lie in the lane band at the south edg
 Scan patterns of the 1.125 GHz grade do not apply to the 1.2 GHz grade, whose chains hold other registers in another order.
 Its 540 spare cells are laid by the same script over the same units, and none is in use.
 
+Release 1.6: the 1.2 GHz grade laid out again
+=============================================
+
+Release 1.6 changes no function and no view that places the block: the 1.2 GHz grade keeps its RTL, outline, pin table (views/einj_pins.csv) and abstract (views/einj_1200/einj.lef), so a chip that took release 1.5 takes release 1.6 in the same place.
+Its layout is new, so its netlist, parasitics, Liberty views, insertion delays, scan chain order and IR maps are new.
+views/einj_1200 now keeps the grade's Liberty views for the three corners and their insertion tables beside its abstract and scan chain table, and the sign-off compares each with the one that the layout rebuilds.
+Unless a row names another run, the figures come from the whole sign-off of signoff/einj_1200.toml and the project's own checks on the grade's layout g16 (record Release 1.6 runs); the release 1.5 figures are those of the section above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - For the chip, 1.2 GHz grade
+     - Release 1.5
+     - Release 1.6
+   * - core_clk insertion at the reference register, SS (early, late)
+     - 369.2 and 429.8 ps
+     - 320.6 and 378.6 ps
+   * - core_clk insertion at the reference register, TT (early, late)
+     - 255.9 and 299.5 ps
+     - 226.8 and 265.4 ps
+   * - core_clk insertion at the reference register, FF (early, late)
+     - 193.7 and 225.8 ps
+     - 173.4 and 202.7 ps
+   * - port registers from the mean arrival, at SS
+     - S0 -14.5 to +35.0 ps, S8 -7.2 to +28.1 ps
+     - S0 -7.7 to +20.7 ps, S8 -23.9 to +6.6 ps
+   * - receive ports by the Liberty view, setup at SS and hold at FF
+     - +60.6 and +15.6 ps
+     - +68.6 and +12.1 ps
+   * - transmit ports by the Liberty view, setup at SS and hold at FF
+     - +8.1 and +21.3 ps
+     - +43.8 and +19.5 ps
+   * - register port by the Liberty view, hold at FF
+     - +8.6 ps
+     - +6.0 ps
+   * - hold at FF, flat
+     - +7.1 ps
+     - +5.0 ps
+   * - power of the virus at SS
+     - 123.88 mW
+     - 121.46 mW, 192.8 mA per rail at 0.63 V
+   * - static drop at virus power (sign-off)
+     - 10.5 mV on VDD, 11.7 mV on VSS
+     - 9.84 mV on VDD, 10.9 mV on VSS
+   * - static drop at 1.25 times, workload case
+     - 13.32 mV on VDD, 15.60 mV on VSS
+     - 12.35 mV on VDD, 13.81 mV on VSS
+   * - static drop at 1.25 times, regional case
+     - 14.73 mV on VDD, 13.32 mV on VSS
+     - 14.97 mV on VDD, 13.45 mV on VSS
+   * - scan chains
+     - 16, views/einj_1200/einj_scan_chains.txt of release 1.5
+     - 16, in a new order, views/einj_1200/einj_scan_chains.txt (759 or 760 registers on chains 0 to 14, 89 on chain 15)
+
+The insertion delay is about 50 ps shorter at SS, so a chip top that balanced its tree to release 1.5's must balance it again to the new insertion tables.
+S8 is clocked about 12 ps before the mean at SS, which gives the transmit ports 35.7 ps more setup by the view and takes 8.1 ps of their hold at SS and 1.8 ps at FF; the receive pins keep their budgets from the same mean.
+The block uses at most 14.97 mV of the 18.9 mV budget, so at least 3.9 mV of its share is unused.
+Scan patterns of release 1.5 do not apply, because the chains hold the registers in another order.
+No mode times a change of scan_en: every mode holds it constant, so the chip changes it between shift and capture with the clocks stopped or at the shift clock, as for the 1.125 GHz grade.
+
 Hand-off views
 ==============
 

@@ -421,10 +421,10 @@ Hold margin
    The estimates after the tree and on global routes read at most 5.8 ps and 4.9 ps above the sign-off, and the ECO repairs last on extracted parasitics.
    The sign-off must therefore read hold of 0 ps or more at FF with the margin fully spent, and typically reads a few picoseconds more.
    Output ports read up to 10.8 ps above the sign-off but meet hold by over 20 ps without cells.
-   The repairs of the 1.2 GHz grade aim at 9 ps, derived in the same way on that grade's first layout.
+   The repairs of the 1.2 GHz grade aimed at 9 ps in release 1.5 and aim at 6 ps from release 1.6, derived from that grade's register and SRAM endpoints in the same way (section The 1.2 GHz grade).
 
 Setup margin
-   In both grades the last repair on the routed layout aims at 36 ps of setup slack in its own estimate, where the others aim at 0.
+   In both grades the last repair on the routed layout aims at 36 ps of setup slack in its own estimate, where the others aim at 0 in the 1.125 GHz grade and at 25 ps in the 1.2 GHz grade from release 1.6 (section The 1.2 GHz grade).
    The sign-off read setup 7.7 ps above the flow's extraction on the release 1.1 layout and 7.0 ps above it on the first base with spare cells, so in the 1.125 GHz grade 36 ps keeps the sign-off above the +41.4 ps of release 1.0 with about 1.6 ps to spare.
    Without it, laying the spares moved the placement enough that the repairs on global routes left the sign-off at +40.4 ps (record Release 1.2 runs).
 
@@ -479,8 +479,12 @@ Both grades are built and signed off from the same commit.
 
 The PHY's receive and transmit delays stay 355 ps, because they are the PHY's own and do not scale with the core clock.
 The port paths therefore lose all of the 55.6 ps by which the period shrinks, and keep 833.3 - 355 - 27 = 451.3 ps from the pin to S0 and from S8 to the pin, less setup and derate.
-S0 and S8 must lie within 5% of the period (41.7 ps) of the mean clock arrival at the port registers.
-Clocking S8 early would buy transmit setup but clock S0 late by about as much, and a late receive register needs hold cells, so both buses are kept near the mean and the transmit paths are met by the drive and threshold of the S8 outputs and their port buffers.
+The port registers must lie within 5% of the period (41.7 ps) of the mean clock arrival.
+That mean counts every rising-edge core_clk register but the SRAMs and clock gates (about 11,400), and the port budgets count from the register nearest it; S0 and S8 are 2,048 of those registers, so each can be offset from the mean without moving the other.
+A stage's clock offset moves hold slack from the paths into it to the paths out of it, so the offsets differ by stage.
+S8 is clocked early, about 15 ps before the mean at SS, because its outgoing paths end at the transmit pins, which had +34.5 ps of hold in release 1.5, and the paths into it had +86.9 ps of setup.
+S0 stays on the mean, because the paths out of it (receive crossbar +9.7 ps and scheduler +11.9 ps of hold at FF in release 1.5) are 1,024 bits wide too, and an early S0 would move its hold cells from the receive pins to the inputs of S1.
+Release 1.5 kept both buses near the mean on the premise, now corrected, that the mean counted S0 and S8 alone, so that S8 early would put S0 late.
 The SRAM read keeps 833.3 - 240 - 80 - 27 = 486.3 ps after the macro's clock to output, the skew and the uncertainty, and flop setup and the 5% derate leave about 425 ps for the XOR and the column partials.
 The scan ports have 30% of the core period in func and mbist, which is 250 ps.
 
@@ -499,25 +503,40 @@ Synthesis takes the grade's clock with the area goal (flow/einj_1200.mk).
 With the default goal it upsized the netlist to meet its own estimate, and the layout met setup by 19.0 ps against 36.7 ps with the area goal.
 Without a clock the layout met setup by 47.2 ps, but the netlist came out 2.8% smaller than the 1.125 GHz grade's and started the fixed core at 46.99%, outside one point of the 48% that fixed the outline (record Release 1.5 runs).
 
-Every hold repair of the grade aims at 9 ps of hold slack in its own estimate, on top of the 8 ps of hold uncertainty.
-On the grade's layouts the flow's extraction read hold up to 6.9 ps above the sign-off's, and the layout tool's timer read the sign-off's parasitics within 0.2 ps of the sign-off, so 9 ps covers 6.9 ps, which the 6 ps of the 1.125 GHz grade does not.
-The minimum input delay of the receive pins counts from the register nearest the mean arrival, which each timer finds on its own parasitics, and on the grade's layouts the sign-off's stood 6.9 ps earlier than the flow's.
-The flow's constraints of the grade therefore repair the receive pins against a minimum delay of -7 ps, and the sign-off's keep 0.
+Release 1.6 lays the grade out again on the same RTL, outline, floorplan, power grid, macros, pin table and abstract (record Release 1.6 runs).
 
-.. list-table:: Results of the 1.2 GHz grade (whole sign-off with --record of commit d466104, make grade-ir, make grade-census)
+- Clock gates. A bank column's gate drives 128 registers that placement spreads along the lane band. Before the tree, a gate whose registers spread over more than 80 um is split, where the larger part's spread is least, into parts of at most 80 um, each past the first with a clone of the gate on the same clock, enable and test enable; each gate stands at the centre of its part, and a gate over 40 um moves to the centre of its registers. The RTL keeps one gate per bank column; the clones are the placement's (flow/gate_split.tcl).
+- Clock offsets. After the tree, each clock gate of S0 and S8, and the leaf buffer of each SRAM's clock pin, hangs on the tree net that brings its registers to the stage's aim: a late branch moves up the tree, and an early one gets a clock buffer whose threshold flavour lands nearest (flow/port_stages.tcl). S0 aims at the mean and S8 at about 15 ps before it. The SRAMs are clocked about 20 ps early, because their read paths bound setup, while their address and data inputs have about 90 ps of setup to give. The aims in the flow stand 7 to 8 ps earlier than these, which the grade's layouts measured between the tree's estimate and the final extraction.
+- Hold margin. Every hold repair of the grade aims at 6 ps of hold slack in its own estimate, on top of the 8 ps of hold uncertainty. The margin comes from register and SRAM endpoints alone, where the flow's extraction read hold at most 5.50 ps above the sign-off's on the grade's layouts (make hold-margin); the larger readings at the receive registers came from the reference register, not from extraction.
+- Receive pins. Their minimum input delay counts from the register nearest the mean arrival, which each timer finds on its own parasitics; on the grade's layouts of release 1.6 the sign-off's stood up to 4.3 ps earlier than the flow's at SS and 1.3 ps at FF. The flow's constraints of the grade repair the receive pins against a minimum delay of -5 ps, and the sign-off's keep 0. Both figures cover what was measured, and neither is a bound. The input buffer of each receive data pin that has a single buffer is a delay cell (HB4xp67), which gives the receive data paths most of the 40 ps of hold that they need at FF.
+- scan_en. Every mode file holds scan_en constant, 0 in func and mbist and 1 in shift, so no mode of the sign-off times a change of it. The grade's flow constraints leave its setup untimed and keep its hold checks, so that its tree is built for slew and load, and no longer for the clock gates' test enable checks against the 1.2 GHz period (flow constraints of the grade, section scan enable).
+- Setup margin. The repairs after the tree and at global route work to 25 ps of setup on the flow's parasitics, since without it the grade's layouts ended between +17.2 and +58.4 ps at SS.
+- Global routing. M4 and M6 take a layer adjustment of 0.10 and M2 0.20, each under what the detailed router was measured to fill across the lane band's centre crossing (92% and 100% at the 99th percentile on M4 and M6, 84% on M2), and every net is routed again after the repairs. The other layers keep 0.25.
+
+.. list-table:: Results of the 1.2 GHz grade, release 1.5 (whole sign-off with --record of commit d466104) and release 1.6 (whole sign-off of layout g16, make grade-ir, make census)
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 36 36
 
    * - Result
-     - Value
+     - Release 1.5
+     - Release 1.6
    * - setup and hold slack
-     - setup +36.7 ps at SS, hold +7.1 ps at FF and +17.7 ps at SS, the same in func and mbist
-   * - placed logic cells
-     - 56,966, of which 3,446 hold cells (1,388 on receive ports), 540 spare cells and 12.2% SLVT
+     - setup +36.7 ps at SS, hold +7.1 ps at FF and +17.7 ps at SS
+     - setup +63.0 ps at SS, hold +5.0 ps at FF and +13.9 ps at SS, the same in func and mbist
+   * - placed cells
+     - 56,966, of which 3,446 hold cells (1,388 on receive pins), 540 spare cells and 12.2% SLVT
+     - 54,082, of which 766 hold cells (378 on receive pins), 540 spare cells and 9.8% SLVT
+   * - port registers from the mean, transmit setup by the Liberty view
+     - 35.1 ps, +8.1 ps
+     - 23.9 ps, +43.8 ps
    * - virus power at SS
-     - 123.88 mW, of which 60.78 mW in the cells and 63.11 mW that the sign-off takes for the macros from their Liberty views and the estimates together
+     - 123.88 mW
+     - 121.46 mW, of which 58.32 mW in the cells and 63.15 mW that the sign-off takes for the macros
    * - worst static drop at 1.25 times
-     - 13.32 mV on VDD and 15.60 mV on VSS in the workload case, 14.73 mV on VDD in the regional case, against 18.9 mV
+     - 13.32 mV on VDD and 15.60 mV on VSS in the workload case, 14.73 mV on VDD in the regional case
+     - 12.35 mV on VDD and 13.81 mV on VSS in the workload case, 14.97 mV on VDD in the regional case, against 18.9 mV
+
+Detailed routing of the grade starts with 7 tracks over capacity on 7 gcell edges, six of them in one gcell column under bank 3 where an M5 and an M7 strap pair of the grid stand side by side; the grid stays as it is, and detailed routing ends with no violation.
 
 Test
 ====

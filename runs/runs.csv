@@ -42,3 +42,10 @@ grade-g5,d466104,whole sign-off of signoff/einj_1200.toml with --record (PASS); 
 release-1.5-first,d466104,clean rebuild of both grades: the 1.125 GHz grade PASS with own checks; the 1.2 GHz grade FAIL (rebuilt: no scan chain table built),+36.7,0,+7.1 (FF),2133 (global route),0,56966,8968,release-1.5.rst
 release-1.5,3d24d31,clean rebuild of both grades: GDS and views; whole sign-off of einj.toml and einj_1200.toml (PASS both); own checks (pass); release run of einj_1200 (PASS),+36.7,0,+7.1 (FF),2133 (global route),0,56966,8968,release-1.5.rst
 earlier-1.5,b07fd1c (rebuilds of the base and the release 1.2 and 1.3 layouts),whole sign-off of einj_base.toml and einj_log_stop.toml (PASS); einj_scan.toml all but faults (disk full); its faults alone (PASS),+48.6,0,+1.1 (base SS) +3.3 and +4.3 (FF),,0,54130,8726,release-1.5.rst
+grade-g8,trial settings of release 1.6 (layout g8),GDS; sign-off slack and clocks,+34.9,0,+4.2 (FF),10 (global route; 10 when detailed routing started),0,56116,,release-1.6-runs.rst
+grade-g10,trial settings of release 1.6 (layout g10),GDS; sign-off slack and clocks,+58.4,0,+4.7 (FF),13 (29 when detailed routing started),0,55252,,release-1.6-runs.rst
+grade-g11,g10 with the receive delay cells,GDS; sign-off slack and clocks,+38.6,0,+3.3 (FF),12 (20),0,55250,,release-1.6-runs.rst
+grade-g13,g11 with scan_en given 12 cycles in the flow,GDS; sign-off slack,+17.2,0,+4.9 (FF),6 (38),0,54454,,release-1.6-runs.rst
+grade-g14,g11 with scan_en's setup left to the mode files,GDS; sign-off slack,+32.6,0,+5.3 (FF),11 (69),0,54420,,release-1.6-runs.rst
+grade-g15,g14 with a setup margin of 25 ps,GDS; sign-off slack,+66.2,0,+5.0 (FF),6 (35),0,54068,,release-1.6-runs.rst
+grade-g16,g15 with M2 at 0.20 and every net routed again (the release layout),whole sign-off of signoff/einj_1200.toml (all but record; then --record); own checks (pass),+63.0,0,+5.0 (FF; +13.9 SS),5 (7 when detailed routing started),0,54082,8783,release-1.6-runs.rst

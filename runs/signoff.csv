@@ -21,20 +21,20 @@ einj_1200,bench_egress_bytes_per_cycle,128
 einj_1200,bench_latency_cycles,9
 einj_1200,bench_virus_end_ns,5918.1
 einj_1200,bench_virus_start_ns,4210.9
-einj_1200,cell_area_um2,8967.95
+einj_1200,cell_area_um2,8783.33
 einj_1200,core_area_um2,39731.3
 einj_1200,die_area_um2,41629
 einj_1200,excepted_endpoints,1092
 einj_1200,exceptions,15
-einj_1200,hold_slack_ns,0.007134
+einj_1200,hold_slack_ns,0.004967
 einj_1200,max_delays_ns,0.833333
 einj_1200,period_ns,0.833333
-einj_1200,power_mw,123.883
-einj_1200,setup_slack_ns,0.036675
+einj_1200,power_mw,121.463
+einj_1200,setup_slack_ns,0.063034
 einj_1200,synth_cells,43466
 einj_1200,throughput_gbyte_per_s,153.6
-einj_1200,timed_endpoints,75989
-einj_1200,wire_length_um,831466
+einj_1200,timed_endpoints,76112
+einj_1200,wire_length_um,815282
 einj_base,bench_egress_bytes_per_cycle,128
 einj_base,bench_latency_cycles,9
 einj_base,bench_virus_end_ns,6117.4

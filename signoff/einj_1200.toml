@@ -32,6 +32,31 @@ built = "build/einj_1200/views/einj.lef"
 committed = "views/einj_1200/einj_scan_chains.txt"
 built = "build/einj_1200/views/einj_scan_chains.txt"
 
+# the grade's Liberty views, one corner a session, and the insertion tables that go with them
+[[rebuilt]]
+committed = "views/einj_1200/einj_slow.lib"
+built = "build/einj_1200/views/einj_slow.lib"
+
+[[rebuilt]]
+committed = "views/einj_1200/einj_typical.lib"
+built = "build/einj_1200/views/einj_typical.lib"
+
+[[rebuilt]]
+committed = "views/einj_1200/einj_fast.lib"
+built = "build/einj_1200/views/einj_fast.lib"
+
+[[rebuilt]]
+committed = "views/einj_1200/einj_insertion_slow.csv"
+built = "build/einj_1200/views/einj_insertion_slow.csv"
+
+[[rebuilt]]
+committed = "views/einj_1200/einj_insertion_typical.csv"
+built = "build/einj_1200/views/einj_insertion_typical.csv"
+
+[[rebuilt]]
+committed = "views/einj_1200/einj_insertion_fast.csv"
+built = "build/einj_1200/views/einj_insertion_fast.csv"
+
 # power and IR drop from the virus alone, as for the 1.125 GHz grade
 [power]
 from_ns = "virus_start_ns"
