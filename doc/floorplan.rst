@@ -10,7 +10,12 @@ run is named.
 
 The 1.2 GHz grade uses the same outline, macro placement, pin placement and power
 grid, made by the same scripts, so that the chip can take either grade in the same
-place. Its cells are placed anew from the grade's own netlist.
+place. Its cells are placed anew from the grade's own netlist. From release 1.6 its
+global route gives M4 and M6 an adjustment of 0.10 and M2 0.20, from the detailed
+router's measured use of the lane band's centre crossing, and routes every net again
+after the repairs; detailed routing still starts with 7 tracks over capacity, six of
+them in one gcell column under bank 3 where an M5 and an M7 strap pair stand side by
+side (record Release 1.6 runs).
 
 Outline
 -------

@@ -116,6 +116,98 @@ On release 1.5, 77 of the 91 core_clk clock gates drove registers spread over mo
 The latest S0 registers hung below the gate of S0 column 0, whose 128 registers spread over 183.1 x 18.4 um, 112.0 um from the gate at the farthest, through four buffer levels, the latest at +35.0 ps at SS; column 7 spread over 131.0 um and reached +33.6 ps.
 In release 1.6 column 0's registers are three parts of 26, 16 and 86 registers, over 88.0, 77.2 and 10.0 um, whose averages are +8.1, -2.9 and -0.9 ps at SS.
 
+The clock gates of the port stages on release 1.5, at SS on its sign-off parasitics (``make clock-gates``; span of the registers, way from the gate to the farthest one, buffer levels below the gate, latest register against the mean):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 18 12 20
+
+   * - Gate
+     - Span (um)
+     - Farthest (um)
+     - Levels
+     - Latest (ps)
+   * - u_stage0.g_column[0]
+     - 183.1 x 18.4
+     - 112.0
+     - 4
+     - +35.0
+   * - u_stage0.g_column[1]
+     - 28.4 x 13.5
+     - 25.0
+     - 2
+     - -3.1
+   * - u_stage0.g_column[2]
+     - 42.7 x 18.4
+     - 27.0
+     - 2
+     - +1.2
+   * - u_stage0.g_column[3]
+     - 92.0 x 22.9
+     - 92.0
+     - 3
+     - +20.1
+   * - u_stage0.g_column[4]
+     - 74.1 x 21.9
+     - 64.4
+     - 3
+     - +5.1
+   * - u_stage0.g_column[5]
+     - 62.5 x 17.3
+     - 45.2
+     - 3
+     - +14.9
+   * - u_stage0.g_column[6]
+     - 68.1 x 17.8
+     - 44.0
+     - 2
+     - -1.4
+   * - u_stage0.g_column[7]
+     - 131.0 x 16.5
+     - 114.7
+     - 4
+     - +33.6
+   * - u_stage8.g_column[0]
+     - 96.6 x 17.3
+     - 60.0
+     - 3
+     - +28.1
+   * - u_stage8.g_column[1]
+     - 28.7 x 15.7
+     - 24.1
+     - 2
+     - -5.0
+   * - u_stage8.g_column[2]
+     - 39.4 x 9.2
+     - 27.1
+     - 2
+     - +8.9
+   * - u_stage8.g_column[3]
+     - 81.3 x 18.1
+     - 69.6
+     - 3
+     - +23.0
+   * - u_stage8.g_column[4]
+     - 76.1 x 17.8
+     - 64.6
+     - 3
+     - +16.5
+   * - u_stage8.g_column[5]
+     - 49.6 x 15.9
+     - 35.4
+     - 2
+     - +3.1
+   * - u_stage8.g_column[6]
+     - 100.2 x 15.1
+     - 66.4
+     - 3
+     - +12.7
+   * - u_stage8.g_column[7]
+     - 123.3 x 19.7
+     - 80.5
+     - 3
+     - +13.7
+
 Global routing of release 1.5 (the flow's route stage; the router counts tracks over capacity on gcell edges):
 
 .. list-table::

@@ -48,4 +48,6 @@ grade-g11,g10 with the receive delay cells,GDS; sign-off slack and clocks,+38.6,
 grade-g13,g11 with scan_en given 12 cycles in the flow,GDS; sign-off slack,+17.2,0,+4.9 (FF),6 (38),0,54454,,release-1.6-runs.rst
 grade-g14,g11 with scan_en's setup left to the mode files,GDS; sign-off slack,+32.6,0,+5.3 (FF),11 (69),0,54420,,release-1.6-runs.rst
 grade-g15,g14 with a setup margin of 25 ps,GDS; sign-off slack,+66.2,0,+5.0 (FF),6 (35),0,54068,,release-1.6-runs.rst
-grade-g16,g15 with M2 at 0.20 and every net routed again (the release layout),whole sign-off of signoff/einj_1200.toml (all but record; then --record); own checks (pass),+63.0,0,+5.0 (FF; +13.9 SS),5 (7 when detailed routing started),0,54082,8783,release-1.6-runs.rst
+grade-g16,4661540 (layout g16: g15 with M2 at 0.20 and every net routed again),whole sign-off of signoff/einj_1200.toml (all but record; then --record); own checks (pass),+63.0,0,+5.0 (FF; +13.9 SS),5 (7 when detailed routing started),0,54082,8783,release-1.6-runs.rst
+release-1.6,4661540,clean rebuild of both grades: GDS and views; whole sign-off of einj.toml and einj_1200.toml (PASS both); own checks (pass); release run of einj_1200 (PASS),+63.0,0,+5.0 (FF),5 (global route; 7 when detailed routing started),0,54082,8783,release-1.6.rst
+earlier-1.6,4661540 (clean rebuild of the base and the release 1.2 and 1.3 layouts),whole sign-off of einj_base.toml einj_log_stop.toml and einj_scan.toml (PASS each),+48.6,0,+1.1 (base SS) +3.3 and +4.3 (FF),,0,54130,8726,release-1.6.rst
