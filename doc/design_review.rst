@@ -375,7 +375,7 @@ The state column says whether the covering test or run has passed, on the releas
      - The hold reference bound costs cells, and the margin counted the same error twice: the 9 ps margin was set by readings at receive registers that came from the reference register, which the 7 ps receive figure already covered.
      - serious
      - The margin of every repair comes from register and SRAM endpoints alone: 6 ps. The receive pins take one early figure of their own, measured on the new layouts as how much earlier the sign-off's reference register arrives than the flow's: 5 ps. Both are stated as covering what was measured, not as bounds.
-     - make hold-margin by endpoint class on release 1.5, g8, g10 and g16: register and SRAM endpoints at most 5.50 ps above the sign-off, reference registers at most 4.30 ps earlier at SS and 1.32 ps at FF. make census by class. The sign-off's hold: +5.0 ps at FF and +13.9 ps at SS.
+     - make hold-margin by endpoint class on release 1.5, g8, g10 and g16: register and SRAM endpoints at most 5.50 ps above the sign-off; the sign-off's reference register at most 4.82 ps earlier than the flow's at SS (release 1.5; 4.30 ps on the new layouts) and 1.32 ps at FF. make census by class. The sign-off's hold: +5.0 ps at FF and +13.9 ps at SS.
      - closed (record Release 1.6 runs)
    * - P3
      - The cell target and the hold target contradicted each other: release 1.5 placed 53,520 cells that are not hold cells, so 1,592 hold cells give 55,112, over the 55,000.
