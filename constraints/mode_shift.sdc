@@ -1,10 +1,18 @@
 source constraints/einj_clocks.sdc
 
-# scan shift
-# the scan flops take their scan inputs and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
 # test mode passes the reset pins straight to the logic
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/einj_ports.sdc
 source constraints/einj_crossings.sdc
+
+# scan enable
+# the tester changes scan_en with the shift clock running, between the last shift and capture, so scan_en
+# is timed from its pin with the scan ports' budget against core_clk, whose registers and clock gates hold
+# most of its loads
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] $scan_enable
+set_input_delay {*}$core_outside -min 0 $scan_enable
+# the reg_clk registers take the same tester edge, and both clock ports carry the shift clock in this mode,
+# so their paths from scan_en are bounded by the shift period in place of the crossing bound
+set_max_delay -ignore_clock_latency -from $scan_enable -to [get_clocks reg_clk] $core_period

@@ -250,7 +250,7 @@ The insertion delay is about 50 ps shorter at SS, so a chip top that balanced it
 S8 is clocked about 12 ps before the mean at SS, which gives the transmit ports 35.7 ps more setup by the view and takes 8.1 ps of their hold at SS and 1.8 ps at FF; the receive pins keep their budgets from the same mean.
 The block uses at most 14.97 mV of the 18.9 mV budget, so at least 3.9 mV of its share is unused.
 Scan patterns of release 1.5 do not apply, because the chains hold the registers in another order.
-No mode times a change of scan_en: every mode holds it constant, so the chip changes it between shift and capture with the clocks stopped or at the shift clock, as for the 1.125 GHz grade.
+From release 1.7 the shift mode times scan_en from its pin at the shift clock, with 3 ns of input delay against core_clk and the shift period as the bound into the reg_clk registers, in both grades and in the wide-bank derivative; func and mbist hold it at 0. The released layouts meet it unchanged (record Release 1.7 runs, section Shift mode and scan_en).
 
 Hand-off views
 ==============

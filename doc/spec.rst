@@ -83,8 +83,8 @@ Modes
    * - shift
      - core_clk 10 ns, reg_clk 10 ns
      - core_clk 10 ns, reg_clk 10 ns
-     - scan_en = 1, test_mode = 1
-     - scan shift
+     - test_mode = 1
+     - scan shift and capture at the shift clock
    * - mbist
      - core_clk 888.889 ps, reg_clk 8 ns
      - core_clk 833.333 ps, reg_clk 8 ns
@@ -92,6 +92,8 @@ Modes
      - memory BIST at speed
 
 In mbist mode the single flop active_q in u_mbist steers every SRAM input mux to the BIST controller, so its output pin is held at 1.
+In shift mode scan_en is timed from its pin with the scan ports' budget (3 ns of the 10 ns shift clock) against core_clk, because the tester changes it between the last shift and capture with the shift clock running; its paths into the reg_clk registers are bounded by the shift period in place of the crossing bound, since both clock ports carry the shift clock in this mode.
+Shift mode therefore times both the shift paths and the capture paths at the shift clock.
 Every clock in every mode gets 27 ps of setup and 8 ps of hold uncertainty, a 5% derate on cells and nets, and a 10% derate on the SRAMs, whose Liberty views are typical only.
 
 Units
@@ -509,7 +511,7 @@ Release 1.6 lays the grade out again on the same RTL, outline, floorplan, power 
 - Clock offsets. After the tree, each clock gate of S0 and S8, and the leaf buffer of each SRAM's clock pin, hangs on the tree net that brings its registers to the stage's aim: a late branch moves up the tree, and an early one gets a clock buffer whose threshold flavour lands nearest (flow/port_stages.tcl). S0 aims at the mean and S8 at about 15 ps before it. The SRAMs are clocked about 20 ps early, because their read paths bound setup, while their address and data inputs have about 90 ps of setup to give. The aims in the flow stand 7 to 8 ps earlier than these, which the grade's layouts measured between the tree's estimate and the final extraction.
 - Hold margin. Every hold repair of the grade aims at 6 ps of hold slack in its own estimate, on top of the 8 ps of hold uncertainty. The margin comes from register and SRAM endpoints alone, where the flow's extraction read hold at most 5.50 ps above the sign-off's on the grade's layouts (make hold-margin); the larger readings at the receive registers came from the reference register, not from extraction.
 - Receive pins. Their minimum input delay counts from the register nearest the mean arrival, which each timer finds on its own parasitics; on the grade's layouts of release 1.6 the sign-off's stood up to 4.3 ps earlier than the flow's at SS and 1.3 ps at FF. The flow's constraints of the grade repair the receive pins against a minimum delay of -5 ps, and the sign-off's keep 0. Both figures cover what was measured, and neither is a bound. The input buffer of each receive data pin that has a single buffer is a delay cell (HB4xp67), which gives the receive data paths most of the 40 ps of hold that they need at FF.
-- scan_en. Every mode file holds scan_en constant, 0 in func and mbist and 1 in shift, so no mode of the sign-off times a change of it. The grade's flow constraints leave its setup untimed and keep its hold checks, so that its tree is built for slew and load, and no longer for the clock gates' test enable checks against the 1.2 GHz period (flow constraints of the grade, section scan enable).
+- scan_en. func and mbist hold scan_en at 0, and shift mode times it from its pin at the shift clock (Modes). The grade's flow constraints leave its setup untimed and keep its hold checks, so that its tree is built for slew and load, and no longer for the clock gates' test enable checks against the 1.2 GHz period (flow constraints of the grade, section scan enable).
 - Setup margin. The repairs after the tree and at global route work to 25 ps of setup on the flow's parasitics, since without it the grade's layouts ended between +17.2 and +58.4 ps at SS.
 - Global routing. M4 and M6 take a layer adjustment of 0.10 and M2 0.20, each under what the detailed router was measured to fill across the lane band's centre crossing (92% and 100% at the 99th percentile on M4 and M6, 84% on M2), and every net is routed again after the repairs. The other layers keep 0.25.
 

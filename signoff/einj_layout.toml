@@ -83,3 +83,11 @@ scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_reset.stage1_q", "u_reg_reset.stage2_q"]
 reason = "register reset pin into its synchronizer"
+
+# shift mode times scan_en, so its capture paths are searched too: test mode passes each reset pin straight to
+# the synchronous resets of its domain, and the tester moves the reset pins only with the shift clock at rest
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "reg_rst_n"]
+reason = "test mode bypasses the reset synchronizers, and the tester changes the reset pins only while the shift clock is stopped"

@@ -11,10 +11,9 @@ source constraints/mode_flow.sdc
 set_input_delay {*}$core_outside -min -5 $rx_ports
 
 # scan enable
-# every mode file holds scan_en constant by case analysis: 0 in func and mbist, 1 in shift. no mode of the sign-off
-# times a change of scan_en, which the tester makes between shift and capture with the clocks slow. the flow times
-# scan_en only to give the shift paths their hold repair and the scan enable its buffer tree; against the 1.2 GHz
-# period its setup checks at the clock gates' test enables, about 190 ps ahead of their registers, and at the
-# reg_clk registers through the crossing bound drove trees of 940 to 1,254 buffers on the grade's layouts. the
-# flow keeps its hold checks and builds its tree for slew and load alone.
+# func and mbist hold scan_en at 0 by case analysis, and shift mode times it from its pin at the 100 MHz shift
+# clock, where the tester changes it. the flow times scan_en only to give the shift paths their hold repair and the
+# scan enable its buffer tree; against the 1.2 GHz period its setup checks at the clock gates' test enables, about
+# 190 ps ahead of their registers, and at the reg_clk registers through the crossing bound drove trees of 940 to
+# 1,254 buffers on the grade's layouts. the flow keeps its hold checks and builds its tree for slew and load alone.
 set_false_path -setup -from [get_ports scan_en]
