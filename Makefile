@@ -20,7 +20,7 @@ HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/c
 HOLD_CELLS := $(shell sed -n 's/^export HOLD_CELLS *= *//p' flow/config.mk $(GRADE_FLOW_CONFIG) | tail -1)
 SYNTH_GOAL := $(shell sed -n 's/^export SYNTH_GOAL *= *//p' flow/config.mk $(GRADE_FLOW_CONFIG) | tail -1)
 SDC_FILES = $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc))
-FLOORPLAN_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_edges.tcl
+FLOORPLAN_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/macros_wide.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_edges.tcl
 PLACE_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) flow/scan_stitch.tcl flow/spares.tcl flow/export.tcl flow/port_buffers.tcl
 CTS_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) tools/tools.mk flow/cts_before.tcl flow/cts_after.tcl flow/scan_order.tcl flow/gate_split.tcl flow/port_stages.tcl
 ROUTE_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) tools/tools.mk flow/fastroute.tcl flow/grt_before.tcl flow/grt_after.tcl
@@ -101,7 +101,7 @@ check-place:
 	exit $$status
 
 check-floorplan:
-	$(if $(wildcard $(BUILD_DIR)/views/einj_pins.csv),PIN_TABLE=$(BUILD_DIR)/views/einj_pins.csv) DESIGN_DB=$(BUILD_DIR)/place.odb OUTLINE=$(BUILD_DIR)/outline.txt FLOW_CONFIG=flow/config.mk \
+	$(if $(wildcard $(BUILD_DIR)/views/einj_pins.csv),PIN_TABLE=$(BUILD_DIR)/views/einj_pins.csv) DESIGN_DB=$(BUILD_DIR)/place.odb OUTLINE=$(BUILD_DIR)/outline.txt FLOW_CONFIG="flow/config.mk $(GRADE_FLOW_CONFIG)" \
 		$(LAYOUT_SCRIPT) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E '^(check|floorplan|Error)' $(BUILD_DIR)/check_floorplan.log; exit $$status
 
@@ -150,6 +150,11 @@ route-overflow:
 		openroad -gui -no_splash flow/pictures.tcl > $(BUILD_DIR)/route_overflow/pictures.log 2>&1 || { tail -20 $(BUILD_DIR)/route_overflow/pictures.log; exit 1; }
 	@! grep -E 'GUI-0078|Error' $(BUILD_DIR)/route_overflow/pictures.log
 	@ls $(BUILD_DIR)/route_overflow/congestion.png
+
+# the wide-bank derivative: the picture of route-overflow cut to each macro's channel, side by side
+.PHONY: channel-pictures
+channel-pictures:
+	@scripts/channel_pictures.py $(BUILD_DIR)/final.def $(BUILD_DIR)/route_overflow/congestion.png $(BUILD_DIR)/route_overflow/channels.png
 
 # the detailed router's use of the horizontal layers across the centre crossing, on the final layout
 .PHONY: routed-use
@@ -261,12 +266,21 @@ spare-map:
 include scripts/checks.mk
 include scripts/seeds.mk
 include scripts/ir.mk
+include scripts/bist_columns.mk
 include eco/eco.mk
 
-# everything from a clean checkout, for both grades. the 1.125 GHz grade: the base layout to GDS and views, the
+# the final DEFs of the five released layouts, which every rebuild must give byte for byte
+.PHONY: released-layouts
+released-layouts:
+	@sha256sum --strict -c views/released_layouts.sha256
+
+# everything from a clean checkout, for both grades and the wide-bank derivative. the 1.125 GHz grade: the base layout to GDS and views, the
 # metal-only changes of releases 1.2, 1.3 and 1.4 on it with their views, the floorplan check, the sign-off command
 # on the layout of release 1.4, the IR maps from its power table and the own checks. the 1.2 GHz grade: its layout
-# to GDS and views with its scan chain table, then the same checks on it. every step runs, and the target fails if any of them failed.
+# to GDS and views with its scan chain table, then the same checks on it. the five released layouts against their
+# sha256. the wide-bank derivative: its layout and views with its scan chain table, the same checks, its mask store
+# alone, and BIST with a stuck cell in each bank column on its final netlist. every step runs, and the target fails
+# if any of them failed.
 .PHONY: signoff signoff-base signoff-earlier
 signoff:
 	@status=0; \
@@ -284,6 +298,15 @@ signoff:
 	signoff run signoff/einj_1200.toml || status=1; \
 	$(MAKE) --no-print-directory grade-ir-views || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory released-layouts || status=1; \
+	$(MAKE) --no-print-directory wide-views-layout || status=1; \
+	$(MAKE) --no-print-directory wide-scan-table || status=1; \
+	$(MAKE) --no-print-directory wide-check-floorplan || status=1; \
+	signoff run signoff/einj_wide.toml || status=1; \
+	$(MAKE) --no-print-directory wide-ir-views || status=1; \
+	$(MAKE) --no-print-directory wide-checks || status=1; \
+	$(MAKE) --no-print-directory wide-mask-store-unit || status=1; \
+	$(MAKE) --no-print-directory wide-bist-columns BIST_COLUMNS_NETLIST=$(WIDE_DIR)/final.v || status=1; \
 	exit $$status
 
 # the sign-off configurations of the earlier layouts, each on this checkout's rebuild of its layout, after make signoff
@@ -315,6 +338,18 @@ GRADE = BUILD_DIR=$(GRADE_DIR) SDC_DIR=constraints/einj_1200 BASE_DESIGN=design_
 	SEED_DESIGN=design_1200.json SCAN_TABLE=views/einj_1200/einj_scan_chains.txt LOG_STOP_NET= LOG_STOP_FLOP=u_csr.log_stop_q
 grade-%:
 	$(MAKE) --no-print-directory $* $(GRADE)
+
+# the wide-bank derivative: the 1.125 GHz grade's function, clock, outline and pins with the mask store in four
+# 256x256 macros, a layout of its own from its own file list, in a build folder of its own (make wide-final,
+# wide-views, wide-checks, wide-seeds, wide-ci-flow)
+WIDE_DIR = build/einj_wide
+WIDE = BUILD_DIR=$(WIDE_DIR) SDC_DIR=constraints/einj_wide BASE_DESIGN=design_wide.json BASE_SOURCES= \
+	GRADE_FLOW_CONFIG=flow/einj_wide.mk SRAM_MACROS="fakeram7_256x256 fakeram7_256x32" \
+	MACRO_MODELS="sim/fakeram7_256x256.sv sim/fakeram7_256x32.sv" \
+	IR_LIMITS=signoff/einj_wide.limits.toml IR_LOGIC_MW=80.0 IR_POWER=build/signoff/einj_wide/power/instances.tsv \
+	SEED_DESIGN=design_wide.json SCAN_TABLE=views/einj_wide/einj_scan_chains.txt LOG_STOP_NET= LOG_STOP_FLOP=u_csr.log_stop_q
+wide-%:
+	$(MAKE) --no-print-directory $* $(WIDE)
 
 # the release 1.4 layout timed at the grade's period, with the sign-off's parasitics of that layout:
 # the worst path of each class and the port register arrivals against the mean

@@ -15,7 +15,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # the SRAM views are typical only, so they get twice the derate of the cells
-foreach macro {fakeram_256x128 fakeram7_256x32} {
+if {![info exists sram_macros]} {
+    set sram_macros {fakeram_256x128 fakeram7_256x32}
+}
+foreach macro $sram_macros {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }

@@ -320,6 +320,83 @@ Routing layers
 Signals route on M2 to M7, with M1 for pin access, and the clock from M4 up. M8 and
 M9 carry only the supply mesh. All signal pins are on M5.
 
+Wide-bank derivative
+--------------------
+
+The derivative keeps the outline, pins, grid pitches, program and log SRAMs and start
+utilization of the 1.125 GHz grade (47.7% at its start), and places its four
+fakeram7_256x256 macros (``flow/macros_wide.tcl``). Each macro and its channel take
+the slot of a bank pair, computed as the released placement computes the pairs, so
+the program SRAM between slots 0 and 1 and the log SRAM between slots 2 and 3 keep
+their places. A macro stands flush with the north edge in R0, with its pin edge facing
+a 20 um channel at the west end of its slot. Every pin of the macro is on that edge, in
+M4: rd_out in the lower 37 um, wd_in in the next 37 um, both one pin every 0.144 um,
+then the address and controls.
+
+The channel width was set from its nets before the grid was fixed
+(``scripts/channel_budget.py`` on the kit's LEFs). Below the merge row every channel
+carries the 256 rd_out nets from the lane band up to the merge row, the 128 staged
+bits and the selects to the row, and the 11 control pins; above it, the wd_in nets
+from the row to their pins. After the M5 and M7 strap pairs and the global router's
+derating of 0.25, a 20 um channel has 909 vertical tracks (M3 417, M5 292, M7 201),
+of which these nets take 44% below the row and 29% just above it. A 16 um channel
+leaves 727 tracks (55% taken), and the M5 tracks alone would not hold the nets below
+the row at any of the widths tried, so the channel relies on M3 and M7 as well. The
+523 pins escape west on M4, one on every third track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - Cut across a 20 um channel
+     - Nets
+     - Of the tracks
+     - Of M5
+     - Tracks
+   * - below and in the rd_out band
+     - 400
+     - 44%
+     - 137%
+     - 909
+   * - above the merge row
+     - 263
+     - 29%
+     - 90%
+     - 909
+   * - middle of the wd_in band
+     - 138
+     - 15%
+     - 47%
+     - 909
+
+The 1,024 cells that drive the wd_in pins (one AO221 each) are guided into a row
+across each channel between the two pin bands, 4.32 um tall, where each loop from an
+rd_out pin to the merge cell of the same bit's wd_in pin is about 40 um.
+
+The gcell of the global router (0.57 um) that holds a macro's pin edge must lie mostly
+in the channel, so that the pins' escapes keep their horizontal tracks: the macro is
+moved by whole sites until its edge stands 0.42 to 0.55 um into its gcell. On layout
+w1, whose macro 1 edge stood 0.04 um into its gcell, four of the eleven overflowing
+gcell edges were that gcell.
+
+Mirroring macro 1, so that its channel faced the check delta logic in the centre,
+was tried on layouts w2, w3 and w6. That logic's vertical traffic then crossed the
+merge row in channel 1, and detailed routing started with 9, 34 and 74 tracks over
+capacity, against 11, 15 and 6 with every channel at the west end (w1, w4, w5).
+
+The grid is the 1.125 GHz grade's with two settings of the derivative's own. The M7
+pairs stand midway between two M5 pairs (``PDN_M7_OFFSET``, 2.405 um), 1.8 um from
+each, where the released grid has them 0.4 um beside an M5 pair. The M5 pairs that
+feed the rail ends beside each macro move out, away from the macro, until they keep
+one gcell clear of any M7 pair (``PDN_EDGE_CLEAR``). The floorplan check then finds no
+gcell column outside the macros that holds an M5 pair and an M7 pair; on the released
+grid it finds 23.
+
+The static IR run on the placed floorplan with the virus power by region (80 mW of
+logic by cell area and the macros at the specification's estimates, 5.0 mW for each
+256x256 macro, 101.6 mW in all) gave 9.37 mV on VDD and 8.48 mV on VSS, and 11.71 and
+10.60 mV at 1.25 times, against 18.9 mV (``make wide-ir-floorplan``).
+
 Checks
 ------
 
@@ -337,3 +414,11 @@ On a placed DEF in which two south pins were swapped and bank 0 was turned uprig
 reported the south pin row and bank pair 0 as failed and exited with status 1. On a
 placed DEF with the pins of lanes 0 and 1 exchanged, it reported the south pin row, the
 lane order (lane 1 first from the west) and 256 rows of the pin table as failed.
+
+For the wide-bank derivative (``make wide-check-floorplan``, in CI too) the check
+takes the four macros in place of the bank pairs: orientation, free width on the pin
+side, slot offset from the lanes and north alignment of each, the places of the small
+SRAMs, every wd_in pin driven by a cell inside its macro's merge row, and no gcell
+column outside the macros with an M5 pair and an M7 pair. On the derivative's first placement, before
+the edge pairs were moved, it reported two such columns (x 284.43 and 218.88 um) and
+exited with status 1.

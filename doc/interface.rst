@@ -556,6 +556,10 @@ BIST_CTRL.START
    A STATUS read whose action is at edge s + k therefore sees BIST_BUSY = 1 and BIST_DONE = 0 for k from 1 to 2,563, and BIST_BUSY = 0 and BIST_DONE = 1 for k of 2,564 and more.
    Flits pass without injection while BIST runs, and BIST leaves the contents of every macro undefined.
 
+BIST_RESULT
+   In the wide-bank derivative two bank columns share each of the four mask macros, and bit k (0 to 7) reports the lower column (k even) or the upper column (k odd) of macro floor(k/2).
+   Bits 8 and 9 report the program and log SRAMs, as in the released design.
+
 STATUS
    ENABLE mirrors INJ_CTRL.ENABLE.
    REFUSED is set by every refused access and stays set until a write with bit 4 set clears it.

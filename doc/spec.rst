@@ -540,6 +540,122 @@ Release 1.6 lays the grade out again on the same RTL, outline, floorplan, power 
 
 Detailed routing of the grade starts with 7 tracks over capacity on 7 gcell edges, six of them in one gcell column under bank 3 where an M5 and an M7 strap pair of the grid stand side by side; the grid stays as it is, and detailed routing ends with no violation.
 
+Wide-bank derivative
+====================
+
+The wide-bank derivative (configuration einj_wide, design description design_wide.json) holds the mask store in four fakeram7_256x256 macros (33.25 x 84 um) in place of the eight fakeram_256x128 banks.
+Its function, ports, registers, latency, throughput and clocks are those of the 1.125 GHz grade, so the locked testbench runs on it unchanged.
+Its file list differs from the released one in two files: rtl_wide/einj_mask_store.sv, with the module name and ports of the released mask store, and the macro wrapper rtl_wide/einj_sram_256x256.sv.
+No released file list reads rtl_wide/.
+
+Macro map
+---------
+
+Macro j holds, for each mask and flit half, the 32 bytes that travel on lanes 4j to 4j+3 at x16 normal.
+Bank column 2j is the lower column of its word (bits 127:0) and bank column 2j+1 the upper column (bits 255:128).
+The read data of macro j is bank_rdata[256j+255:256j], so bank_rdata keeps its layout, reads keep their address (2 x mask + flit half), and the column logic, check delta and mask XOR are unchanged.
+Bank k of the register map and of the mask word mapping is bank column k here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 20 20 10
+
+   * - Macro
+     - Instance in einj_mask_store
+     - Lower column
+     - Upper column
+     - Lanes
+   * - 0
+     - g_macro[0].u_sram.u_macro
+     - 0
+     - 1
+     - 0 to 3
+   * - 1
+     - g_macro[1].u_sram.u_macro
+     - 2
+     - 3
+     - 4 to 7
+   * - 2
+     - g_macro[2].u_sram.u_macro
+     - 4
+     - 5
+     - 8 to 11
+   * - 3
+     - g_macro[3].u_sram.u_macro
+     - 6
+     - 7
+     - 12 to 15
+
+Register writes
+---------------
+
+The macros have no write mask, so a write of mask word 3 to bank column k becomes a read-modify-write of macro floor(k/2) in two core_clk cycles.
+The register block presents the request in the cycle after the core's action.
+In that cycle, the read cycle, the macro is read at the word's address (ce_in 1, we_in 0).
+In the next cycle, the write cycle, the macro is written at the same address, column k mod 2 takes the 128 bits {csr_wdata, staged words 2 to 0}, and the other column takes the read data of the same pins back unchanged.
+The word is therefore stored one core_clk edge later than in the released design. No access can see the difference, because the next register access takes its action several core_clk cycles later.
+Register reads of the mask window take one read cycle, as in the released design.
+
+The write cycle takes the address and the 128 bits from the register block, which holds them from the read cycle until its next memory request.
+The read-modify-write owns both of its cycles: no datapath read, BIST access or other register access falls in them, because register accesses to the mask window are refused while ENABLE is 1 or BIST is busy.
+Simulation assertions in einj_mask_store check this in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Assertion
+     - Cycle
+     - Must hold
+   * - rmw_read_alone
+     - read cycle
+     - read_en and bist_active are 0
+   * - rmw_write_alone
+     - write cycle
+     - read_en, bist_active and csr_req are 0
+   * - rmw_write_held
+     - write cycle
+     - csr_addr and csr_wdata are those of the read cycle
+
+They stand in an ifndef SYNTHESIS block, and synthesis and the equivalence reference define SYNTHESIS, so neither reads them.
+
+Merge cells
+-----------
+
+Every wd_in pin has its own merge cell, 256 a macro and 1,024 in all.
+Pin i of macro j takes the staged bit (csr_wdata[i mod 128]), the read data of the same pin (rd_out[i]) or the BIST data bit.
+The two selects of a column are shared by its 128 pins.
+Outside the write cycle and outside BIST the select rests on the staged bits, so the wd_in pins stay still while datapath reads toggle rd_out every cycle, and they change only with a new staged word, in a write cycle and in BIST.
+Synthesis maps each merge to one AO221x1, whose two AND terms take the staged and read bits with their column selects and whose OR input takes bist_active AND bist_data.
+The merge cells are a class of their own, counted above the 55,000 placed cells.
+
+Reset
+-----
+
+Each macro's flop that marks the write cycle (write_q) and the flop that holds the written column (upper_q) have no reset.
+A write whose read cycle has happened is therefore completed even when the core reset is asserted in its read or write cycle, as a write whose action has happened is in the released design.
+write_q loads csr_req AND csr_we, which the register block clears in a core reset, so it is known from the second core_clk edge of a core reset on.
+
+BIST
+----
+
+The BIST controller is unchanged.
+bist_ce, bist_we and bist_addr drive all four macros, and every wd_in pin takes bist_data.
+The read is compared by 128-bit column, so BIST_RESULT bit k (0 to 7) reports column k mod 2 of macro floor(k/2), and bits 8 and 9 report the program and log SRAMs as before.
+BIST_FAIL and the test length of 2,563 core_clk cycles are unchanged.
+
+Simulation model
+----------------
+
+sim/fakeram7_256x256.sv is the project's model of the macro and is used in every simulation of the derivative.
+As in the other models, a write replaces the word and the read data is unknown after a cycle with ce_in low.
+The plusargs +sram_stuck and +sram_coupling name a scope of the instance path and a bit from 0 to 255.
+Bit b of bank column k is bit b + 128 x (k mod 2) of scope g_macro[floor(k/2)], so the bench's bist_fault run couples bit 100 of g_macro[3] (column 6) and expects BIST_RESULT = 0x140, as the released design does with g_bank[6].
+
+tests/wide_mask_store_tb.sv tests the mask store alone: every column written beside its neighbour and read back through both the register and the datapath read, a core reset in the write cycle, still wd_in pins during datapath reads, and BIST.
+Its plusarg +bad=NAME gives one bad input (read_in_read, bist_in_read, read_in_write, bist_in_write, access_in_write or data_in_write), on which an assertion must end the run with an error.
+``make mask-store-unit`` runs it, and each bad input, in the four-state simulator.
+
 Test
 ====
 

@@ -10,8 +10,10 @@ foreach flavour {LVT RVT SLVT} {
         read_liberty [glob $libs/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
     }
 }
-read_liberty $libs/fakeram_256x128.lib
-read_liberty $libs/fakeram7_256x32.lib
+set sram_macros [expr {[info exists ::env(SRAM_MACROS)] ? $::env(SRAM_MACROS) : "fakeram_256x128 fakeram7_256x32"}]
+foreach macro $sram_macros {
+    read_liberty $libs/$macro.lib
+}
 
 read_sdc $::env(SDC_DIR)/einj_$mode.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

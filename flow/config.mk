@@ -16,10 +16,9 @@ export SDC_FILE = $(SDC_DIR)/einj_flow.sdc
 # libraries and corners
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
-export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export SRAM_MACROS ?= fakeram_256x128 fakeram7_256x32
+export SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)

@@ -8,7 +8,9 @@ proc read_corner_libraries {corner {scene ""}} {
             lappend files [glob $libs/asap7sc7p5t_${group}_${flavour}_${code}_nldm_${release}.lib*]
         }
     }
-    lappend files $libs/fakeram_256x128.lib $libs/fakeram7_256x32.lib
+    foreach macro [expr {[info exists ::env(SRAM_MACROS)] ? $::env(SRAM_MACROS) : "fakeram_256x128 fakeram7_256x32"}] {
+        lappend files $libs/$macro.lib
+    }
     foreach file $files {
         if {$scene eq ""} {
             read_liberty $file

@@ -36,6 +36,15 @@ set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
 }
+set m7_straps {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+            lappend m7_straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+}
 set added 0
 foreach box $macros {
     set low [expr {max([$core yMin], [$box yMin] - $halo)}]
@@ -49,6 +58,27 @@ foreach box $macros {
             set edge [expr {[$box xMax] + $halo}]
             set first [expr {$edge + $margin + $width / 2}]
             set second [expr {$first + $width + $spacing}]
+        }
+        # a pair that would share a gcell column with an M7 pair moves out, away from the macro
+        if {[info exists ::env(PDN_EDGE_CLEAR)] && $::env(PDN_EDGE_CLEAR) ne ""} {
+            set clear [expr {round($::env(PDN_EDGE_CLEAR) * $dbu)}]
+            set direction [expr {$side eq "west" ? -1 : 1}]
+            for {set round 0} {$round < 8} {incr round} {
+                set left [expr {min($first, $second) - $width / 2}]
+                set right [expr {max($first, $second) + $width / 2}]
+                set shift 0
+                foreach strap $m7_straps {
+                    lassign $strap strap_left strap_right strap_low strap_high
+                    if {$strap_high < $low || $strap_low > $high} continue
+                    if {$left < $strap_right + $clear && $strap_left - $clear < $right} {
+                        set shift [expr {$direction > 0 ? $strap_right + $clear - $left : $right - $strap_left + $clear}]
+                        break
+                    }
+                }
+                if {$shift == 0} break
+                set first [expr {$first + $direction * $shift}]
+                set second [expr {$second + $direction * $shift}]
+            }
         }
         if {$second - $width < [$core xMin] || $second + $width > [$core xMax]} continue
 

@@ -6,16 +6,16 @@ einj,bench_virus_start_ns,4171.8
 einj,cell_area_um2,8726.04
 einj,core_area_um2,39731.3
 einj,die_area_um2,41629
-einj,excepted_endpoints,1094
+einj,excepted_endpoints,1361
 einj,exceptions,15
 einj,hold_slack_ns,0.004332
-einj,max_delays_ns,0.888889
+einj,max_delays_ns,10.8889
 einj,period_ns,0.888889
 einj,power_mw,113.674
 einj,setup_slack_ns,0.04858
 einj,synth_cells,42952
 einj,throughput_gbyte_per_s,144
-einj,timed_endpoints,76006
+einj,timed_endpoints,87584
 einj,wire_length_um,814801
 einj_1200,bench_egress_bytes_per_cycle,128
 einj_1200,bench_latency_cycles,9
@@ -89,3 +89,21 @@ einj_scan,synth_cells,42857
 einj_scan,throughput_gbyte_per_s,144
 einj_scan,timed_endpoints,76005
 einj_scan,wire_length_um,814782
+einj_wide,bench_egress_bytes_per_cycle,128
+einj_wide,bench_latency_cycles,9
+einj_wide,bench_virus_end_ns,5989.6
+einj_wide,bench_virus_start_ns,4171.8
+einj_wide,cell_area_um2,8873.75
+einj_wide,core_area_um2,39731.3
+einj_wide,die_area_um2,41629
+einj_wide,excepted_endpoints,1359
+einj_wide,exceptions,15
+einj_wide,hold_slack_ns,1.6e-05
+einj_wide,max_delays_ns,10.8889
+einj_wide,period_ns,0.888889
+einj_wide,power_mw,103.353
+einj_wide,setup_slack_ns,0.075343
+einj_wide,synth_cells,43878
+einj_wide,throughput_gbyte_per_s,144
+einj_wide,timed_endpoints,87806
+einj_wide,wire_length_um,884581

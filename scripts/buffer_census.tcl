@@ -60,7 +60,19 @@ while {[llength $nets]} {
     }
 }
 
+# the cells on the wide macros' wd_in pins
+set merge_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match "wd_in*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL"} { dict set merge_cells [[$driver getInst] getName] 1 }
+    }
+}
+
 set counts [dict create]
+set delay_inputs 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -89,6 +101,9 @@ foreach inst [$block getInsts] {
         }
     } elseif {[string match input* $name] || [string match output* $name]} {
         set cause "port buffers"
+        if {[string match HB* $master]} { incr delay_inputs }
+    } elseif {[dict exists $merge_cells $name]} {
+        set cause "merge cells"
     } elseif {[regexp {^(rebuffer|split|wire|max_cap|max_length|load_slew|repeater|fanout)} $name]} {
         set cause "repeaters and repair"
     } elseif {[string match ANTENNA* $master]} {
@@ -104,3 +119,4 @@ dict for {cause count} $counts {
     incr total $count
 }
 puts [format "census %-22s %6d" total $total]
+puts [format "census %-22s %6d (among the port buffers)" "receive delay cells" $delay_inputs]

@@ -5,8 +5,10 @@ if {[file extension $layout] eq ".def"} {
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    read_lef $platform/lef/fakeram_256x128.lef
-    read_lef $platform/lef/fakeram7_256x32.lef
+    set sram_macros [expr {[info exists ::env(SRAM_MACROS)] ? $::env(SRAM_MACROS) : "fakeram_256x128 fakeram7_256x32"}]
+    foreach macro $sram_macros {
+        read_lef $platform/lef/$macro.lef
+    }
     read_def $layout
 } else {
     read_db $layout

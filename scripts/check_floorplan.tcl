@@ -4,8 +4,10 @@ if {[info exists ::env(DESIGN_DEF)]} {
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    read_lef $platform/lef/fakeram_256x128.lef
-    read_lef $platform/lef/fakeram7_256x32.lef
+    set sram_macros [expr {[info exists ::env(SRAM_MACROS)] ? $::env(SRAM_MACROS) : "fakeram_256x128 fakeram7_256x32"}]
+    foreach macro $sram_macros {
+        read_lef $platform/lef/$macro.lef
+    }
     read_def $::env(DESIGN_DEF)
 } else {
     read_db $::env(DESIGN_DB)
@@ -31,13 +33,15 @@ proc result {name ok detail} {
 
 # flow settings
 set settings [dict create]
-set config [open $::env(FLOW_CONFIG)]
-while {[gets $config line] >= 0} {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
-        dict set settings $key $value
+foreach file $::env(FLOW_CONFIG) {
+    set config [open $file]
+    while {[gets $config line] >= 0} {
+        if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+            dict set settings $key $value
+        }
     }
+    close $config
 }
-close $config
 
 # utilization
 set outline [dict create]
@@ -61,22 +65,30 @@ result placed_utilization [expr {$placed <= 65.0}] [format "%.2f%% with taps and
 
 # macros by master and bank
 set banks [dict create]
+set wide [dict create]
 set small [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "fakeram_256x128" && [regexp {g_bank\\?\[([0-7])\\?\]} [$inst getName] -> bank]} {
         dict set banks $bank $inst
+    } elseif {$master eq "fakeram7_256x256" && [regexp {g_macro\\?\[([0-3])\\?\]} [$inst getName] -> index]} {
+        dict set wide $index $inst
     } elseif {$master eq "fakeram7_256x32"} {
         dict set small [expr {[string match u_sched* [$inst getName]] ? "program" : "log"}] $inst
     }
 }
-result macros_found [expr {[dict size $banks] == 8 && [dict size $small] == 2}] "[dict size $banks] banks, [dict size $small] small SRAMs"
+if {[dict size $wide]} {
+    result macros_found [expr {[dict size $banks] == 0 && [dict size $wide] == 4 && [dict size $small] == 2}] \
+        "[dict size $wide] wide macros, [dict size $banks] banks, [dict size $small] small SRAMs"
+} else {
+    result macros_found [expr {[dict size $banks] == 8 && [dict size $small] == 2}] "[dict size $banks] banks, [dict size $small] small SRAMs"
+}
 
 # keep-outs
 lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
 set halo_misses 0
 set intruders 0
-foreach inst [concat [dict values $banks] [dict values $small]] {
+foreach inst [concat [dict values $banks] [dict values $wide] [dict values $small]] {
     set halo [$inst getHalo]
     if {$halo eq "NULL" || [um [$halo xMin]] < $halo_x - 0.001 || [um [$halo yMin]] < $halo_y - 0.001 \
             || [um [$halo xMax]] < $halo_x - 0.001 || [um [$halo yMax]] < $halo_y - 0.001} {
@@ -269,6 +281,118 @@ if {[dict size $banks] == 8} {
     result centre_gap [expr {$blocked == 0}] "$blocked macros within 10 um of the vertical centre line"
 }
 
+# wide macros under the north edge, each with its channel on its pin side
+if {[dict size $wide] == 4} {
+    set channel [dict get $settings BANK_CHANNEL]
+    set objects [concat [dict values $wide] [dict values $small]]
+    for {set index 0} {$index < 4} {incr index} {
+        set inst [dict get $wide $index]
+        set box [$inst getBBox]
+        set below [expr {[$core yMax] - [$box yMax]}]
+        set flush [expr {$below >= 0 && $below <= 48}]
+        set west_side [expr {[$inst getOrient] eq "R0"}]
+        set neighbour [expr {$west_side ? [$core xMin] : [$core xMax]}]
+        foreach other $objects {
+            if {$other eq $inst} continue
+            set other_box [$other getBBox]
+            if {[$other_box yMax] <= [$box yMin]} continue
+            if {$west_side && [$other_box xMax] <= [$box xMin]} {
+                set neighbour [expr {max($neighbour, [$other_box xMax] + round($halo_x * $dbu))}]
+            } elseif {!$west_side && [$other_box xMin] >= [$box xMax]} {
+                set neighbour [expr {min($neighbour, [$other_box xMin] - round($halo_x * $dbu))}]
+            }
+        }
+        set free [um [expr {$west_side ? [$box xMin] - $neighbour : $neighbour - [$box xMax]}]]
+        set centre [expr {$west_side ? ([$box xMin] - $channel * $dbu + [$box xMax]) / 2.0 : ([$box xMin] + [$box xMax] + $channel * $dbu) / 2.0}]
+        set offset [expr {abs($centre - [lane_centre $block $index]) / $dbu}]
+        set ok [expr {[$inst getOrient] in {R0 MY} && $free >= $channel - 0.3 && $flush && $offset <= 15.0}]
+        result macro_$index $ok [format "%s, pins %s, %.2f um free on the pin side for a channel of %s um, slot %.2f um from lanes %d to %d, %s" \
+            [$inst getOrient] [expr {$west_side ? "west" : "east"}] $free $channel $offset [expr {4 * $index}] [expr {4 * $index + 3}] \
+            [expr {$flush ? "flush with the north edge" : "not flush with the north edge"}]]
+    }
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    set program [[dict get $small program] getBBox]
+    set log [[dict get $small log] getBBox]
+    set ok [expr {[$program xMin] >= [[[dict get $wide 0] getBBox] xMax] && [$program xMax] <= [[[dict get $wide 1] getBBox] xMin] \
+        && [$log xMin] >= [[[dict get $wide 2] getBBox] xMax] && [$log xMax] <= [[[dict get $wide 3] getBBox] xMin]}]
+    result small_srams $ok "program SRAM between macros 0 and 1, log SRAM between macros 2 and 3"
+    set blocked 0
+    foreach inst $objects {
+        set box [$inst getBBox]
+        if {[$box xMin] <= $middle + 10 * $dbu && [$box xMax] >= $middle - 10 * $dbu} { incr blocked }
+    }
+    result centre_gap [expr {$blocked == 0}] "$blocked macros within 10 um of the vertical centre line"
+
+    # the cell on each wd_in pin, in its macro's row between the pin bands
+    set drivers [dict create]
+    set outside 0
+    for {set index 0} {$index < 4} {incr index} {
+        set inst [dict get $wide $index]
+        set region [$block findRegion "merge_row_$index"]
+        set area [expr {$region eq "NULL" ? "" : [lindex [$region getBoundaries] 0]}]
+        foreach iterm [$inst getITerms] {
+            if {![string match "wd_in*" [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            set source [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$source eq "NULL"} { incr outside; continue }
+            set cell [$source getInst]
+            dict set drivers [$cell getName] 1
+            lassign [$cell getLocation] x y
+            if {$area eq "" || $x < [$area xMin] || $x > [$area xMax] || $y < [$area yMin] || $y > [$area yMax]} { incr outside }
+        }
+    }
+    result merge_rows [expr {[dict size $drivers] == 1024 && $outside == 0}] \
+        "[dict size $drivers] cells drive the 1,024 wd_in pins, $outside outside their macro's merge row"
+}
+
+# vertical strap pairs of M5 and M7 outside the macros and their halos, by gcell column of the global
+# router, whose gcells are 0.57 um square on this kit. a VDD and a VSS strap of one layer side by side
+# (centres within 1 um) make a pair; a single strap, such as those over the port rows, is counted apart
+set gcell [expr {round(0.57 * $dbu)}]
+set reach [expr {round($halo_x * $dbu)}]
+set straps {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni {M5 M7} || [$box dy] < [$box dx]} continue
+            set over 0
+            foreach inst [concat [dict values $banks] [dict values $wide] [dict values $small]] {
+                set macro [$inst getBBox]
+                if {[$box xMin] >= [$macro xMin] - $reach && [$box xMax] <= [$macro xMax] + $reach \
+                        && [$box yMin] >= [$macro yMin] - $reach && [$box yMax] <= [$macro yMax] + $reach} { set over 1 }
+            }
+            if {!$over} { lappend straps [list $layer $net [$box xMin] [$box xMax] [$box yMin] [$box yMax]] }
+        }
+    }
+}
+set columns [dict create]
+set singles 0
+foreach strap $straps {
+    lassign $strap layer net left right low high
+    set paired 0
+    foreach other $straps {
+        lassign $other other_layer other_net other_left other_right other_low other_high
+        if {$other_layer eq $layer && $other_net ne $net && abs(($left + $right) - ($other_left + $other_right)) <= 2 * $dbu \
+                && $other_low < $high && $low < $other_high} { set paired 1; break }
+    }
+    if {!$paired} { incr singles; continue }
+    for {set column [expr {$left / $gcell}]} {$column <= ($right - 1) / $gcell} {incr column} {
+        dict set columns $column $layer 1
+    }
+}
+set shared {}
+dict for {column layers} $columns {
+    if {[dict size $layers] > 1} { lappend shared [format "%.2f" [expr {double($column * $gcell) / $dbu}]] }
+}
+set detail "[llength $shared] gcell columns hold an M5 pair and an M7 pair outside the macros[expr {[llength $shared] ? ", at x [join [lrange $shared 0 5] {, }] um" : ""}]; $singles single straps apart"
+if {[dict exists $settings PDN_M7_OFFSET]} {
+    result strap_columns [expr {[llength $shared] == 0}] $detail
+} else {
+    puts "floorplan strap_columns: $detail"
+}
+
 # scan chains
 proc driver {net} {
     foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return $bterm } }
@@ -367,7 +491,10 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     if {$broken eq "" && [llength $members]} {
         set last [lindex $members end]
         set sampled [source_register [[$last findITerm D] getNet]]
-        if {$sampled ne "" && [clock_root [[$sampled findITerm CLK] getNet]] ne [lindex $clocks 0]} {
+        # an SRAM's clock pin is named clk
+        set sampled_clock [expr {$sampled eq "" ? "NULL" : [$sampled findITerm CLK]}]
+        if {$sampled ne "" && $sampled_clock eq "NULL"} { set sampled_clock [$sampled findITerm clk] }
+        if {$sampled ne "" && [clock_root [$sampled_clock getNet]] ne [lindex $clocks 0]} {
             set broken "it ends on a synchronizer's first stage, [$last getName]"
         }
     }

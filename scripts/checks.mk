@@ -14,7 +14,7 @@ LOG_STOP_FLOP ?=
 CHECK_LAYOUT ?= $(BUILD_DIR)/final.def
 CHECK_OUTLINE ?= $(BUILD_DIR)/outline.txt
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-MACRO_MODELS = sim/fakeram_256x128.sv sim/fakeram7_256x32.sv
+MACRO_MODELS ?= sim/fakeram_256x128.sv sim/fakeram7_256x32.sv
 
 # targets of the specification
 SKEW_LIMIT_PS = 80
@@ -117,4 +117,25 @@ check-views:
 	VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_LIMIT_PS=$(VIEW_LIMIT_PS) \
 		tclsh scripts/compare_port_slack.tcl $(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/views/flat_$(corner).log $(CHECK_DIR)/views/liberty_$(corner).log) \
 		|| status=1; \
+	exit $$status
+
+# the wide-bank derivative's mask store alone, in the four-state simulator: its read-modify-write, merge, reset
+# and BIST cases, then each of its assertions, which a planted violation must make fail
+MASK_STORE_SOURCES = sim/fakeram7_256x256.sv rtl_wide/einj_sram_256x256.sv rtl_wide/einj_mask_store.sv tests/wide_mask_store_tb.sv
+MASK_STORE_VIOLATIONS = read_in_read bist_in_read read_in_write bist_in_write access_in_write data_in_write
+
+.PHONY: mask-store-unit
+mask-store-unit:
+	@mkdir -p $(CHECK_DIR)/mask_store
+	@status=0; \
+	$(SIMULATE_RTL) wide_mask_store_tb $(MASK_STORE_SOURCES) > $(CHECK_DIR)/mask_store/cases.log 2>&1 \
+		&& echo "mask store: cases pass" || { echo "mask store: cases FAIL"; tail -5 $(CHECK_DIR)/mask_store/cases.log; status=1; }; \
+	for bad in $(MASK_STORE_VIOLATIONS); do \
+		if $(SIMULATE_RTL) wide_mask_store_tb $(MASK_STORE_SOURCES) +bad=$$bad > $(CHECK_DIR)/mask_store/$$bad.log 2>&1 \
+				|| ! grep -q 'mask store: .* cycle of macro' $(CHECK_DIR)/mask_store/$$bad.log; then \
+			echo "mask store: $$bad went unseen by the assertions, FAIL"; status=1; \
+		else \
+			echo "mask store: $$bad caught by an assertion"; \
+		fi; \
+	done; \
 	exit $$status

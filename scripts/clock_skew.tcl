@@ -10,8 +10,10 @@ foreach flavour {LVT RVT SLVT} {
         read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib*]] 0]
     }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+set sram_macros [expr {[info exists ::env(SRAM_MACROS)] ? $::env(SRAM_MACROS) : "fakeram_256x128 fakeram7_256x32"}]
+foreach macro $sram_macros {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
 
 # layout
 set layout $::env(LAYOUT)
@@ -20,8 +22,9 @@ if {[file extension $layout] eq ".def"} {
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    read_lef $platform/lef/fakeram_256x128.lef
-    read_lef $platform/lef/fakeram7_256x32.lef
+    foreach macro $sram_macros {
+        read_lef $platform/lef/$macro.lef
+    }
     read_def $layout
 } else {
     read_db $layout

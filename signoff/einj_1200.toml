@@ -61,3 +61,8 @@ built = "build/einj_1200/views/einj_insertion_fast.csv"
 [power]
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# the mask store's eight banks
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]

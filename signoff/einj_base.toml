@@ -25,3 +25,8 @@ output_ns = [0.0, 0.2667]
 # the 1.125 GHz grade's constraints
 [vars]
 sdc_dir = "constraints"
+
+# the mask store's eight banks
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]

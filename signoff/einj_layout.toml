@@ -1,10 +1,6 @@
 patience = 3
 
 [[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
-
-[[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
