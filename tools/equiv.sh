@@ -19,7 +19,7 @@ for flavour in LVT RVT SLVT; do
         lib_list+=("'$file'")
     done
 done
-for macro in fakeram_256x128 fakeram7_256x32; do
+for macro in ${SRAM_MACROS:-fakeram_256x128 fakeram7_256x32}; do
     lib_args+=(--lib "$libs/$macro.lib")
     lib_list+=("'$libs/$macro.lib'")
 done

@@ -8,15 +8,18 @@ foreach flavour {LVT RVT SLVT} {
         read_liberty [glob $libs/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
     }
 }
-read_liberty $libs/fakeram_256x128.lib
-read_liberty $libs/fakeram7_256x32.lib
+set sram_macros [expr {[info exists ::env(SRAM_MACROS)] ? $::env(SRAM_MACROS) : "fakeram_256x128 fakeram7_256x32"}]
+foreach macro $sram_macros {
+    read_liberty $libs/$macro.lib
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram7_256x32.lef
+foreach macro $sram_macros {
+    read_lef $platform/lef/$macro.lef
+}
 
 # cells kept out
 # DFFHQx4 has no scan twin, and the scan flops and clock gates come from the scan swap and the RTL
