@@ -80,8 +80,13 @@ dict for {name sink} $sinks {
     lappend arrivals [list $arrival $name]
     dict lappend kinds $kind $arrival
 }
-if {[llength [dict get $kinds sram]] != 10} {
-    puts "skew $corner: FAIL, [llength [dict get $kinds sram]] SRAM clock pins on $clock, not 10"
+# every SRAM of the layout must be reached
+set macro_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $sram_macros} { incr macro_count }
+}
+if {[llength [dict get $kinds sram]] != $macro_count || $macro_count == 0} {
+    puts "skew $corner: FAIL, [llength [dict get $kinds sram]] SRAM clock pins on $clock, not $macro_count"
     exit 1
 }
 set arrivals [lsort -real -index 0 $arrivals]
