@@ -389,3 +389,51 @@ The state column says whether the covering test or run has passed, on the releas
      - The check keeps 47 to 49%; a smaller start would be listed as a miss, never padded.
      - The floorplan check in CI on the grade's placed layout and make grade-checks on g16: a start of 47.65%.
      - closed (record Release 1.6 runs)
+   * - W1
+     - The read-modify-write's merge cells and wires were missing from the channel's budget: 1,024 merge cells outside the 55,000, 256 loop nets of about 40 um a macro, staged bits that reach two pins 18.4 um apart, and a select resting on the read would toggle 512 wd_in pins every cycle of the virus.
+     - serious
+     - The merge cells are a class of their own above the 55,000, guided into a row across each channel between the pin bands; the channel's width comes from its nets before the grid was fixed; the select rests on the staged bits outside the write cycle and BIST.
+     - scripts/channel_budget.py: the channel's nets take 44% of its 909 vertical tracks below the merge row. make census on layout w5: 1,024 merge cells, 55,550 placed cells. Sign-off power by class: the merge cells 0.003 mW, so the wd_in pins stay still. SRAM read class at SS by the sign-off: +75.3 ps, the worst setup path. Global route when detailed routing starts: 6 tracks over, one of them at macro 1's pin edge and none in a merge row (listed miss).
+     - closed, with the overflow listed (record Release 1.7 runs)
+   * - W2
+     - The hold-cell target had no defined class: 1,047 fits only if the receive pins' delay cells leave the hold class.
+     - serious
+     - Hold cells are counted as release 1.6's census counts them, with the receive data pins' delay-cell input buffers among the port buffers and reported beside them.
+     - make census on layout w5: 710 hold cells (396 on the receive pins), and 764 receive delay cells among 1,903 port buffers.
+     - closed (record Release 1.7 runs)
+   * - W3
+     - The byte-for-byte claim had no file split behind it, and the 1.2 GHz grade's layout was not compared.
+     - serious
+     - The derivative has its own file list (design_wide.json, rtl_wide/), constraints (constraints/einj_wide), flow settings (flow/einj_wide.mk), macro placement (flow/macros_wide.tcl) and grid settings; every shared script changes only through a setting whose default is the released value; make signoff compares the five released layouts' sha256 (views/released_layouts.sha256).
+     - make signoff from a clean clone: make released-layouts, and the sign-off of both grades and the derivative from the same commit (record Release 1.7).
+     - closed (record Release 1.7)
+   * - W4
+     - The read-modify-write's safety rested on register spacing alone.
+     - lesser
+     - It owns both cycles against datapath reads, BIST and register accesses, asserts that in both, and completes its write cycle under a core reset.
+     - The assertions run in every bench run (the locked bench passes on the derivative). make mask-store-unit: each of six planted violations fires an assertion, and a core reset in the write cycle still writes. Planted faults: the dropped write cycle is caught by the locked bench; the write cycle cleared by a core reset survives the locked bench, which puts no core reset against a mask write, and is caught by the unit testbench.
+     - closed, with the survivor listed (record Release 1.7 runs)
+   * - W5
+     - The macro wrapper could not keep the old module's ports, and "half" meant both the flit half and the column within a word.
+     - lesser
+     - The wrapper is named for its macro (einj_sram_256x256), and the columns of a word are the lower and upper column.
+     - Reading of the specification, section Wide-bank derivative.
+     - closed
+   * - W6
+     - Macro facts: footprints of 11,172 against 11,236 um2, data pins 0.144 um apart, a macro and its channel filling a pair's 53.44 um, M4 blocked over the whole macro, and the sign-off's power adding each macro's Liberty energy, so that power must be compared by class.
+     - lesser
+     - The floorplan and the power comparison use these facts.
+     - Floorplan and power grid, section Wide-bank derivative; scripts/power_classes.py against the 1.125 GHz grade's release 1.4 layout: the standard cells 55.18 mW against 54.61 mW (+1.05%, listed miss), the macros 26.57 mW of Liberty energy against 37.46 mW.
+     - closed, with the power miss listed (record Release 1.7 runs)
+   * - R1
+     - No mode of the sign-off timed a change of scan_en, since every mode file held it constant.
+     - serious
+     - The shift mode times scan_en from its pin with the scan ports' budget against core_clk at the shift clock, and bounds its paths into the reg_clk registers by the shift period, in every configuration.
+     - crossings, slack, constrained, exceptions and sdc of the sign-off on the release 1.4 layout and the 1.2 GHz grade's g16, then the whole sign-off of every configuration in the clean rebuild (record Release 1.7).
+     - closed (record Release 1.7 runs)
+   * - R2
+     - runs/runs.csv was said to hold the rows grade-g16, release-1.6 and earlier-1.6 twice.
+     - lesser
+     - Each row is kept once.
+     - runs/runs.csv at commit d3d82d8, and at 4661540 and 9f03be4, read by a CSV parser: every row name occurs once and every row has 11 fields, so no row was removed.
+     - closed

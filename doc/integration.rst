@@ -533,3 +533,70 @@ Known limits
 * The latency is 9 cycles, equal to the limit, with no spare.
 * Link widths are x16 and x8, normal and reversed. x4 is not supported.
 * The log holds 256 entries. With LOG_STOP at 0, later injections are counted but not logged, and with LOG_STOP at 1 injection stops until the log restarts or LOG_STOP is cleared.
+
+Release 1.7: the wide-bank derivative
+=====================================
+
+The wide-bank derivative, einj_wide, holds the mask store in four fakeram7_256x256 macros in place of the eight fakeram_256x128 banks, with the function, register map, latency, throughput, core clock (1.125 GHz), program and log SRAMs, outline, pin table (views/einj_pins.csv) and abstract (views/einj.lef) of the 1.125 GHz grade, so a chip takes it in the same place with the same software.
+Its layout is its own, so its netlist, parasitics, Liberty views (views/einj_wide), insertion delays, scan chain table (views/einj_wide/einj_scan_chains.txt) and IR maps are its own.
+Unless a row names another run, the figures come from the whole sign-off of signoff/einj_wide.toml with ``--record`` and the project's own checks on its layout w5 (record Release 1.7 runs); the 1.125 GHz grade's are those of its release 1.4 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - For the chip
+     - 1.125 GHz grade
+     - Wide-bank derivative
+   * - macros
+     - 8 fakeram_256x128 (16.72 x 84 um), 2 fakeram7_256x32
+     - 4 fakeram7_256x256 (33.25 x 84 um), 2 fakeram7_256x32
+   * - macro power estimates of the specification
+     - 2.5 mW a bank, 0.8 mW a small SRAM
+     - 5.0 mW a macro, 0.8 mW a small SRAM
+   * - BIST_RESULT bits 0 to 7
+     - bank k
+     - column k mod 2 (lower, upper) of macro k/2
+   * - core_clk insertion at the reference register, SS (early, late)
+     - 347.4 and 408.4 ps
+     - 384.4 and 448.4 ps
+   * - core_clk insertion at the reference register, TT (early, late)
+     - 243.9 and 284.6 ps
+     - 268.1 and 312.9 ps
+   * - core_clk insertion at the reference register, FF (early, late)
+     - 185.1 and 216.2 ps
+     - 203.5 and 235.9 ps
+   * - port registers from the mean arrival, at SS
+     - 33.5 ps, against 44.4 ps
+     - 28.7 ps, against 44.4 ps
+   * - receive ports by the Liberty view, setup at SS and hold at FF
+     - +95.4 and +4.1 ps
+     - +96.7 and +7.7 ps
+   * - transmit ports by the Liberty view, setup at SS and hold at FF
+     - +27.8 and +25.7 ps
+     - +35.0 and +15.7 ps
+   * - hold at FF, flat
+     - +4.3 ps
+     - +3.1 ps (+0.016 ps at SS)
+   * - power of the virus at SS
+     - 113.67 mW
+     - 103.35 mW
+   * - static drop at virus power (sign-off)
+     - 8.72 mV on VDD, 9.78 mV on VSS
+     - 8.73 mV on VDD, 8.70 mV on VSS
+   * - static drop at 1.25 times, workload case
+     - 10.97 mV on VDD, 13.04 mV on VSS
+     - 11.30 mV on VDD, 11.70 mV on VSS
+   * - static drop at 1.25 times, regional case
+     - 13.52 mV on VDD, 13.24 mV on VSS
+     - 12.51 mV on VDD, 11.48 mV on VSS
+   * - scan chains
+     - 16, views/einj_scan_chains.txt
+     - 16, views/einj_wide/einj_scan_chains.txt (760 or 761 registers on chains 0 to 14, 89 on chain 15)
+
+The insertion delay is about 37 ps longer at SS than the 1.125 GHz grade's, so a chip top balanced to that grade must balance again to the derivative's insertion tables.
+Power is 10.3 mW lower, because four macros replace eight: the sign-off counts each macro's Liberty energy (26.6 mW against 37.5 mW) beside the same 20 mW of estimates for the mask store. The standard cells draw 55.18 mW against 54.61 mW.
+The workload's hot spots stay in the lane band along the south edge on both rails, under clock and repair buffers of the port stages (three worst of each rail in record Release 1.7 runs); none lies under a macro.
+The block uses at most 12.51 mV of the 18.9 mV budget, so at least 6.4 mV of its share is unused.
+Register writes to the mask window take one more core_clk edge inside the block (a read-modify-write), which no access at the register port can see.
+Scan patterns and BIST diagnosis of the 1.125 GHz grade do not apply: the chains hold other registers in another order, and a failing BIST_RESULT bit names a column of a wide macro.

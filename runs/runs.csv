@@ -51,3 +51,11 @@ grade-g15,g14 with a setup margin of 25 ps,GDS; sign-off slack,+66.2,0,+5.0 (FF)
 grade-g16,4661540 (layout g16: g15 with M2 at 0.20 and every net routed again),whole sign-off of signoff/einj_1200.toml (all but record; then --record); own checks (pass),+63.0,0,+5.0 (FF; +13.9 SS),5 (7 when detailed routing started),0,54082,8783,release-1.6-runs.rst
 release-1.6,4661540,clean rebuild of both grades: GDS and views; whole sign-off of einj.toml and einj_1200.toml (PASS both); own checks (pass); release run of einj_1200 (PASS),+63.0,0,+5.0 (FF),5 (global route; 7 when detailed routing started),0,54082,8783,release-1.6.rst
 earlier-1.6,4661540 (clean rebuild of the base and the release 1.2 and 1.3 layouts),whole sign-off of einj_base.toml einj_log_stop.toml and einj_scan.toml (PASS each),+48.6,0,+1.1 (base SS) +3.3 and +4.3 (FF),,0,54130,8726,release-1.6.rst
+wide-w1,trial settings of release 1.7 (layout w1: every channel at its slot's west end),GDS; flow timing,+57.7 (flow),0,+4.2 (FF; flow),4 (11 when detailed routing started),0,55784,,release-1.7-runs.rst
+wide-w2,trial settings of release 1.7 (layout w2: macro 1 mirrored; pin edges in their gcells),GDS; flow timing,+45.5 (flow),0,+6.2 (FF; flow),12 (9),0,56227,,release-1.7-runs.rst
+wide-w3,trial settings of release 1.7 (layout w3: w2 with scan_en to the mode files; receive figure; S8 early),GDS; flow timing,+50.8 (flow),0,+5.8 (FF; flow),20 (34),0,55404,,release-1.7-runs.rst
+wide-w4,trial settings of release 1.7 (layout w4: w3 with every channel at its slot's west end),GDS; flow timing,+36.6 (flow),0,+2.6 (FF; flow),7 (15),0,55526,,release-1.7-runs.rst
+wide-w5,6639d63 (layout w5: w4 without the whole route after the repairs),whole sign-off of signoff/einj_wide.toml with --record (PASS); own checks (pass),+75.3,0,+3.1 (FF; +0.016 SS),7 (6 when detailed routing started),0,55550,8874,release-1.7-runs.rst
+wide-w6,trial settings of release 1.7 (layout w6: w3 without the whole route),GDS; flow timing,+54.4 (flow),0,+6.1 (FF; flow),20 (74),0,55394,,release-1.7-runs.rst
+wide-w7,trial settings of release 1.7 (layout w7: w5 with no setup margin),GDS; flow timing,+7.6 (flow),0,,,0,54959,,release-1.7-runs.rst
+wide-w8,trial settings of release 1.7 (layout w8: w5 with a setup margin of 15 ps),GDS; sign-off slack,,0,-0.26 (SS),,0,55332,,release-1.7-runs.rst
