@@ -24,16 +24,16 @@ einj_1200,bench_virus_start_ns,4210.9
 einj_1200,cell_area_um2,8783.33
 einj_1200,core_area_um2,39731.3
 einj_1200,die_area_um2,41629
-einj_1200,excepted_endpoints,1092
+einj_1200,excepted_endpoints,1359
 einj_1200,exceptions,15
 einj_1200,hold_slack_ns,0.004967
-einj_1200,max_delays_ns,0.833333
+einj_1200,max_delays_ns,10.8333
 einj_1200,period_ns,0.833333
 einj_1200,power_mw,121.463
 einj_1200,setup_slack_ns,0.063034
 einj_1200,synth_cells,43466
 einj_1200,throughput_gbyte_per_s,153.6
-einj_1200,timed_endpoints,76112
+einj_1200,timed_endpoints,87730
 einj_1200,wire_length_um,815282
 einj_base,bench_egress_bytes_per_cycle,128
 einj_base,bench_latency_cycles,9
@@ -42,16 +42,16 @@ einj_base,bench_virus_start_ns,4299.7
 einj_base,cell_area_um2,8726.04
 einj_base,core_area_um2,39731.3
 einj_base,die_area_um2,41629
-einj_base,excepted_endpoints,1096
+einj_base,excepted_endpoints,1363
 einj_base,exceptions,15
 einj_base,hold_slack_ns,0.001085
-einj_base,max_delays_ns,0.888889
+einj_base,max_delays_ns,10.8889
 einj_base,period_ns,0.888889
 einj_base,power_mw,73.1101
 einj_base,setup_slack_ns,0.04858
 einj_base,synth_cells,42907
 einj_base,throughput_gbyte_per_s,144
-einj_base,timed_endpoints,76001
+einj_base,timed_endpoints,87580
 einj_base,wire_length_um,814613
 einj_log_stop,bench_egress_bytes_per_cycle,128
 einj_log_stop,bench_latency_cycles,9
