@@ -129,6 +129,18 @@ Layouts
      - 
      - 
      - stopped when the disk filled
+   * - w10
+     - w8 with the scan inputs repaired against the receive figure of 5 ps
+     - 55,002
+     - +36.4 ps
+     - 3, 47, 47
+     - standard cells +0.74% of the 1.125 GHz grade's; sign-off slack passed; overflow far over w5's
+   * - w11
+     - w10 without the clock gate split (gates only moved among their registers)
+     - not read
+     - -16.0 ps
+     - not read
+     - setup missed after the ECO stage
 
 On w5 the six tracks over capacity when detailed routing starts lie on six gcell edges: two in the port rows at x 200.6 um, three in the lane band beside the M5 strap columns at x 130.5 and 141.4 um, whose via stacks to the rails take horizontal tracks, and one at macro 1's pin edge (x 100.3 um, y 68.4 um). Detailed routing ends with no violation. The congestion picture of each channel when detailed routing starts (``make wide-route-overflow``, ``make wide-channel-pictures``; channels 0 to 3 from the west, each with the west edge of its macro):
 
@@ -248,7 +260,7 @@ Power by class
      - 55.183 mW
      - +1.05%
 
-The standard cells miss the 1% by 0.05 points. The clock class carries 75 clock gate clones of the split and 314 more tree buffers, and the repair class 949 more repeaters from the setup margin of 25 ps; without the margin (w7) setup fell to +7.6 ps, and with 15 ps (w8) hold at SS missed. The merge cells draw almost nothing, so the wd_in pins stay still during the virus.
+The standard cells miss the 1% by 0.05 points. The clock class carries 75 clock gate clones of the split and 314 more tree buffers, and the repair class 949 more repeaters from the setup margin of 25 ps; without the margin (w7) setup fell to +7.6 ps, and with 15 ps (w8) hold at SS missed. Layout w10, with 15 ps and the scan inputs repaired against the receive figure, drew 55.01 mW in its standard cells (+0.74%; clock +5.5%, repair +1.1%, port buffers +2.4%) and passed the sign-off's slack, but its global route started detailed routing with 47 tracks over capacity against w5's 6, so w5 stays the release layout and both targets stay open. Without the clock gate split (w11) setup missed by 16 ps. The merge cells draw almost nothing, so the wd_in pins stay still during the virus.
 
 IR drop
 -------

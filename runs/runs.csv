@@ -59,3 +59,4 @@ wide-w5,6639d63 (layout w5: w4 without the whole route after the repairs),whole 
 wide-w6,trial settings of release 1.7 (layout w6: w3 without the whole route),GDS; flow timing,+54.4 (flow),0,+6.1 (FF; flow),20 (74),0,55394,,release-1.7-runs.rst
 wide-w7,trial settings of release 1.7 (layout w7: w5 with no setup margin),GDS; flow timing,+7.6 (flow),0,,,0,54959,,release-1.7-runs.rst
 wide-w8,trial settings of release 1.7 (layout w8: w5 with a setup margin of 15 ps),GDS; sign-off slack,,0,-0.26 (SS),,0,55332,,release-1.7-runs.rst
+wide-w10,trial settings of release 1.7 (layout w10: w8 with the scan inputs repaired against the receive figure),GDS; sign-off slack and power,+36.4 (flow),0,,3 (47),0,55002,,release-1.7-runs.rst

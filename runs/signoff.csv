@@ -60,16 +60,16 @@ einj_log_stop,bench_virus_start_ns,4299.7
 einj_log_stop,cell_area_um2,8726.04
 einj_log_stop,core_area_um2,39731.3
 einj_log_stop,die_area_um2,41629
-einj_log_stop,excepted_endpoints,1098
+einj_log_stop,excepted_endpoints,1365
 einj_log_stop,exceptions,15
 einj_log_stop,hold_slack_ns,0.003305
-einj_log_stop,max_delays_ns,0.888889
+einj_log_stop,max_delays_ns,10.8889
 einj_log_stop,period_ns,0.888889
 einj_log_stop,power_mw,73.1123
 einj_log_stop,setup_slack_ns,0.04858
 einj_log_stop,synth_cells,42857
 einj_log_stop,throughput_gbyte_per_s,144
-einj_log_stop,timed_endpoints,76004
+einj_log_stop,timed_endpoints,87583
 einj_log_stop,wire_length_um,814785
 einj_scan,bench_egress_bytes_per_cycle,128
 einj_scan,bench_latency_cycles,9
@@ -78,16 +78,16 @@ einj_scan,bench_virus_start_ns,4171.8
 einj_scan,cell_area_um2,8726.04
 einj_scan,core_area_um2,39731.3
 einj_scan,die_area_um2,41629
-einj_scan,excepted_endpoints,1098
+einj_scan,excepted_endpoints,1365
 einj_scan,exceptions,15
 einj_scan,hold_slack_ns,0.004332
-einj_scan,max_delays_ns,0.888889
+einj_scan,max_delays_ns,10.8889
 einj_scan,period_ns,0.888889
 einj_scan,power_mw,73.4669
 einj_scan,setup_slack_ns,0.04858
 einj_scan,synth_cells,42857
 einj_scan,throughput_gbyte_per_s,144
-einj_scan,timed_endpoints,76005
+einj_scan,timed_endpoints,87583
 einj_scan,wire_length_um,814782
 einj_wide,bench_egress_bytes_per_cycle,128
 einj_wide,bench_latency_cycles,9
