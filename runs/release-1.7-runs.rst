@@ -296,4 +296,5 @@ runs/runs.csv holds each of grade-g16, release-1.6 and earlier-1.6 once at commi
 Not checked
 -----------
 
-The bist-columns run on the final netlist, the seed regression of the derivative at 16 seeds and the whole sign-offs of the other configurations with the new shift mode are in the record Release 1.7.
+BIST with a stuck cell in each column on the final netlist, the seed regression of the derivative at 16 seeds in both simulators, and the whole sign-off of every configuration with the new shift mode ran in the clean rebuild and after it (record Release 1.7).
+The power of w10 was read from the sign-off's instance table with ``--only slack,power,clocks``; its other checks did not run.
