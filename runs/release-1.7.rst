@@ -53,6 +53,30 @@ The derivative's final DEF came out with the sha256 of layout w5 and its record 
 It ran for 114 minutes, the last 23 of them beside the CI run below. The record rows of all three configurations, renewed in the working checkout for the shift mode's timing (einj, einj_1200) and by the derivative's record run, passed within 2%.
 signoff/pending held the project's own rows ``flow_1200:route_overflow``, ``flow_wide:route_overflow`` and ``flow_wide:standard_cell_power``, and the sign-off took no check of any configuration as open.
 
+Release run
+-----------
+
+``signoff run signoff/einj_wide.toml --release`` in the same clone, on its rebuilt layout, in 21 minutes::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 9 s
+   PASS  faults       6 of 6 items passed, 195 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=103.35 period_ns=0.88889 setup_slack_ns=0.075343 hold_slack_ns=1.6e-05 ... throughput_gbyte_per_s=144
+   SIGNOFF PASS einj_wide: 31 passed; not applicable: frozen, antenna, levels
+
+signoff/pending held only the project's own rows, which name no check of the sign-off.
+
+Earlier configurations
+----------------------
+
+The clone was then brought to commit 1c8d3da, whose changes after eaf0b5a are documents and run records (the record rows of einj_log_stop and einj_scan with the shift mode's timing), and ``make signoff-earlier`` signed off the rebuilt base, release 1.2 and release 1.3 layouts, each with its own release's RTL and testbench and the new shift mode, in one whole run each, in 56 minutes::
+
+   SIGNOFF PASS einj_base: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS einj_log_stop: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS einj_scan: 32 passed; not applicable: antenna, levels
+   exit 0
+
 Seed regression
 ---------------
 

@@ -61,3 +61,4 @@ wide-w7,trial settings of release 1.7 (layout w7: w5 with no setup margin),GDS; 
 wide-w8,trial settings of release 1.7 (layout w8: w5 with a setup margin of 15 ps),GDS; sign-off slack,,0,-0.26 (SS),,0,55332,,release-1.7-runs.rst
 wide-w10,trial settings of release 1.7 (layout w10: w8 with the scan inputs repaired against the receive figure),GDS; sign-off slack and power,+36.4 (flow),0,,3 (47),0,55002,,release-1.7-runs.rst
 release-1.7,eaf0b5a,clean rebuild of both grades and the derivative: GDS and views; whole sign-off of einj.toml einj_1200.toml and einj_wide.toml (PASS each); own checks (pass); five released layouts by sha256 (OK),+75.3 (wide),0,+3.1 (FF; wide),7 (6 when detailed routing started; wide),0,55550,8874,release-1.7.rst
+earlier-1.7,1c8d3da (clean rebuild of eaf0b5a brought to 1c8d3da),whole sign-off of einj_base.toml einj_log_stop.toml and einj_scan.toml with the new shift mode (PASS each),+48.6,0,+1.1 (base SS) +3.3 and +4.3 (FF),,0,54130,8726,release-1.7.rst
