@@ -85,7 +85,7 @@ Seed regression
 Continuous integration
 ----------------------
 
-``.ci/run`` in a fresh clone of commit b324b34 with an empty HOME and ``CI_THREADS=4`` passed in 22.9 minutes, beside the clean rebuild above, so over the aim of 20 minutes on a loaded machine. It ran the test command, the seed regression (192 of 192 each), the flow through placement with the floorplan check and the equivalence proof (equivalent for each), and the early sign-off, for both grades and the derivative::
+``.ci/run`` in a fresh clone of commit b324b34 with an empty HOME and ``CI_THREADS=4`` passed in 22.9 minutes, beside the clean rebuild above, so over the aim of 20 minutes on a loaded machine. Again in a fresh clone of commit e0f7abb with an empty HOME and its default of 8 threads, on an otherwise idle machine, it passed in 19.2 minutes. It ran the test command, the seed regression (192 of 192 each), the flow through placement with the floorplan check and the equivalence proof (equivalent for each), and the early sign-off, for both grades and the derivative::
 
    seeds: 192 passed, 0 open, 0 failed
    floorplan check: all passed
