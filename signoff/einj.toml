@@ -1,4 +1,4 @@
-include = ["signoff/einj.limits.toml", "signoff/einj_layout.toml"]
+include = ["signoff/einj.limits.toml", "signoff/einj_layout.toml", "signoff/einj_bumps.toml"]
 design = "design.json"
 
 # release 1.4: the counters cleared at the write's action, in metal on the layout of release 1.3 (signoff/einj_scan.toml)

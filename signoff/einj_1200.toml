@@ -1,4 +1,4 @@
-include = ["signoff/einj_1200.limits.toml", "signoff/einj_layout.toml"]
+include = ["signoff/einj_1200.limits.toml", "signoff/einj_layout.toml", "signoff/einj_bumps.toml"]
 design = "design_1200.json"
 
 # the 1.2 GHz grade: a layout of its own, built from rtl/ at the grade's period, with the outline and pins of the

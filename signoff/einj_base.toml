@@ -1,4 +1,4 @@
-include = ["signoff/einj.limits.toml", "signoff/einj_layout.toml"]
+include = ["signoff/einj.limits.toml", "signoff/einj_layout.toml", "signoff/einj_bumps.toml"]
 design = "eco/base_design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/einj.limits.toml", "signoff/einj_layout.toml"]
+include = ["signoff/einj.limits.toml", "signoff/einj_layout.toml", "signoff/einj_bumps.toml"]
 design = "eco/release12_design.json"
 
 # release 1.2: the LOG_STOP register in metal on the signed-off base of signoff/einj_base.toml, with its rtl and

@@ -1,4 +1,4 @@
-include = ["signoff/einj.limits.toml", "signoff/einj_layout.toml"]
+include = ["signoff/einj.limits.toml", "signoff/einj_layout.toml", "signoff/einj_bumps.toml"]
 design = "eco/release13_design.json"
 
 # release 1.3: the LOG_STOP register on a scan chain, in metal on the layout of release 1.2 (signoff/einj_log_stop.toml),

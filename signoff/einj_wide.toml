@@ -1,4 +1,4 @@
-include = ["signoff/einj_wide.limits.toml", "signoff/einj_layout.toml"]
+include = ["signoff/einj_wide.limits.toml", "signoff/einj_layout.toml", "signoff/einj_bumps.toml"]
 design = "design_wide.json"
 
 # the wide-bank derivative: a layout of its own, built from its own file list at the 1.125 GHz grade's period,
