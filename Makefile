@@ -20,7 +20,7 @@ HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/c
 HOLD_CELLS := $(shell sed -n 's/^export HOLD_CELLS *= *//p' flow/config.mk $(GRADE_FLOW_CONFIG) | tail -1)
 SYNTH_GOAL := $(shell sed -n 's/^export SYNTH_GOAL *= *//p' flow/config.mk $(GRADE_FLOW_CONFIG) | tail -1)
 SDC_FILES = $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc))
-FLOORPLAN_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/macros_wide.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_edges.tcl
+FLOORPLAN_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/macros_wide.tcl flow/macros_west.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_edges.tcl
 PLACE_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) flow/scan_stitch.tcl flow/spares.tcl flow/export.tcl flow/port_buffers.tcl
 CTS_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) tools/tools.mk flow/cts_before.tcl flow/cts_after.tcl flow/scan_order.tcl flow/gate_split.tcl flow/port_stages.tcl
 ROUTE_SCRIPTS = flow/config.mk $(GRADE_FLOW_CONFIG) tools/tools.mk flow/fastroute.tcl flow/grt_before.tcl flow/grt_after.tcl
@@ -118,11 +118,20 @@ ci-flow: place check-floorplan equiv
 # global route of the placed design, without timing, for the congestion map
 congestion: place
 	mkdir -p $(BUILD_DIR)/congestion
+	PIN_EDGES="$$(sed -n 's/^export PIN_EDGES *= *//p' flow/config.mk $(GRADE_FLOW_CONFIG) | tail -1)" \
 	DESIGN_DB=$(BUILD_DIR)/place.odb REPORT_DIR=$(BUILD_DIR)/congestion \
 		$(LAYOUT_SCRIPT) flow/congestion.tcl > $(BUILD_DIR)/congestion.log 2>&1 || { tail -20 $(BUILD_DIR)/congestion.log; exit 1; }
 	sed -n '/GRT-0096/,/^Total/p' $(BUILD_DIR)/congestion.log
 	grep -E '^(congestion|crossing)|GRT-9011' $(BUILD_DIR)/congestion.log
 	$(MAKE) --no-print-directory pictures
+
+# nets across the centre line by layer, region and kind, and on M6 over each row's west bank, from the guides
+# of make congestion (the west-edge derivative's rows of banks)
+.PHONY: crossing-count
+crossing-count:
+	DESIGN_DB=$(BUILD_DIR)/place.odb GUIDES=$(BUILD_DIR)/congestion/route.guide REPORT_DIR=$(BUILD_DIR)/congestion \
+		$(LAYOUT_SCRIPT) scripts/centre_crossing.tcl > $(BUILD_DIR)/congestion/crossing.log 2>&1 || { tail -20 $(BUILD_DIR)/congestion/crossing.log; exit 1; }
+	grep '^crossing' $(BUILD_DIR)/congestion/crossing.log
 
 # placement and overflow pictures, drawn by the open tools
 pictures:
@@ -223,8 +232,9 @@ views-layout: final
 views-only:
 	$(call stage,views,$(BUILD_DIR)/final.stamp $(VIEW_SCRIPTS) $(SDC_FILES),\
 		mkdir -p $(BUILD_DIR)/views && \
+		sha=$$(sha256sum $(BUILD_DIR)/final.def | cut -c1-64) && \
 		for corner in slow typical fast; do \
-			CORNER=$$corner DESIGN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final_$$(if [ $$corner = typical ]; then echo slow; else echo $$corner; fi).spef VIEW_DIR=$(BUILD_DIR)/views \
+			FINAL_DEF_SHA256=$$sha CORNER=$$corner DESIGN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final_$$(if [ $$corner = typical ]; then echo slow; else echo $$corner; fi).spef VIEW_DIR=$(BUILD_DIR)/views \
 				$(LAYOUT_SCRIPT) flow/views.tcl > $(BUILD_DIR)/views_$$corner.log 2>&1 || exit 1; \
 		done && \
 		cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/einj.v && \
@@ -269,18 +279,19 @@ include scripts/ir.mk
 include scripts/bist_columns.mk
 include eco/eco.mk
 
-# the final DEFs of the five released layouts, which every rebuild must give byte for byte
+# the final DEFs of the six released layouts, which every rebuild must give byte for byte
 .PHONY: released-layouts
 released-layouts:
 	@sha256sum --strict -c views/released_layouts.sha256
 
-# everything from a clean checkout, for both grades and the wide-bank derivative. the 1.125 GHz grade: the base layout to GDS and views, the
-# metal-only changes of releases 1.2, 1.3 and 1.4 on it with their views, the floorplan check, the sign-off command
-# on the layout of release 1.4, the IR maps from its power table and the own checks. the 1.2 GHz grade: its layout
-# to GDS and views with its scan chain table, then the same checks on it. the five released layouts against their
-# sha256. the wide-bank derivative: its layout and views with its scan chain table, the same checks, its mask store
-# alone, and BIST with a stuck cell in each bank column on its final netlist. every step runs, and the target fails
-# if any of them failed.
+# everything from a clean checkout, for both grades and the two derivatives. the 1.125 GHz grade: the base layout to
+# GDS and views, the metal-only changes of releases 1.2, 1.3 and 1.4 on it with their views, the floorplan check, the
+# sign-off command on the layout of release 1.4, the IR maps from its power table and the own checks. the 1.2 GHz
+# grade: its layout to GDS and views with its scan chain table, then the same checks on it. the wide-bank
+# derivative: its layout and views with its scan chain table, the same checks, its mask store alone, and BIST with
+# a stuck cell in each bank column on its final netlist. the six released layouts against their sha256. the
+# west-edge derivative: its layout and views with its scan chain table, then the same checks. every step runs, and
+# the target fails if any of them failed.
 .PHONY: signoff signoff-base signoff-earlier
 signoff:
 	@status=0; \
@@ -298,7 +309,6 @@ signoff:
 	signoff run signoff/einj_1200.toml || status=1; \
 	$(MAKE) --no-print-directory grade-ir-views || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
-	$(MAKE) --no-print-directory released-layouts || status=1; \
 	$(MAKE) --no-print-directory wide-views-layout || status=1; \
 	$(MAKE) --no-print-directory wide-scan-table || status=1; \
 	$(MAKE) --no-print-directory wide-check-floorplan || status=1; \
@@ -307,6 +317,13 @@ signoff:
 	$(MAKE) --no-print-directory wide-checks || status=1; \
 	$(MAKE) --no-print-directory wide-mask-store-unit || status=1; \
 	$(MAKE) --no-print-directory wide-bist-columns BIST_COLUMNS_NETLIST=$(WIDE_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory released-layouts || status=1; \
+	$(MAKE) --no-print-directory west-views-layout || status=1; \
+	$(MAKE) --no-print-directory west-scan-table || status=1; \
+	$(MAKE) --no-print-directory west-check-floorplan || status=1; \
+	signoff run signoff/einj_west.toml || status=1; \
+	$(MAKE) --no-print-directory west-ir-views || status=1; \
+	$(MAKE) --no-print-directory west-checks || status=1; \
 	exit $$status
 
 # the sign-off configurations of the earlier layouts, each on this checkout's rebuild of its layout, after make signoff
@@ -350,6 +367,16 @@ WIDE = BUILD_DIR=$(WIDE_DIR) SDC_DIR=constraints/einj_wide BASE_DESIGN=design_wi
 	SEED_DESIGN=design_wide.json SCAN_TABLE=views/einj_wide/einj_scan_chains.txt LOG_STOP_NET= LOG_STOP_FLOP=u_csr.log_stop_q
 wide-%:
 	$(MAKE) --no-print-directory $* $(WIDE)
+
+# the west-edge derivative: the 1.125 GHz grade's rtl and clock on the die turned a quarter clockwise, with the PHY
+# pins on the west edge, a layout of its own in a build folder of its own (make west-final, west-views, west-checks)
+WEST_DIR = build/einj_west
+WEST = BUILD_DIR=$(WEST_DIR) SDC_DIR=constraints/einj_west BASE_DESIGN=design.json BASE_SOURCES= \
+	GRADE_FLOW_CONFIG=flow/einj_west.mk \
+	IR_LIMITS=signoff/einj_west.limits.toml IR_LOGIC_MW=80.0 IR_POWER=build/signoff/einj_west/power/instances.tsv \
+	SEED_DESIGN=design.json SCAN_TABLE=views/einj_west/einj_scan_chains.txt LOG_STOP_NET= LOG_STOP_FLOP=u_csr.log_stop_q
+west-%:
+	$(MAKE) --no-print-directory $* $(WEST)
 
 # the release 1.4 layout timed at the grade's period, with the sign-off's parasitics of that layout:
 # the worst path of each class and the port register arrivals against the mean

@@ -13,6 +13,12 @@ global_route -critical_nets_percentage 0 -allow_congestion -verbose \
     -congestion_report_file $reports/congestion.rpt
 write_guides $reports/route.guide
 
+# the band below assumes the south-edge pins and bank rows, so a die with its PHY pins on the west edge stops
+# here and has its crossing counted by scripts/centre_crossing.tcl
+if {[info exists ::env(PIN_EDGES)] && $::env(PIN_EDGES) eq "west east"} {
+    exit
+}
+
 # the centre crossing: the lane band between the two middle bank pairs, below the banks
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -21,9 +21,19 @@ set core_area [expr {($logic_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_area * $aspect)}]
 set core_height [expr {$core_width / $aspect}]
 
-# the south edge holds 2052 pins on every third M5 track
+# the south edge holds 2052 pins on every third M5 track (the west edge, of a derivative turned a quarter,
+# on every third M4 track, at the same pitch)
 set pin_row [expr {2052 * 3 * 0.048}]
-if {$core_width < $pin_row} {
+set turned [expr {[info exists ::env(PIN_EDGES)] && $::env(PIN_EDGES) eq "west east"}]
+if {$turned} {
+    set core_height [expr {sqrt($core_area * $aspect)}]
+    set core_width [expr {$core_height / $aspect}]
+    if {$core_height < $pin_row} {
+        puts [format "outline: the west pins need %.1f um, taller than the %.1f um that the area gives" $pin_row $core_height]
+        set core_height $pin_row
+        set core_width [expr {$core_height / $aspect}]
+    }
+} elseif {$core_width < $pin_row} {
     puts [format "outline: the south pins need %.1f um, wider than the %.1f um that the area gives" $pin_row $core_width]
     set core_width $pin_row
     set core_height [expr {$core_width / $aspect}]
@@ -47,11 +57,13 @@ if {[info exists ::env(FROZEN_CORE_WIDTH)]} {
 set south $::env(CORE_MARGIN_SOUTH)
 set north $::env(CORE_MARGIN_NORTH)
 set side $::env(CORE_MARGIN_SIDE)
-set die_width [expr {$core_width + 2 * $side}]
+set west [expr {[info exists ::env(CORE_MARGIN_WEST)] ? $::env(CORE_MARGIN_WEST) : $side}]
+set east [expr {[info exists ::env(CORE_MARGIN_EAST)] ? $::env(CORE_MARGIN_EAST) : $side}]
+set die_width [expr {$core_width + $west + $east}]
 set die_height [expr {$core_height + $south + $north}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $side $south [expr {$side + $core_width}] [expr {$south + $core_height}]]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $west $south [expr {$west + $core_width}] [expr {$south + $core_height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
 # the areas behind the outline, for the floorplan check

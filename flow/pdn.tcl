@@ -7,7 +7,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# a derivative with its PHY pins on the west edge keeps the first pair out of the port strip (PDN_M5_OFFSET)
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+    -offset [expr {[info exists ::env(PDN_M5_OFFSET)] ? $::env(PDN_M5_OFFSET) : 0.3}]
 # the offset puts a strap pair in the top rows, which the grid above the banks does not reach
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.857
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 \

@@ -13,10 +13,17 @@ foreach clock [all_clocks] {
 }
 
 # pin order along each edge
+proc pin_edge {pin core} {
+    if {[$pin yMax] <= [$core yMin]} { return south }
+    if {[$pin xMax] <= [$core xMin]} { return west }
+    if {[$pin xMin] >= [$core xMax]} { return east }
+    return north
+}
 set order [dict create]
 foreach bterm [$block getBTerms] {
     set pin [[lindex [$bterm getBPins] 0] getBBox]
-    dict lappend order [expr {[$pin yMax] <= [$core yMin] ? "south" : "north"}] [list [$pin xMin] [$bterm getName]]
+    set edge [pin_edge $pin $core]
+    dict lappend order $edge [list [expr {$edge in {south north} ? [$pin xMin] : [$pin yMin]}] [$bterm getName]]
 }
 set index [dict create]
 dict for {edge pins} $order {
@@ -32,6 +39,7 @@ dict for {edge pins} $order {
 # the repair buffers on their nets drew about seven times the power of the rows above.
 set port_rows 8
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set moved 0
 set delayed 0
 foreach bterm [$block getBTerms] {
@@ -53,13 +61,27 @@ foreach bterm [$block getBTerms] {
     }
 
     set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
-    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
-    set offset [expr {([dict get $index [$bterm getName]] % $port_rows) * $row_height}]
-    if {[$pin yMax] <= [$core yMin]} {
-        set y [expr {[$core yMin] + $offset}]
+    set edge [pin_edge $pin $core]
+    if {$edge in {south north}} {
+        set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+        set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+        set offset [expr {([dict get $index [$bterm getName]] % $port_rows) * $row_height}]
+        if {$edge eq "south"} {
+            set y [expr {[$core yMin] + $offset}]
+        } else {
+            set y [expr {[$core yMax] - [$master getHeight] - $offset}]
+        }
     } else {
-        set y [expr {[$core yMax] - [$master getHeight] - $offset}]
+        # on the west and east edges a row holds about two pins, so neighbouring pins take their buffers in
+        # successive columns, four deep, beside the pin's own row
+        set y [expr {([$pin yMin] + [$pin yMax] - $row_height) / 2}]
+        set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+        set offset [expr {([dict get $index [$bterm getName]] % 4) * 9 * $site_width}]
+        if {$edge eq "west"} {
+            set x [expr {[$core xMin] + $offset}]
+        } else {
+            set x [expr {[$core xMax] - [$master getWidth] - $offset}]
+        }
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED

@@ -8,8 +8,15 @@
 set block [ord::get_db_block]
 set arrival_band 12.0
 
+# strips run north to south, or west to east where the scan pins stand on the east edge (a derivative turned a
+# quarter), and a band snakes along its strip
+set scan_pin [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+set ::strips_along_x [expr {[$scan_pin xMin] >= [[$block getCoreArea] xMax]}]
 proc centre_y {inst} {
     set box [$inst getBBox]
+    if {$::strips_along_x} {
+        return [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
     return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 

@@ -74,12 +74,20 @@ foreach inst [$block getInsts] {
     dict set domains [$inst getName] $root
 }
 
-# strips across the die, each walked down its west half and up its east half
+# strips across the die, each walked down its west half and up its east half, from the scan pins on the north
+# edge; with the scan pins on the east edge (a derivative turned a quarter), strips along the die, each walked
+# west along its south half and back east along its north half
 proc order_chains {block names count} {
     set placed {}
+    set scan_pin [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+    set turned [expr {[$scan_pin xMin] >= [[$block getCoreArea] xMax]}]
     foreach name $names {
         lassign [centre [$block findInst $name]] x y
-        lappend placed [list $name $x $y]
+        if {$turned} {
+            lappend placed [list $name $y $x]
+        } else {
+            lappend placed [list $name $x $y]
+        }
     }
     set placed [lsort -integer -index 1 $placed]
     set chains {}
@@ -168,7 +176,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$buffer findITerm Y] connect $port_net
     $output connect $port_net
     set pin [[lindex [$output getBPins] 0] getBBox]
-    $buffer setLocation [$pin xMin] [expr {[[$block getCoreArea] yMax] - [$port_buffer getHeight]}]
+    set core [$block getCoreArea]
+    if {[$pin xMin] >= [$core xMax]} {
+        # a pin on the east edge, of a derivative turned a quarter
+        $buffer setLocation [expr {[$core xMax] - [$port_buffer getWidth]}] [$pin yMin]
+    } else {
+        $buffer setLocation [$pin xMin] [expr {[$core yMax] - [$port_buffer getHeight]}]
+    }
     $buffer setPlacementStatus PLACED
 
     puts $record "chain $chain $domain [llength $names]"

@@ -43,6 +43,20 @@ foreach file $::env(FLOW_CONFIG) {
     close $config
 }
 
+proc setting {name} {
+    return [expr {[dict exists $::settings $name] ? [dict get $::settings $name] : ""}]
+}
+
+# pin edges: the released rows on the south and north edges, or the columns of the die turned a quarter
+set pin_edges [expr {[dict exists $settings PIN_EDGES] ? [dict get $settings PIN_EDGES] : "south north"}]
+if {$pin_edges ni {{south north} {west east}}} {
+    result pin_edges 0 "PIN_EDGES '$pin_edges' is neither 'south north' nor 'west east'"
+    puts "floorplan check: $failures failed"
+    exit 1
+}
+lassign $pin_edges phy_edge register_edge
+set turned [expr {$pin_edges eq "west east"}]
+
 # utilization
 set outline [dict create]
 set record [open $::env(OUTLINE)]
@@ -73,8 +87,10 @@ foreach inst [$block getInsts] {
         dict set banks $bank $inst
     } elseif {$master eq "fakeram7_256x256" && [regexp {g_macro\\?\[([0-3])\\?\]} [$inst getName] -> index]} {
         dict set wide $index $inst
-    } elseif {$master eq "fakeram7_256x32"} {
-        dict set small [expr {[string match u_sched* [$inst getName]] ? "program" : "log"}] $inst
+    } elseif {$master eq "fakeram7_256x32" && [string match u_sched* [$inst getName]]} {
+        dict set small program $inst
+    } elseif {$master eq "fakeram7_256x32" && [string match u_event_log* [$inst getName]]} {
+        dict set small log $inst
     }
 }
 if {[dict size $wide]} {
@@ -109,19 +125,58 @@ foreach inst [concat [dict values $banks] [dict values $wide] [dict values $smal
 result halos [expr {$halo_misses == 0}] "$halo_misses macros without a halo of $halo_x x $halo_y um"
 result keep_outs [expr {$intruders == 0}] "$intruders row pieces inside a macro or its halo"
 
+# macro rows of the turned die, each as its slots from west to east: {slot content instances}
+set macro_rows [dict create]
+set rows_problem ""
+if {$turned} {
+    set planned {}
+    foreach row {north middle south} {
+        set slots [setting MACRO_ROW_[string toupper $row]]
+        if {[llength $slots] != 3} {
+            set rows_problem "MACRO_ROW_[string toupper $row] '$slots' does not name three slots"
+            break
+        }
+        set contents {}
+        foreach slot {west middle east} content $slots {
+            if {$content eq "srams"} {
+                set instances [list [expr {[dict exists $small program] ? [dict get $small program] : ""}] \
+                    [expr {[dict exists $small log] ? [dict get $small log] : ""}]]
+            } elseif {[dict exists $banks $content]} {
+                set instances [list [dict get $banks $content]]
+            } else {
+                set instances {}
+            }
+            if {"" in $instances || ![llength $instances]} {
+                set rows_problem "the $row row's $slot slot holds '$content', which is not a placed bank or the SRAM stack"
+            }
+            lappend contents [list $slot $content $instances]
+            lappend planned $content
+        }
+        dict set macro_rows $row $contents
+    }
+    if {$rows_problem eq "" && [lsort $planned] ne {0 1 2 3 4 5 6 7 srams}} {
+        set rows_problem "the rows hold [lsort $planned], not banks 0 to 7 and the SRAM stack once each"
+    }
+}
+proc row_instances {row} {
+    set found {}
+    foreach entry [dict get $::macro_rows $row] { lappend found {*}[lindex $entry 2] }
+    return $found
+}
+
 # pins
 proc bits {name low high} {
     set names {}
     for {set bit $low} {$bit <= $high} {incr bit} { lappend names "$name\[$bit\]" }
     return $names
 }
-set south {}
+set phy {}
 for {set lane 0} {$lane < 16} {incr lane} {
     set low [expr {64 * $lane}]
-    lappend south {*}[bits rx_data $low [expr {$low + 63}]] {*}[bits tx_data $low [expr {$low + 63}]]
-    if {$lane == 7} { lappend south rx_valid rx_flit_start tx_valid tx_flit_start }
+    lappend phy {*}[bits rx_data $low [expr {$low + 63}]] {*}[bits tx_data $low [expr {$low + 63}]]
+    if {$lane == 7} { lappend phy rx_valid rx_flit_start tx_valid tx_flit_start }
 }
-set north [concat [bits scan_in 0 15] scan_en test_mode [bits csr_addr 0 15] csr_req csr_we [bits csr_wdata 0 31] \
+set register [concat [bits scan_in 0 15] scan_en test_mode [bits csr_addr 0 15] csr_req csr_we [bits csr_wdata 0 31] \
     core_rst_n core_clk reg_clk reg_rst_n [bits csr_rdata 0 31] csr_ack [bits scan_out 0 15]]
 
 proc pin_box {block name} {
@@ -133,8 +188,21 @@ proc pin_box {block name} {
     return [list [[[lindex $boxes 0] getTechLayer] getName] [lindex $boxes 0]]
 }
 
-# one row of pins: edge, layer, order and every third M5 track
+proc on_edge {box die edge} {
+    switch $edge {
+        south { return [expr {[$box yMin] == [$die yMin]}] }
+        north { return [expr {[$box yMax] == [$die yMax]}] }
+        west { return [expr {[$box xMin] == [$die xMin]}] }
+        east { return [expr {[$box xMax] == [$die xMax]}] }
+    }
+}
+
+# one row of pins: edge, layer, order and every third track, of M5 from the west end on the south and north
+# edges, of M4 from the north end on the west and east edges
 proc check_row {block names edge die} {
+    set vertical [expr {$edge in {west east}}]
+    set layer_planned [expr {$vertical ? "M4" : "M5"}]
+    set step [expr {$vertical ? -144 : 144}]
     set problems 0
     set previous ""
     set first ""
@@ -143,45 +211,90 @@ proc check_row {block names edge die} {
         set found [pin_box $block $name]
         if {$found eq ""} { incr problems; continue }
         lassign $found layer box
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set on_edge [expr {$edge eq "south" ? [$box yMin] == [$die yMin] : [$box yMax] == [$die yMax]}]
-        if {$layer ne "M5" || !$on_edge || ($x - 12) % 48 != 0} { incr problems }
-        if {$previous ne "" && $x - $previous != 144} { incr problems }
-        if {$first eq ""} { set first $x }
-        set last $x
-        set previous $x
+        set along [expr {$vertical ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+        if {$layer ne $layer_planned || ![on_edge $box $die $edge] || ($along - 12) % 48 != 0} { incr problems }
+        if {$previous ne "" && $along - $previous != $step} { incr problems }
+        if {$first eq ""} { set first $along }
+        set last $along
+        set previous $along
     }
     return [list $problems $first $last]
 }
-lassign [check_row $block $south south $die] problems first last
-result south_pins [expr {$problems == 0}] "[llength $south] pins lane-major from the west end on every third M5 track, $problems out of place"
-lassign [check_row $block $north north $die] problems first last
-set off_centre [expr {abs(($first + $last) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0) / $dbu}]
-result north_pins [expr {$problems == 0 && $off_centre <= 0.15}] [format "%d pins, %d out of place, centre %.3f um from the die's" [llength $north] $problems $off_centre]
-set signal_ports 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_ports }
-}
-set placed_pins [expr {[llength $south] + [llength $north]}]
-result pin_count [expr {$signal_ports == $placed_pins}] "$signal_ports signal ports, $placed_pins on the north and south edges"
 
-# lane-major rule, from the pins as placed
+# the pins as placed, by the edge that they touch, with their place along it
 set edges [dict create]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    if {[$box yMin] == [$die yMin]} {
-        set edge south
-    } elseif {[$box yMax] == [$die yMax]} {
-        set edge north
-    } else {
-        set edge other
+    set edge other
+    foreach side [concat $pin_edges {south north west east}] {
+        if {[on_edge $box $die $side]} {
+            set edge $side
+            break
+        }
     }
-    dict lappend edges $edge [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set along [expr {$edge in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+    dict lappend edges $edge [list [$bterm getName] $along]
 }
+foreach edge $pin_edges {
+    if {![dict exists $edges $edge]} { dict set edges $edge {} }
+}
+
+if {!$turned} {
+    lassign [check_row $block $phy south $die] problems first last
+    result south_pins [expr {$problems == 0}] "[llength $phy] pins lane-major from the west end on every third M5 track, $problems out of place"
+    lassign [check_row $block $register north $die] problems first last
+    set off_centre [expr {abs(($first + $last) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0) / $dbu}]
+    result north_pins [expr {$problems == 0 && $off_centre <= 0.15}] [format "%d pins, %d out of place, centre %.3f um from the die's" [llength $register] $problems $off_centre]
+} else {
+    lassign [check_row $block $phy west $die] problems first last
+    set off_centre [expr {$first eq "" ? Inf : abs(($first + $last) / 2.0 - ([$die yMin] + [$die yMax]) / 2.0) / $dbu}]
+    result west_pins [expr {$problems == 0 && $off_centre <= 0.048}] [format "%d pins lane-major from the north end on every third M4 track, %d out of place, centre %.3f um from the die's" \
+        [llength $phy] $problems $off_centre]
+
+    # the east group beside the register block, in the free band between the north and middle rows' halos
+    lassign [check_row $block $register east $die] problems first last
+    set low Inf
+    set high -Inf
+    foreach name $register {
+        set found [pin_box $block $name]
+        if {$found eq ""} continue
+        set low [expr {min($low, [um [[lindex $found 1] yMin]])}]
+        set high [expr {max($high, [um [[lindex $found 1] yMax]])}]
+    }
+    set centre [expr {$first eq "" ? Inf : ($first + $last) / 2.0 / $dbu}]
+    set planned_centre [setting REGISTER_PIN_CENTRE]
+    set band_low -Inf
+    set band_high Inf
+    if {$rows_problem eq ""} {
+        foreach inst [row_instances middle] { set band_low [expr {max($band_low, [um [[$inst getBBox] yMax]] + $halo_y)}] }
+        foreach inst [row_instances north] { set band_high [expr {min($band_high, [um [[$inst getBBox] yMin]] - $halo_y)}] }
+    }
+    set ok [expr {$problems == 0 && [string is double -strict $planned_centre] && abs($centre - $planned_centre) <= 0.15 \
+        && $rows_problem eq "" && $low >= $band_low && $high <= $band_high}]
+    set detail [format "%d pins from north to south on every third M4 track, %d out of place, centre %.3f um for REGISTER_PIN_CENTRE %s, %.3f to %.3f um" \
+        [llength $register] $problems $centre [expr {$planned_centre eq "" ? "(none)" : $planned_centre}] $low $high]
+    if {$rows_problem eq ""} {
+        append detail [format " in the free band of %.3f to %.3f um between the middle and north rows' halos" $band_low $band_high]
+    } else {
+        append detail ", free band unknown: $rows_problem"
+    }
+    result east_pins $ok $detail
+}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_ports }
+}
+set placed_pins 0
+foreach edge $pin_edges { incr placed_pins [llength [dict get $edges $edge]] }
+set planned_pins [expr {[llength $phy] + [llength $register]}]
+result pin_count [expr {$signal_ports == $placed_pins && $placed_pins == $planned_pins}] "$signal_ports signal ports, $placed_pins on the $register_edge and $phy_edge edges"
+
+# lane-major rule, from the pins as placed
+set lane_end [expr {$turned ? "north" : "west"}]
 set runs {}
 set previous ""
-foreach pin [lsort -integer -index 1 [dict get $edges south]] {
+foreach pin [lsort -integer [expr {$turned ? "-decreasing" : "-increasing"}] -index 1 [dict get $edges $phy_edge]] {
     set name [lindex $pin 0]
     if {[regexp {^(rx|tx)_data\[(\d+)\]$} $name -> kind bit]} {
         set key "lane [expr {$bit / 64}] $kind"
@@ -204,25 +317,31 @@ for {set lane 0} {$lane < 16} {incr lane} {
 set first_miss ""
 for {set i 0} {$i < max([llength $runs], [llength $expected])} {incr i} {
     if {[lindex $runs $i] ne [lindex $expected $i]} {
-        set first_miss "run $i from the west is [lindex $runs $i 1] pins of [lindex $runs $i 0] where [lindex $expected $i 1] of [lindex $expected $i 0] are planned"
+        set first_miss "run $i from the $lane_end is [lindex $runs $i 1] pins of [lindex $runs $i 0] where [lindex $expected $i 1] of [lindex $expected $i 0] are planned"
         break
     }
 }
 result lane_order [expr {$first_miss eq ""}] [expr {$first_miss eq "" ? \
-    "16 lanes west to east from lane 0, each 64 rx_data bits then its 64 tx_data bits, control pins between lanes 7 and 8" : $first_miss}]
+    "16 lanes [expr {$turned ? "north to south" : "west to east"}] from lane 0, each 64 rx_data bits then its 64 tx_data bits, control pins between lanes 7 and 8" : $first_miss}]
 set wrong_side 0
-foreach {edge pattern} {south {^(rx|tx)_} north {^(csr_|scan_|test_mode|core_|reg_)}} {
-    foreach pin [dict get $edges $edge] {
+dict for {edge pins} $edges {
+    if {$edge eq $phy_edge} {
+        set pattern {^(rx|tx)_}
+    } elseif {$edge eq $register_edge} {
+        set pattern {^(csr_|scan_|test_mode|core_|reg_)}
+    } else {
+        set pattern {^$}
+    }
+    foreach pin $pins {
         if {![regexp $pattern [lindex $pin 0]]} { incr wrong_side }
     }
 }
-if {[dict exists $edges other]} { incr wrong_side [llength [dict get $edges other]] }
-result pin_sides [expr {$wrong_side == 0}] "$wrong_side pins off their side (PHY pins south, register port, clocks, resets and test pins north)"
+result pin_sides [expr {$wrong_side == 0}] "$wrong_side pins off their side (PHY pins $phy_edge, register port, clocks, resets and test pins $register_edge)"
 
 # pin table of the hand-off views against the layout
 if {[info exists ::env(PIN_TABLE)]} {
     set placed [dict create]
-    foreach edge {south north} {
+    foreach edge $pin_edges {
         set order 0
         foreach pin [lsort -integer -index 1 [dict get $edges $edge]] {
             dict set placed [lindex $pin 0] [list $edge $order]
@@ -249,7 +368,7 @@ proc lane_centre {block pair} {
     set east [lindex [pin_box $block "tx_data\[[expr {256 * $pair + 255}]\]"] 1]
     return [expr {([$west xMin] + [$east xMax]) / 2.0}]
 }
-if {[dict size $banks] == 8} {
+if {!$turned && [dict size $banks] == 8} {
     set channel [dict get $settings BANK_CHANNEL]
     for {set pair 0} {$pair < 4} {incr pair} {
         set west [dict get $banks [expr {2 * $pair}]]
@@ -282,7 +401,7 @@ if {[dict size $banks] == 8} {
 }
 
 # wide macros under the north edge, each with its channel on its pin side
-if {[dict size $wide] == 4} {
+if {!$turned && [dict size $wide] == 4} {
     set channel [dict get $settings BANK_CHANNEL]
     set objects [concat [dict values $wide] [dict values $small]]
     for {set index 0} {$index < 4} {incr index} {
@@ -343,6 +462,220 @@ if {[dict size $wide] == 4} {
     }
     result merge_rows [expr {[dict size $drivers] == 1024 && $outside == 0}] \
         "[dict size $drivers] cells drive the 1,024 wd_in pins, $outside outside their macro's merge row"
+}
+
+# macro rows of the turned die: the east slot flush with the core's east edge, the middle slot a channel west
+# of it with its pin edge facing east, the west slot back to back with the middle one with its pin edge facing
+# west, and each row against its edge
+if {$turned} {
+    set site [expr {round(0.054 * $dbu)}]
+    set bank_width [expr {[dict size $banks] ? [[[lindex [dict values $banks] 0] getMaster] getWidth] : 0}]
+    set channel_planned [setting BANK_CHANNEL]
+    set middle_top [setting MIDDLE_ROW_TOP]
+    foreach row {north middle south} {
+        if {$rows_problem ne ""} {
+            result macro_row_$row 0 "not checked: $rows_problem"
+            continue
+        }
+        set problems {}
+        set names {}
+        set slot_box [dict create]
+        foreach entry [dict get $macro_rows $row] {
+            lassign $entry slot content instances
+            if {$content eq "srams"} {
+                set orientations [lsort -unique [lmap inst $instances { $inst getOrient }]]
+                lappend names "SRAMs $orientations"
+                if {$slot ne "east"} { lappend problems "the SRAM stack is planned in the $slot slot, not the east one" }
+            } else {
+                set orientation [[lindex $instances 0] getOrient]
+                lappend names "bank $content $orientation"
+                set facing [expr {$slot eq "middle" ? {MY R180} : {R0 MX}}]
+                if {$orientation ni $facing} { lappend problems "bank $content is $orientation, not [join $facing { or }]" }
+            }
+            set left [tcl::mathfunc::min {*}[lmap inst $instances { [$inst getBBox] xMin }]]
+            set right [tcl::mathfunc::max {*}[lmap inst $instances { [$inst getBBox] xMax }]]
+            set bottom [tcl::mathfunc::min {*}[lmap inst $instances { [$inst getBBox] yMin }]]
+            set top [tcl::mathfunc::max {*}[lmap inst $instances { [$inst getBBox] yMax }]]
+            dict set slot_box $slot [list $left $right $bottom $top $content]
+        }
+
+        # slots across the row
+        lassign [dict get $slot_box east] east_left east_right
+        if {[lindex [dict get $slot_box east] 4] eq "srams"} {
+            if {$east_left < [$core xMax] - $bank_width} { lappend problems "the SRAM stack reaches west of the east slot" }
+            set east_left [expr {[$core xMax] - $bank_width}]
+        }
+        set east_gap [expr {[$core xMax] - $east_right}]
+        if {$east_gap < 0 || $east_gap > $site} { lappend problems [format "the east slot ends %.3f um from the core's east edge" [um $east_gap]] }
+        set channel [um [expr {$east_left - [lindex [dict get $slot_box middle] 1]}]]
+        if {![string is double -strict $channel_planned] || abs($channel - $channel_planned) > 2.0} {
+            lappend problems [format "a channel of %.2f um for BANK_CHANNEL %s" $channel $channel_planned]
+        }
+        set back [expr {[lindex [dict get $slot_box middle] 0] - [lindex [dict get $slot_box west] 1]}]
+        set halos [expr {round(2 * $halo_x * $dbu)}]
+        if {$back < $halos || $back > $halos + $site} { lappend problems [format "the west slot %.3f um from the middle one" [um $back]] }
+
+        # the row against its edge
+        set tops [lmap box [dict values $slot_box] { lindex $box 3 }]
+        set bottoms [lmap box [dict values $slot_box] { lindex $box 2 }]
+        if {$row eq "north"} {
+            set offsets [lmap top $tops { expr {[$core yMax] - $top} }]
+            set flush [expr {[tcl::mathfunc::min {*}$offsets] >= 0 && [tcl::mathfunc::max {*}$offsets] <= 48}]
+            set place [format "tops %.3f to %.3f um below the core's north edge" [um [tcl::mathfunc::min {*}$offsets]] [um [tcl::mathfunc::max {*}$offsets]]]
+        } elseif {$row eq "south"} {
+            set offsets [lmap bottom $bottoms { expr {$bottom - [$core yMin]} }]
+            set flush [expr {[tcl::mathfunc::min {*}$offsets] >= 0 && [tcl::mathfunc::max {*}$offsets] <= 48}]
+            set place [format "bottoms %.3f to %.3f um above the core's south edge" [um [tcl::mathfunc::min {*}$offsets]] [um [tcl::mathfunc::max {*}$offsets]]]
+        } else {
+            set depths [lmap top $tops { um [expr {[$die yMax] - $top}] }]
+            set flush [expr {[string is double -strict $middle_top] && [tcl::mathfunc::min {*}$depths] >= $middle_top - 0.05 \
+                && [tcl::mathfunc::max {*}$depths] <= $middle_top + 0.05}]
+            set place [format "tops %.3f to %.3f um below the die's north edge for MIDDLE_ROW_TOP %s" \
+                [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] [expr {$middle_top eq "" ? "(none)" : $middle_top}]]
+        }
+        if {!$flush} { lappend problems "not against its edge" }
+        set detail [format "%s from west to east, channel %.2f um, west slot %.3f um from the middle one, %s" \
+            [join $names ", "] $channel [um $back] $place]
+        if {[llength $problems]} { append detail " ([join $problems {, }])" }
+        result macro_row_$row [expr {[llength $problems] == 0}] $detail
+    }
+
+    # each bank's read band on the side of its row nearer its two lanes
+    for {set bank 0} {$bank < 8} {incr bank} {
+        set row ""
+        if {$rows_problem eq ""} {
+            dict for {name contents} $macro_rows {
+                foreach entry $contents {
+                    if {[lindex $entry 1] eq $bank} { set row $name }
+                }
+            }
+        }
+        if {$row eq ""} {
+            result read_band_$bank 0 "not checked: bank $bank is in no row[expr {$rows_problem eq "" ? "" : ", $rows_problem"}]"
+            continue
+        }
+        set inst [dict get $banks $bank]
+        set box [$inst getBBox]
+        set band_low Inf
+        set band_high -Inf
+        set outputs 0
+        foreach iterm [$inst getITerms] {
+            if {![string match rd_out* [[$iterm getMTerm] getName]]} continue
+            set pin [$iterm getBBox]
+            set band_low [expr {min($band_low, [um [$pin yMin]])}]
+            set band_high [expr {max($band_high, [um [$pin yMax]])}]
+            incr outputs
+        }
+        set lane_low Inf
+        set lane_high -Inf
+        set lane_pins 0
+        foreach kind {rx_data tx_data} {
+            foreach name [bits $kind [expr {128 * $bank}] [expr {128 * $bank + 127}]] {
+                set found [pin_box $block $name]
+                if {$found eq ""} continue
+                set lane_low [expr {min($lane_low, [um [[lindex $found 1] yMin]])}]
+                set lane_high [expr {max($lane_high, [um [[lindex $found 1] yMax]])}]
+                incr lane_pins
+            }
+        }
+        if {$outputs != 128 || $lane_pins != 256} {
+            result read_band_$bank 0 "$outputs rd_out pins of 128 on bank $bank, $lane_pins pins of 256 of lanes [expr {2 * $bank}] and [expr {2 * $bank + 1}]"
+            continue
+        }
+        set band_centre [expr {($band_low + $band_high) / 2}]
+        set lanes_centre [expr {($lane_low + $lane_high) / 2}]
+        set mirrored [expr {[um [$box yMin]] + [um [$box yMax]] - $band_centre}]
+        set half [expr {$band_centre > ([um [$box yMin]] + [um [$box yMax]]) / 2 ? "upper" : "lower"}]
+        set gap [expr {max(0.0, $band_low - $lane_high, $lane_low - $band_high)}]
+        result read_band_$bank [expr {abs($band_centre - $lanes_centre) <= abs($mirrored - $lanes_centre)}] \
+            [format "%s in the %s row, read band %.3f to %.3f um in its %s half, lanes %d and %d %.3f to %.3f um, centres %.2f um apart, spans %.2f um apart" \
+            [$inst getOrient] $row $band_low $band_high $half [expr {2 * $bank}] [expr {2 * $bank + 1}] $lane_low $lane_high \
+            [expr {abs($band_centre - $lanes_centre)}] $gap]
+    }
+
+    # program SRAM over the log SRAM in the east slot of their row
+    set row ""
+    if {$rows_problem eq ""} {
+        dict for {name contents} $macro_rows {
+            foreach entry $contents {
+                if {[lindex $entry 1] eq "srams"} { set row "$name row's [lindex $entry 0]" }
+            }
+        }
+    }
+    if {$row eq "" || ![dict exists $small program] || ![dict exists $small log]} {
+        result small_srams 0 "not checked: the program and log SRAMs are not both placed in a row"
+    } else {
+        set program [dict get $small program]
+        set log [dict get $small log]
+        set stack [expr {[[$program getBBox] yMin] - [[$log getBBox] yMax]}]
+        set ok [expr {[$program getOrient] eq "R0" && [$log getOrient] eq "R0" && $stack >= 0 && $stack <= 48 \
+            && [string match "* east" $row]}]
+        result small_srams $ok [format "program SRAM %s over the log SRAM %s, %.3f um apart, in the %s slot" \
+            [$program getOrient] [$log getOrient] [um $stack] $row]
+    }
+}
+
+# port strip along the west edge: no M5 strap and no via stack down to the rails, whose rails run east to the
+# first strap pair
+if {$turned} {
+    set strip [expr {[$core xMin] + 5 * $dbu}]
+    set strip_straps 0
+    set strip_stacks 0
+    set rails {}
+    set feeds [dict create]
+    set first_straps [dict create VDD {} VSS {}]
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    set bottom [[$via getBottomLayer] getRoutingLevel]
+                    if {$bottom < 2 || $bottom > 4} continue
+                    if {[$box xMin] < $strip} { incr strip_stacks }
+                    if {$bottom == 2} {
+                        set key [list $net [expr {([$box yMin] + [$box yMax]) / 2}]]
+                        if {![dict exists $feeds $key] || [$box xMin] < [dict get $feeds $key]} { dict set feeds $key [$box xMin] }
+                    }
+                    continue
+                }
+                set layer [[$box getTechLayer] getName]
+                if {$layer eq "M5"} {
+                    if {[$box xMin] < $strip} {
+                        incr strip_straps
+                    } elseif {[$box dy] > [$box dx]} {
+                        dict lappend first_straps $net [list [$box xMin] [$box xMax]]
+                    }
+                } elseif {$layer eq "M2" && [$box xMin] < $strip} {
+                    lappend rails [list $net [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMax]]
+                }
+            }
+        }
+    }
+
+    # the westmost VDD and VSS straps east of the strip, side by side
+    set pair ""
+    set vdd [lindex [lsort -integer -index 0 [dict get $first_straps VDD]] 0]
+    set vss [lindex [lsort -integer -index 0 [dict get $first_straps VSS]] 0]
+    if {$vdd ne "" && $vss ne "" && abs([lindex $vdd 0] + [lindex $vdd 1] - [lindex $vss 0] - [lindex $vss 1]) <= 2 * $dbu} {
+        set pair [list [expr {min([lindex $vdd 0], [lindex $vss 0])}] [expr {max([lindex $vdd 1], [lindex $vss 1])}]]
+    }
+
+    # every rail of the strip reaches a via stack east of it, at the first pair at the latest
+    set unfed 0
+    set farthest 0
+    foreach rail $rails {
+        lassign $rail net centre right
+        set key [list $net $centre]
+        if {$pair eq "" || ![dict exists $feeds $key] || [dict get $feeds $key] > $right || [dict get $feeds $key] > [lindex $pair 1]} {
+            incr unfed
+            continue
+        }
+        set farthest [expr {max($farthest, [dict get $feeds $key] - [$core xMin])}]
+    }
+    set ok [expr {$strip_straps == 0 && $strip_stacks == 0 && $pair ne "" && [lindex $pair 0] >= $strip && [llength $rails] > 0 && $unfed == 0}]
+    result port_strip $ok [format "%d M5 straps and %d via stacks to the rails within 5 um of the core's west edge, first M5 pair %s, %d of %d rails of the strip fed from the east by it, at most %.3f um from that edge" \
+        $strip_straps $strip_stacks [expr {$pair eq "" ? "not found" : [format "%.3f um from that edge" [um [expr {[lindex $pair 0] - [$core xMin]}]]]}] \
+        [expr {[llength $rails] - $unfed}] [llength $rails] [um $farthest]]
 }
 
 # vertical strap pairs of M5 and M7 outside the macros and their halos, by gcell column of the global

@@ -73,6 +73,7 @@ puts "bumps: [llength [dict get $bumps VDD]] VDD and [llength [dict get $bumps V
 # macros and the lane band
 set macros {}
 set bank_row_y $die_height
+set bank_column_x $die_width
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
@@ -80,7 +81,13 @@ foreach inst [$block getInsts] {
             [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
             [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
         set bank_row_y [expr {min($bank_row_y, double([$box yMin]) / $dbu - 2.0)}]
+        set bank_column_x [expr {min($bank_column_x, double([$box xMin]) / $dbu - 2.0)}]
     }
+}
+# on a die turned a quarter (taller than wide) the lane band runs along the west edge, west of the macros
+set ::turned [expr {$die_height > $die_width}]
+proc in_lane_band {x y bank_row_y bank_column_x} {
+    return [expr {$::turned ? $x < $bank_column_x : $y < $bank_row_y}]
 }
 # the macros' power estimates of the grade's limits
 set macro_mw [dict create]
@@ -183,14 +190,15 @@ proc workload_power {path block loads macro_mw scale} {
 # regional estimate
 # The virus power of the logic is spread over the cells by area, so the lane band and the
 # bank row each carry their share of the placed cell area.
-proc regional_power {block loads macro_mw scale bank_row_y} {
+proc regional_power {block loads macro_mw scale bank_row_y bank_column_x} {
     set dbu [$block getDbUnitsPerMicron]
     set logic_mw $::env(IR_LOGIC_MW)
     set areas {lane 0.0 bank 0.0}
     foreach inst $loads {
         set master [$inst getMaster]
         if {[$master isBlock]} continue
-        set region [expr {[[$inst getBBox] yMin] < $bank_row_y * $dbu ? "lane" : "bank"}]
+        set box [$inst getBBox]
+        set region [expr {[in_lane_band [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $bank_row_y $bank_column_x] ? "lane" : "bank"}]
         dict set areas $region [expr {[dict get $areas $region] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
     set total_area [expr {[dict get $areas lane] + [dict get $areas bank]}]
@@ -334,7 +342,7 @@ foreach case $cases {
         }
         set power [workload_power $::env(IR_POWER) $block $loads $macro_mw $scale]
     } else {
-        set power [regional_power $block $loads $macro_mw $scale $bank_row_y]
+        set power [regional_power $block $loads $macro_mw $scale $bank_row_y $bank_column_x]
     }
     set total 0.0
     dict for {name watts} $power {
@@ -404,7 +412,7 @@ foreach case $cases {
         set rank 0
         foreach spot $spots {
             lassign $spot drop_mv x y name
-            set region [expr {$y < $bank_row_y ? "lane band" : "bank row"}]
+            set region [expr {[in_lane_band $x $y $bank_row_y $bank_column_x] ? "lane band" : "bank row"}]
             set line [format "ir %s %s hot spot %d: %.2f mV at (%.1f, %.1f) in the %s, %s" \
                 $case $net [incr rank] $drop_mv $x $y $region $name]
             puts $line
