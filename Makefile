@@ -149,13 +149,14 @@ ORFS_REPORTS = $(BUILD_DIR)/orfs/reports/asap7/einj/base
 route-overflow:
 	@test -f $(BUILD_DIR)/orfs/logs/asap7/einj/base/5_1_grt.log
 	@sed -n '/GRT-0096/,/^Total/p' $(BUILD_DIR)/orfs/logs/asap7/einj/base/5_1_grt.log
-	@scripts/overflow_places.py $(ORFS_REPORTS)/congestion.rpt $(ORFS_REPORTS)/congestion_post_recover_power.rpt \
+	@scripts/overflow_places.py $(OVERFLOW_PLACES) --log $(BUILD_DIR)/orfs/logs/asap7/einj/base/5_1_grt.log \
+		$(ORFS_REPORTS)/congestion.rpt $(ORFS_REPORTS)/congestion_post_recover_power.rpt \
 		$(wildcard $(ORFS_REPORTS)/congestion_final.rpt)
 	@DESIGN_DB=$(BUILD_DIR)/cts.odb DEF_OUT=$(BUILD_DIR)/cts.def NETLIST_OUT=$(BUILD_DIR)/cts.v \
 		$(LAYOUT_SCRIPT) flow/export.tcl > $(BUILD_DIR)/cts_export.log 2>&1 || { tail -20 $(BUILD_DIR)/cts_export.log; exit 1; }
 	@mkdir -p $(BUILD_DIR)/route_overflow
 	@QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/cts.def IMAGE_DIR=$(BUILD_DIR)/route_overflow \
-		CONGESTION_REPORT=$(or $(wildcard $(ORFS_REPORTS)/congestion_final.rpt),$(ORFS_REPORTS)/congestion_post_recover_power.rpt) \
+		CONGESTION_REPORT=$(or $(wildcard $(ORFS_REPORTS)/congestion_final.rpt),$(wildcard $(ORFS_REPORTS)/congestion_post_recover_power.rpt)) \
 		openroad -gui -no_splash flow/pictures.tcl > $(BUILD_DIR)/route_overflow/pictures.log 2>&1 || { tail -20 $(BUILD_DIR)/route_overflow/pictures.log; exit 1; }
 	@! grep -E 'GUI-0078|Error' $(BUILD_DIR)/route_overflow/pictures.log
 	@ls $(BUILD_DIR)/route_overflow/congestion.png
@@ -374,7 +375,8 @@ WEST_DIR = build/einj_west
 WEST = BUILD_DIR=$(WEST_DIR) SDC_DIR=constraints/einj_west BASE_DESIGN=design.json BASE_SOURCES= \
 	GRADE_FLOW_CONFIG=flow/einj_west.mk \
 	IR_LIMITS=signoff/einj_west.limits.toml IR_LOGIC_MW=80.0 IR_POWER=build/signoff/einj_west/power/instances.tsv \
-	SEED_DESIGN=design.json SCAN_TABLE=views/einj_west/einj_scan_chains.txt LOG_STOP_NET= LOG_STOP_FLOP=u_csr.log_stop_q
+	SEED_DESIGN=design.json SCAN_TABLE=views/einj_west/einj_scan_chains.txt LOG_STOP_NET= LOG_STOP_FLOP=u_csr.log_stop_q \
+	OVERFLOW_PLACES="--west 62.58"
 west-%:
 	$(MAKE) --no-print-directory $* $(WEST)
 

@@ -397,6 +397,157 @@ logic by cell area and the macros at the specification's estimates, 5.0 mW for e
 256x256 macro, 101.6 mW in all) gave 9.37 mV on VDD and 8.48 mV on VSS, and 11.71 and
 10.60 mV at 1.25 times, against 18.9 mV (``make wide-ir-floorplan``).
 
+West-edge derivative
+--------------------
+
+The west-edge derivative (``flow/einj_west.mk``) places the 1.125 GHz grade's netlist
+on the released die turned a quarter clockwise: 139.860 x 297.540 um, a core of
+134.46 x 295.38 um in 1,094 rows, 4.32 um from the west edge for the pins' escapes and
+1.08 um from the others. The netlist starts the core at 47.4%. The 2,052 PHY pins stand
+on the west edge on M4, every third track from the north end, and the 121 other pins in
+one group on the east edge, centred 199.0 um from the south edge beside the band that
+holds the register block (``flow/pins.tcl`` with ``PIN_EDGES``).
+
+The banks stand in three rows in the east part of the core (``flow/macros_west.tcl``).
+The east slot is flush with the core's east edge, the middle slot 20 um west of it
+with its pin edge facing the channel, and the west slot back to back with the middle
+one, their halos touching, so that the west slot's pin edge stands 64.58 um from the
+die's west edge and the lane band west of it is 58.3 um wide. The north row is flush
+with the core's north edge, the middle row's top stands 112 um below the die's north
+edge, and the south row is flush with the core's south edge, which leaves bands of
+22.9 and 12.4 um of rows between the rows. The program SRAM stands 0.96 um over the
+log SRAM in the south row's east slot: abutted, their facing pins gave the router an
+M4 spacing fault. A bank is flipped north-south (R180 in the middle slot, MX in the
+others) where that puts its read band nearer the centre of its two lanes; unflipped
+macros stand on the 48 nm track grid and flipped ones 24 nm off it, so that their M4
+pins land on tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 20 20 22
+
+   * - Bank
+     - Row, slot
+     - Orientation
+     - Read band (um)
+     - Lanes (um)
+     - Centres apart (um)
+   * - 0
+     - north, middle
+     - R180
+     - 259.78 to 296.38
+     - 259.68 to 296.42
+     - 0.02
+   * - 1
+     - north, west
+     - R0
+     - 212.50 to 249.10
+     - 222.82 to 259.56
+     - 10.39
+   * - 2
+     - north, east
+     - R0
+     - 212.50 to 249.10
+     - 185.95 to 222.70
+     - 26.47
+   * - 3
+     - middle, middle
+     - R180
+     - 148.85 to 185.45
+     - 149.09 to 185.83
+     - 0.31
+   * - 4
+     - middle, east
+     - R0
+     - 101.57 to 138.17
+     - 111.65 to 148.39
+     - 10.15
+   * - 5
+     - middle, west
+     - R0
+     - 101.57 to 138.17
+     - 74.78 to 111.53
+     - 26.71
+   * - 6
+     - south, middle
+     - R180
+     - 48.43 to 85.03
+     - 37.92 to 74.66
+     - 10.44
+   * - 7
+     - south, west
+     - R0
+     - 1.15 to 37.75
+     - 1.06 to 37.80
+     - 0.02
+
+Every read band overlaps the span of its lanes. Banks 2 and 5 lie at the far end of
+a row that spans 84 um for six lanes of 110 um, so their bands stand about 26.5 um from
+their lanes' centre, beyond the plan's 15 um; no orientation brings them nearer, since
+the rows' places are fixed by the north edge and the band for the register block.
+
+The grid keeps the released pitches, with three settings of the derivative's own. The
+core's M5 pairs start 5.7 um into the core (``PDN_M5_OFFSET``), so that no M5 strap
+with via stacks to the rails stands over the port strip, where the pins' M4 escapes,
+input buffers and first and last stages lie; the strip's rails are fed from the first
+pair, 5.64 um from the core's west edge. The M7 pairs stand midway between two M5
+pairs (``PDN_M7_OFFSET``) and the M5 pairs beside the macros keep a gcell clear of them
+(``PDN_EDGE_CLEAR``), as on the wide-bank derivative, so no gcell column outside the
+macros holds both. Two M5 pairs over the west slot, at 69.5 and 80.3 um, keep no via
+stack to the rails in the bands between the rows (``PDN_BAND_BARE_STRAPS``), whose
+rails the pairs 5.4 um on either side feed: the bands carry the horizontal traffic
+between the lane band and the channels, and the global route left its last tracks
+over capacity on those pairs' gcell columns. M8 and M9 and the bumps at a 50 um pitch
+are laid on the new die as on the released one (``signoff/einj_west_bumps.toml``).
+
+The crossbars' lane reversal crosses the horizontal centre line (148.77 um), which
+runs through the middle row. Before the grid was fixed, the nets across it were
+counted on the first placement from the global route's guides
+(``make west-congestion west-crossing-count``, ``scripts/centre_crossing.tcl``),
+against the tracks left after the straps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14
+
+   * - Across the centre line
+     - Nets
+     - Tracks
+     - Use
+   * - lane band, M3
+     - 1,017
+     - 1,695
+     - 63%
+   * - lane band, M5
+     - 742
+     - 1,226
+     - 61%
+   * - lane band, M7
+     - 506
+     - 878
+     - 58%
+   * - middle row, M5
+     - 259
+     - 1,424
+     - 19%
+   * - middle row, M7
+     - 208
+     - 1,067
+     - 20%
+
+Of the 2,218 nets in the lane band, 947 are wires between a pin and its first or last
+stage register, which the placer draws towards the lanes they serve after the
+reversal, 593 bank read data and 178 crossbar wires between stages. The middle row's
+M5 and M7 carry a fifth of their tracks, so the macros' 2.7 um M5 pitch stays. On M6
+over the west slot's banks, the two banks behind each carry 129, 347 and 173 nets on
+about 1,120 tracks (bank 1, 5 and 7). The global router's adjustments follow the
+detailed router's use (``flow/einj_west.mk``).
+
+The static IR run on the first placed floorplan with the virus power by region
+(``make west-ir-floorplan``, 101.6 mW in all) gave 13.89 mV on VDD and 13.30 mV on
+VSS, and 17.36 and 16.63 mV at 1.25 times, against 15.12 and 18.9 mV. Every hot spot
+lies in the port strip, 5.0 to 5.5 um from the first M5 pair that feeds its rails.
+
 Checks
 ------
 

@@ -656,6 +656,77 @@ tests/wide_mask_store_tb.sv tests the mask store alone: every column written bes
 Its plusarg +bad=NAME gives one bad input (read_in_read, bist_in_read, read_in_write, bist_in_write, access_in_write or data_in_write), on which an assertion must end the run with an error.
 ``make mask-store-unit`` runs it, and each bad input, in the four-state simulator.
 
+West-edge derivative
+====================
+
+The west-edge derivative (configuration einj_west) is the 1.125 GHz grade on a second footprint, for a chip whose PHY strip runs along the block's west side.
+Its design description is the grade's own (design.json): the same file list (rtl/), clock, register map, latency, throughput, modes, macros and port budgets, so the locked testbench and the grade's seed regression and planted faults cover it.
+Only the layout differs.
+The kit's routing directions are fixed, so the layout is made anew rather than turned.
+
+The die is the released die turned a quarter clockwise, with the core in whole rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 139.860 x 297.540 um (41,614 um2)
+   * - Core
+     - 134.46 x 295.38 um in 1,094 rows, 4.32 um from the west edge and 1.08 um from the others
+   * - PHY pins
+     - west edge, M4, every third track (0.144 um), centred, from the north end
+   * - Register, clock, reset and test pins
+     - east edge, M4, every third track, one group centred 199.0 um from the south edge, north to south
+   * - Pin table and abstract
+     - views/einj_west/einj_pins.csv and views/einj_west/einj.lef
+
+The floorplan requirement's edges (the wide interfaces on the long south edge with lane 0 at the west end, the register port and test pins on the north edge) hold for the two grades and the wide-bank derivative.
+This derivative keeps its order rule, pin pitch and layers on the turned edges instead: the PHY pins run lane-major from the north end (lane 0 at the north end, each lane's 64 receive bits then its 64 transmit bits, the four strobe and valid pins after lane 7), and the other pins keep the released north-edge order from north to south.
+The pin table counts order from the south end on the west and east edges, as it does from the west end on the south and north edges.
+
+Banks
+-----
+
+The banks stand in three rows of 84 um in the east part of the core, beside a lane band of about 58 um along the west edge.
+In each row the west slot's bank has its pin edge facing the lane band, and the middle and east slots hold a mirrored pair whose pin edges face a shared 20 um channel.
+A bank's read data leaves from the lower 36.6 um of its pin edge in R0 and MY and from the upper in MX and R180, so each bank is flipped north-south where that puts its read band nearer the centre of its two lanes.
+The register block and the BIST controller stand in the free band of about 23 um between the north and middle rows, beside the east pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 22 22
+
+   * - Row
+     - West slot
+     - Middle slot
+     - East slot
+     - Row's y (um)
+     - Lanes
+   * - North
+     - bank 1, R0
+     - bank 0, R180
+     - bank 2, R0
+     - 212.45 to 296.45
+     - 0 to 5
+   * - Middle
+     - bank 5, R0
+     - bank 3, R180
+     - bank 4, R0
+     - 101.52 to 185.52
+     - 6 to 11
+   * - South
+     - bank 7, R0
+     - bank 6, R180
+     - program SRAM over log SRAM, R0
+     - 1.08 to 85.10
+     - 12 to 15
+
+A row spans 84 um, about 4.6 lanes, while its three banks serve six lanes, so the read bands of banks 2 and 5 lie about 26.5 um from the centre of their lanes, although each band overlaps its lanes' span; the other banks lie within 10.5 um.
+The floorplan check reports each bank's figures.
+
 Test
 ====
 

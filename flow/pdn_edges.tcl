@@ -200,3 +200,50 @@ define_pdn_grid -name edges -existing
 add_pdn_connect -grid edges -layers {M2 M5}
 add_pdn_connect -grid edges -layers {M5 M6}
 pdngen
+
+# bare M5 pairs in the bands between macro rows
+# where the bands between two rows of macros carry the horizontal traffic between the lane band and the channels,
+# the via stacks of an M5 pair down to the rails take horizontal tracks in every row; the pairs that a derivative
+# names (PDN_BAND_BARE_STRAPS, the midpoints of the pairs in um) keep no via stack below M5 in those bands, whose
+# rails the neighbouring pairs feed
+if {[info exists ::env(PDN_BAND_BARE_STRAPS)] && $::env(PDN_BAND_BARE_STRAPS) ne ""} {
+    set removed 0
+    set bands 0
+    foreach middle $::env(PDN_BAND_BARE_STRAPS) {
+        set centre [expr {round($middle * $dbu)}]
+        set reach [expr {round(0.3 * $dbu)}]
+        set stack {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            if {[$box xMin] - $halo > $centre + $reach || [$box xMax] + $halo < $centre - $reach} continue
+            lappend stack [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+        }
+        set stack [lsort -integer -index 0 $stack]
+        foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
+            set low [lindex $lower 1]
+            set high [lindex $upper 0]
+            if {$high <= $low} continue
+            incr bands
+            foreach net {VDD VSS} {
+                foreach swire [[$block findNet $net] getSWires] {
+                    foreach box [$swire getWires] {
+                        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                        if {abs($x - $centre) > $reach || $y < $low || $y > $high} continue
+                        if {[$box isVia]} {
+                            set via [$box getBlockVia]
+                            if {$via eq "NULL"} { set via [$box getTechVia] }
+                            if {[[$via getTopLayer] getName] ni {M3 M4 M5}} continue
+                        } elseif {[[$box getTechLayer] getName] ni {M3 M4}} {
+                            continue
+                        }
+                        odb::dbSBox_destroy $box
+                        incr removed
+                    }
+                }
+            }
+        }
+    }
+    puts "pdn_edges: $removed via and pad shapes below M5 taken from the pairs at $::env(PDN_BAND_BARE_STRAPS) um in $bands bands"
+}

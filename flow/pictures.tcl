@@ -21,8 +21,17 @@ gui::set_display_controls "Misc/Instances/*" visible false
 save_image -resolution 0.1 -area $whole $images/placement.png
 save_image -resolution 0.02 -area {110 0 196 60} $images/placement_centre.png
 
-# the router's overflow markers over the placement
-set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(CONGESTION_REPORT)]
-gui::select_marker_category $markers
+# the router's overflow markers over the placement; an empty report name stands for a route that left no edge over
+# capacity and so wrote no report, which the overflow count has already checked in the router's log
+if {$::env(CONGESTION_REPORT) eq ""} {
+    puts "pictures: no overflow markers, the route wrote no congestion report"
+} else {
+    if {![file exists $::env(CONGESTION_REPORT)]} {
+        puts "Error: $::env(CONGESTION_REPORT) is missing"
+        exit 1
+    }
+    set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(CONGESTION_REPORT)]
+    gui::select_marker_category $markers
+}
 save_image -resolution 0.1 -area $whole $images/congestion.png
 exit

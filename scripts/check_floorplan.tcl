@@ -608,10 +608,11 @@ if {$turned} {
         set program [dict get $small program]
         set log [dict get $small log]
         set stack [expr {[[$program getBBox] yMin] - [[$log getBBox] yMax]}]
-        set ok [expr {[$program getOrient] eq "R0" && [$log getOrient] eq "R0" && $stack >= 0 && $stack <= 48 \
+        set planned [expr {[dict exists $settings SRAM_STACK_GAP] ? round([dict get $settings SRAM_STACK_GAP] * $dbu) : 0}]
+        set ok [expr {[$program getOrient] eq "R0" && [$log getOrient] eq "R0" && abs($stack - $planned) <= 48 \
             && [string match "* east" $row]}]
-        result small_srams $ok [format "program SRAM %s over the log SRAM %s, %.3f um apart, in the %s slot" \
-            [$program getOrient] [$log getOrient] [um $stack] $row]
+        result small_srams $ok [format "program SRAM %s over the log SRAM %s, %.3f um apart for a gap of %.3f um, in the %s slot" \
+            [$program getOrient] [$log getOrient] [um $stack] [um $planned] $row]
     }
 }
 

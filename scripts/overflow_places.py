@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 """Global-route overflow markers by place, from the router's congestion reports.
 
-usage: overflow_places.py REPORT... [--band x0,x1,y1]   (default 115,191,52.8 um)
+usage: overflow_places.py REPORT... [--band x0,x1,y1] [--west x1] [--log GLOBAL_ROUTE_LOG]
 
 Each marker is a gcell edge whose demand is over its capacity, with its direction and excess. Places: the lane
-band's centre crossing (x0 < x < x1, y < y1), the rest of the lane band (y < y1), and the bank rows above it.
-A report that is missing or holds an unparsed marker fails; an empty report is no overflow.
+band's centre crossing (x0 < x < x1, y < y1; default 115,191,52.8 um), the rest of the lane band (y < y1), and the
+bank rows above it. With --west, for a die whose lane band runs along the west edge: the port strip (x < 10 um),
+the rest of the lane band (x < x1) and the bank rows east of it.
+A report that holds an unparsed marker fails, and an empty report is no overflow. A missing report fails, unless
+the router's log (--log) shows the route that names it with no report written, which the router does when no
+edge is over capacity.
 """
 import re
 import sys
@@ -20,6 +24,18 @@ def main():
         del arguments[at:at + 2]
     if not arguments:
         sys.exit(__doc__)
+    west_edge = None
+    if "--west" in arguments:
+        at = arguments.index("--west")
+        west_edge = float(arguments[at + 1])
+        del arguments[at:at + 2]
+    log = None
+    if "--log" in arguments:
+        at = arguments.index("--log")
+        log = open(arguments[at + 1]).read()
+        del arguments[at:at + 2]
+    if not arguments:
+        sys.exit(__doc__)
     west, east, top = band
     status = 0
     for report in arguments:
@@ -27,6 +43,13 @@ def main():
         direction = None
         excess = None
         markers = 0
+        name = report.split("/")[-1]
+        if log is not None and f"-congestion_report_file {report}" in log and f"wrote {report} " not in log:
+            try:
+                open(report).close()
+            except FileNotFoundError:
+                print(f"overflow {name}: none (the route ran and wrote no report)")
+                continue
         with open(report) as handle:
             for line in handle:
                 match = re.match(r"violation type: (\w+)", line)
@@ -46,14 +69,15 @@ def main():
                         continue
                     x = (float(match.group(1)) + float(match.group(3))) / 2
                     y = (float(match.group(2)) + float(match.group(4))) / 2
-                    if y < top:
+                    if west_edge is not None:
+                        place = "port strip" if x < 10.0 else "rest of the lane band" if x < west_edge else "bank rows"
+                    elif y < top:
                         place = "centre crossing" if west < x < east else "rest of the lane band"
                     else:
                         place = "bank rows"
                     count, total = places.get((place, direction), (0, 0))
                     places[(place, direction)] = (count + 1, total + excess)
                     markers += 1
-        name = report.split("/")[-1]
         if not markers:
             print(f"overflow {name}: none")
         for (place, direction), (count, total) in sorted(places.items()):

@@ -5,12 +5,11 @@ source constraints/mode_flow.sdc
 
 # early figures of the receive and scan inputs
 # the sign-off counts the minimum delay of the receive pins and of the core_clk scan inputs from the register
-# nearest the mean arrival, found on its own parasitics, and the flow finds its own on the flow's parasitics.
-# the two stood up to 4.3 ps apart at SS on the 1.2 GHz grade's layouts of release 1.6, whose tree and port
-# stages the derivative's flow builds the same way, and the wide-bank derivative's scan input, repaired without
-# such a figure, met hold at SS by 0.016 ps, so the flow repairs both against a minimum delay 5 ps early
-set_input_delay {*}$core_outside -min -5 $rx_ports
-set_input_delay {*}$core_outside -min -5 [get_ports $core_scan_in]
+# nearest the mean arrival, found on its own parasitics, and the flow finds its own on the flow's parasitics. on
+# layout w4 the sign-off's reference stood 0.71 ps earlier at FF and 1.59 ps earlier at SS than the flow's, so the
+# flow repairs both against a minimum delay 2 ps early
+set_input_delay {*}$core_outside -min -2 $rx_ports
+set_input_delay {*}$core_outside -min -2 [get_ports $core_scan_in]
 
 # scan enable
 # func and mbist hold scan_en at 0 by case analysis, and shift mode times it from its pin at the 100 MHz shift clock.
