@@ -33,11 +33,6 @@ export SRAM_STACK_GAP = 0.96
 export PDN_M5_OFFSET = 5.7
 export PDN_M7_OFFSET = 7.805
 export PDN_EDGE_CLEAR = 0.57
-# the M5 pairs at x 69.5 and 80.3 um, over the west slot's banks, keep no via stack to the rails in the bands
-# between the rows of banks, whose rails the pairs at 64.1, 74.9 and 85.7 um feed. the global route left a track
-# over capacity on the gcell column of one of them in the bands on layouts w4, w5 and w8, where their via stacks
-# cut the gcell's horizontal tracks from 22 or 23 to 18 to 21
-export PDN_BAND_BARE_STRAPS = 69.516 80.316
 
 # clock gates among their registers, as on the 1.2 GHz grade of release 1.6
 export GATE_SPLIT_UM = 80
@@ -48,14 +43,8 @@ export GATE_PLACE_UM = 40
 # short on average at FF without them, and on w6, with S0 aimed 10 ps early, still 628 on 478 endpoints, 5.2 ps
 # short, each an S0 register beside its pin behind a delay cell; the receive paths have over 90 ps of setup at SS
 # to give
-# S7 is held to the mean: on layout w10 its gates came out up to 54 ps after S6's in columns 3 and 5, and the
-# direct S6 to S7 paths took 368 hold cells
-export PORT_STAGE_OFFSETS = u_stage0 -20 u_stage7 0 u_stage8 -15
+export PORT_STAGE_OFFSETS = u_stage0 -20 u_stage8 -15
 export PORT_STAGE_TOLERANCE = 6
-# on layout w9 five of the gates moved up the tree joined one trunk net of 20 fF of wire, whose far pins reached
-# 59.5 ps of slew on the tree's estimate and 69.3 ps in the final extraction at SS; a move that leaves more than
-# 45 ps on the estimate is taken back
-export PORT_STAGE_MAX_SLEW = 45
 
 # receive data pins take a delay cell as their input buffer, as on the 1.2 GHz grade of release 1.6
 export RECEIVE_DELAY_CELL = HB4xp67_ASAP7_75t_R

@@ -103,17 +103,6 @@ proc remove_idle {net} {
 set ::port_stage_aims [dict create {*}$::env(PORT_STAGE_OFFSETS)]
 set ::sram_clock_aim [expr {[info exists ::env(SRAM_CLOCK_AIM)] && $::env(SRAM_CLOCK_AIM) ne "" ? $::env(SRAM_CLOCK_AIM) : ""}]
 set aims $::port_stage_aims
-# a derivative may bound the slew that a move leaves on the net it joins (PORT_STAGE_MAX_SLEW, ps at the slow
-# corner on the estimated parasitics); a move that breaks the bound is taken back
-set ::port_stage_max_slew [expr {[info exists ::env(PORT_STAGE_MAX_SLEW)] ? $::env(PORT_STAGE_MAX_SLEW) : ""}]
-proc slew_fits {net} {
-    estimate_parasitics -placement
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[get_property [get_pins [pin_name $iterm]] slew_max] > $::port_stage_max_slew} { return 0 }
-    }
-    return 1
-}
 
 # the sinks: the clock gates of the port stages, and the SRAMs where they have an aim
 proc is_gate {inst} {
@@ -170,7 +159,6 @@ proc sink_offset {inst mean} {
 set flavours {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set added 0
 set moved 0
-set refused 0
 set buffered [dict create]
 for {set round 0} {$round < 5} {incr round} {
     estimate_parasitics -placement
@@ -189,12 +177,6 @@ for {set round 0} {$round < 5} {incr round} {
                     set old [$handle getNet]
                     $handle disconnect
                     $handle connect $net
-                    if {$::port_stage_max_slew ne "" && ![slew_fits $net]} {
-                        $handle disconnect
-                        $handle connect $old
-                        incr refused
-                        continue
-                    }
                     remove_idle $old
                     incr moved
                     incr up
@@ -239,9 +221,6 @@ for {set round 0} {$round < 5} {incr round} {
         }
     }
     puts "port stages: round $round, $up clock pins moved up the tree, [llength $early] early ones got a buffer"
-    if {$::port_stage_max_slew ne ""} {
-        puts "port stages: $refused moves taken back so far, for a slew over $::port_stage_max_slew ps"
-    }
     if {!$up && ![llength $early]} break
 }
 estimate_parasitics -placement
