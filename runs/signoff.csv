@@ -89,6 +89,24 @@ einj_scan,synth_cells,42857
 einj_scan,throughput_gbyte_per_s,144
 einj_scan,timed_endpoints,87583
 einj_scan,wire_length_um,814782
+einj_west,bench_egress_bytes_per_cycle,128
+einj_west,bench_latency_cycles,9
+einj_west,bench_virus_end_ns,5989.6
+einj_west,bench_virus_start_ns,4171.8
+einj_west,cell_area_um2,8681.98
+einj_west,core_area_um2,39716.8
+einj_west,die_area_um2,41613.9
+einj_west,excepted_endpoints,1359
+einj_west,exceptions,15
+einj_west,hold_slack_ns,0.003236
+einj_west,max_delays_ns,10.8889
+einj_west,period_ns,0.888889
+einj_west,power_mw,111.468
+einj_west,setup_slack_ns,0.057256
+einj_west,synth_cells,42952
+einj_west,throughput_gbyte_per_s,144
+einj_west,timed_endpoints,87574
+einj_west,wire_length_um,814993
 einj_wide,bench_egress_bytes_per_cycle,128
 einj_wide,bench_latency_cycles,9
 einj_wide,bench_virus_end_ns,5989.6
