@@ -437,3 +437,80 @@ The state column says whether the covering test or run has passed, on the releas
      - Each row is kept once.
      - runs/runs.csv at commit d3d82d8, and at 4661540 and 9f03be4, read by a CSV parser: every row name occurs once and every row has 11 fields, so no row was removed.
      - closed
+
+West-edge derivative
+====================
+
+The plan of the west-edge derivative was read the same way, in ordinary operation, at mode changes and limits and against the budgets, with the kit's views of the macros and the released floorplan, and gave its own rows T1 to T7 (four serious, three lesser); the reading of release 1.7 gave V1 to V3.
+These rows are numbered apart from the release 1.2 rows of the same names above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 22 11
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - T1
+     - The register block, BIST controller and event log had no room in the south row's third slot beside the stacked program and log SRAMs.
+     - serious
+     - The register block and BIST controller stand in the free band of about 23 um between the north and middle rows, beside the east pins; only the event log stays beside the log SRAM.
+     - make west-check-floorplan (macro rows, pin sides, the east group inside the band, 187.52 to 210.42 um); on layout w5's global route the band's cells filled 48 to 60% of its span, and detailed routing of every layout from w4 on ended with no violation.
+     - closed (record Release 1.8 runs)
+   * - T2
+     - A bank's read data could cross the centre line uncounted, and bank 0's read band lay about 60 um from its lanes.
+     - serious
+     - Banks 0, 3 and 6 are flipped north-south, the north row stands against the north edge and the middle row's top 112 um from it, each bank's offsets are tabulated, and every row's own vertical nets are counted in the crossing.
+     - make west-crossing-count on the first and the release placement (564 bank read data among 2,154 nets in the lane band, 252 among 675 over the middle row); the floorplan document's bank table and the floorplan check's read band rows. Banks 2 and 5 stand 26.5 and 26.7 um from their lanes' centre, beyond the plan's 15 um, listed.
+     - closed, with the two offsets listed (record Release 1.8 runs)
+   * - T3
+     - Placing the M5 straps could not clear the west pins' M4 escapes of rail via stacks.
+     - serious
+     - No M5 strap with rail vias stands within 5.64 um of the core's west edge; the strip's rails are fed from the first pair.
+     - make west-check-floorplan (port_strip: no strap and no via stack within 5 um, 1,095 of 1,095 rails fed from the east); make west-ir-floorplan (17.39 mV on VDD at 1.25 times, in the strip); global route of w7: one vertical track over capacity in the strip when detailed routing starts.
+     - open: the one-sided reach costs far more than the plan's 0.5 mV, and the global route misses by one track (record Release 1.8 runs)
+   * - T4
+     - The power target gave away a second point by counting the macros in the 1%.
+     - serious
+     - The standard cells are held to 55.16 mW, by class against the 1.125 GHz grade.
+     - The sign-off's power on w7 and scripts/power_classes.py: 52.78 mW against 54.61 mW (-3.4%), 111.47 mW in all.
+     - closed (record Release 1.8 runs)
+   * - T5
+     - The turned core was not a whole number of rows.
+     - lesser
+     - The die is 139.860 x 297.540 um with a core of 1,094 rows.
+     - The sign-off's goals: die_area_um2 41,614 (41,600 to 41,630).
+     - closed
+   * - T6
+     - The east pins stood in two places.
+     - lesser
+     - They stand in one group centred 199.0 um from the south edge, beside the register band.
+     - make west-check-floorplan (east_pins, pin_sides) and the committed pin table views/einj_west/einj_pins.csv.
+     - closed
+   * - T7
+     - The requirements' floorplan rule puts the PHY pins on the south edge.
+     - lesser
+     - The specification, section West-edge derivative, keeps that rule for the grades and the wide-bank derivative and gives this derivative its order rule, pitch and layers on the turned edges; the floorplan check takes its edges from PIN_EDGES.
+     - make west-check-floorplan; with PIN_EDGES set to the released edges it failed twelve checks on the derivative.
+     - closed
+   * - V1
+     - The Liberty views of views/einj_1200 and views/einj_wide began with the layout tool's generated-by line.
+     - lesser
+     - The views step writes the project's own first comment (script, corner, sha256 of the final DEF).
+     - The views written again from both released layouts differ from the old ones in that line only; the rebuilt check compares them in make signoff.
+     - closed (record Release 1.8 runs)
+   * - V2
+     - The wide-bank derivative's scan input met hold at SS by 0.016 ps, since only the receive pins had an early figure.
+     - serious
+     - The derivative repairs the receive pins and the core_clk scan inputs against the same measured early figure (2 ps).
+     - make west-hold-margin on w4 and w7 (the sign-off's reference at most 1.59 ps earlier); the sign-off's hold on w7: +3.2 ps at FF on scan_in[6], +15.2 ps at SS.
+     - closed (record Release 1.8 runs)
+   * - V3
+     - The project's own rows in signoff/pending had keys with a colon.
+     - lesser
+     - They are flow_1200_route_overflow, flow_wide_route_overflow and flow_wide_standard_cell_power, with the README.
+     - Reading of signoff/pending and the README.
+     - closed

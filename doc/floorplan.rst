@@ -493,12 +493,8 @@ input buffers and first and last stages lie; the strip's rails are fed from the 
 pair, 5.64 um from the core's west edge. The M7 pairs stand midway between two M5
 pairs (``PDN_M7_OFFSET``) and the M5 pairs beside the macros keep a gcell clear of them
 (``PDN_EDGE_CLEAR``), as on the wide-bank derivative, so no gcell column outside the
-macros holds both. Two M5 pairs over the west slot, at 69.5 and 80.3 um, keep no via
-stack to the rails in the bands between the rows (``PDN_BAND_BARE_STRAPS``), whose
-rails the pairs 5.4 um on either side feed: the bands carry the horizontal traffic
-between the lane band and the channels, and the global route left its last tracks
-over capacity on those pairs' gcell columns. M8 and M9 and the bumps at a 50 um pitch
-are laid on the new die as on the released one (``signoff/einj_west_bumps.toml``).
+macros holds both. M8 and M9 and the bumps at a 50 um pitch are laid on the new die as
+on the released one (``signoff/einj_west_bumps.toml``).
 
 The crossbars' lane reversal crosses the horizontal centre line (148.77 um), which
 runs through the middle row. Before the grid was fixed, the nets across it were
@@ -546,7 +542,18 @@ detailed router's use (``flow/einj_west.mk``).
 The static IR run on the first placed floorplan with the virus power by region
 (``make west-ir-floorplan``, 101.6 mW in all) gave 13.89 mV on VDD and 13.30 mV on
 VSS, and 17.36 and 16.63 mV at 1.25 times, against 15.12 and 18.9 mV. Every hot spot
-lies in the port strip, 5.0 to 5.5 um from the first M5 pair that feeds its rails.
+lies in the port strip, 5.0 to 5.5 um from the first M5 pair that feeds its rails, so
+the strip's one-sided reach leaves the least margin of any configuration.
+
+For the derivative (``make west-check-floorplan``, in CI too) the check takes its pin
+edges from ``PIN_EDGES``: every PHY pin on the west edge on M4 and on every third
+track, lane-major from the north end and centred, the east group in the released
+order from north to south within the band between the north and middle rows and
+centred on ``REGISTER_PIN_CENTRE``, the pin table, each row's banks, orientations,
+channel and alignment, each bank's read band on the side nearer its lanes, the SRAM
+stack and its gap, and no M5 strap or via stack to the rails within 5 um of the
+core's west edge. With bank 3 turned to MY, bank 4 moved 3 um west and an M5 strap
+added in the port strip, it failed four checks and exited with status 1.
 
 Checks
 ------

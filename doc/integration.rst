@@ -600,3 +600,69 @@ The workload's hot spots stay in the lane band along the south edge on both rail
 The block uses at most 12.51 mV of the 18.9 mV budget, so at least 6.4 mV of its share is unused.
 Register writes to the mask window take one more core_clk edge inside the block (a read-modify-write), which no access at the register port can see.
 Scan patterns and BIST diagnosis of the 1.125 GHz grade do not apply: the chains hold other registers in another order, and a failing BIST_RESULT bit names a column of a wide macro.
+
+Release 1.8: the west-edge derivative
+=====================================
+
+The west-edge derivative, einj_west, is the 1.125 GHz grade for a chip whose PHY strip runs along the block's west side: the same RTL, function, register map, latency, throughput, clocks, modes, macros and port budgets, on the released die turned a quarter clockwise.
+Its layout is its own, so its outline, pin table (views/einj_west/einj_pins.csv), abstract (views/einj_west/einj.lef), Liberty views and insertion tables (views/einj_west), scan chain table (views/einj_west/einj_scan_chains.txt), netlist, parasitics and IR maps are its own.
+Unless a row names another run, the figures come from the whole sign-off of signoff/einj_west.toml with ``--record`` and the project's own checks on its layout w7 (record Release 1.8 runs); the 1.125 GHz grade's are those of its release 1.4 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - For the chip
+     - 1.125 GHz grade
+     - West-edge derivative
+   * - die
+     - 297.648 x 139.860 um
+     - 139.860 x 297.540 um (41,614 um2)
+   * - PHY pins
+     - south edge, M5, every third track, lane 0 at the west end
+     - west edge, M4, every third track, lane 0 at the north end
+   * - register, clock, reset and test pins
+     - north edge, M5, centred
+     - east edge, M4, centred 199.0 um from the south edge, north to south in the released order
+   * - core_clk insertion at the reference register, SS (early, late)
+     - 347.4 and 408.4 ps
+     - 331.5 and 399.2 ps
+   * - core_clk insertion at the reference register, TT (early, late)
+     - 243.9 and 284.6 ps
+     - 233.8 and 280.6 ps
+   * - core_clk insertion at the reference register, FF (early, late)
+     - 185.1 and 216.2 ps
+     - 179.2 and 213.0 ps
+   * - port registers from the mean arrival, at SS
+     - 33.5 ps, against 44.4 ps
+     - 37.0 ps, against 44.4 ps
+   * - receive ports by the Liberty view, setup at SS and hold at FF
+     - +95.4 and +4.1 ps
+     - +64.8 and +5.8 ps
+   * - transmit ports by the Liberty view, setup at SS and hold at FF
+     - +27.8 and +25.7 ps
+     - +27.2 and +18.4 ps
+   * - hold at FF, flat
+     - +4.3 ps
+     - +3.2 ps (scan_in[6])
+   * - power of the virus at SS
+     - 113.67 mW
+     - 111.47 mW
+   * - static drop at virus power (sign-off)
+     - 8.72 mV on VDD, 9.78 mV on VSS
+     - 12.5 mV on VDD, 11.7 mV on VSS
+   * - static drop at 1.25 times, workload case
+     - 10.97 mV on VDD, 13.04 mV on VSS
+     - 15.24 mV on VDD, 14.23 mV on VSS
+   * - static drop at 1.25 times, regional case
+     - 13.52 mV on VDD, 13.24 mV on VSS
+     - 16.89 mV on VDD, 17.52 mV on VSS
+   * - scan chains
+     - 16, views/einj_scan_chains.txt
+     - 16, views/einj_west/einj_scan_chains.txt (759 or 760 registers on chains 0 to 14, 89 on chain 15)
+
+The chip places the derivative with its PHY edge facing west and routes the PHY bus to M4 pins 0.144 um apart; the pin table counts order from the south end on the west and east edges.
+Its insertion delay is within 16 ps of the 1.125 GHz grade's at every corner, but a chip top balanced to that grade must read the derivative's own insertion tables.
+Its standard cells draw 52.78 mW of virus power against the grade's 54.61 mW, and the macros the same.
+The drop is higher than the grade's on both rails: every hot spot lies in the port strip along the west edge, whose rails are fed from one side by the first M5 pair 5.64 um into the core, so that no strap's via stacks take the PHY pins' M4 escapes; the regional case leaves 1.4 mV of the 18.9 mV budget. A chip that adds its own drop in that strip must count from these figures.
+Scan patterns of the 1.125 GHz grade do not apply: the chains hold the same registers in another order. BIST_RESULT bits keep the released meaning, bank k.
