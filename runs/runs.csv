@@ -62,3 +62,14 @@ wide-w8,trial settings of release 1.7 (layout w8: w5 with a setup margin of 15 p
 wide-w10,trial settings of release 1.7 (layout w10: w8 with the scan inputs repaired against the receive figure),GDS; sign-off slack and power,+36.4 (flow),0,,3 (47),0,55002,,release-1.7-runs.rst
 release-1.7,eaf0b5a,clean rebuild of both grades and the derivative: GDS and views; whole sign-off of einj.toml einj_1200.toml and einj_wide.toml (PASS each); own checks (pass); five released layouts by sha256 (OK),+75.3 (wide),0,+3.1 (FF; wide),7 (6 when detailed routing started; wide),0,55550,8874,release-1.7.rst
 earlier-1.7,1c8d3da (clean rebuild of eaf0b5a brought to 1c8d3da),whole sign-off of einj_base.toml einj_log_stop.toml and einj_scan.toml with the new shift mode (PASS each),+48.6,0,+1.1 (base SS) +3.3 and +4.3 (FF),,0,54130,8726,release-1.7.rst
+west-w1,trial settings of release 1.8 (layout w1: the floorplan with the wide-bank derivative's flow settings),GDS; sign-off,+60.2 (sign-off),0,+5.2 (FF),353 (409 at the first route),2,53875,,release-1.8-runs.rst
+west-w2,trial settings of release 1.8 (layout w2: port stage registers fenced in the port strip; vertical layers 0.10),route,+20.7 (flow),0,,37 (42),,57800,,release-1.8-runs.rst
+west-w3,trial settings of release 1.8 (layout w3: w2 without the fence),GDS,+45.7 (flow),0,,2 (5),2,53683,,release-1.8-runs.rst
+west-w4,trial settings of release 1.8 (layout w4: program SRAM 0.96 um over the log SRAM),GDS; sign-off,+59.6 (sign-off),0,+3.5 (FF),6 (4),0,54501,,release-1.8-runs.rst
+west-w5,trial settings of release 1.8 (layout w5: M4 and M6 0.10),GDS,+41.6 (flow),0,,1 (2),0,54451,,release-1.8-runs.rst
+west-w6,trial settings of release 1.8 (layout w6: receive and scan figure 2 ps; S0 10 ps early),GDS; sign-off slack,+59.3 (sign-off),0,+5.3 (FF),7 (0),0,54432,,release-1.8-runs.rst
+west-w7,72104e7,GDS; whole sign-off with --record (PASS); own checks (pass),+57.3 (sign-off),0,+3.2 (FF),1 (1),0,54598,8682,release-1.8-runs.rst
+west-w8,trial settings of release 1.8 (layout w8: w7 with every net routed again after the repairs),GDS,+34.6 (flow),0,,3 (1),0,54749,,release-1.8-runs.rst
+west-w9,trial settings of release 1.8 (layout w9: w7 with two M5 pairs bare in the bands),GDS,+35.5 (flow),0,,0 (0),0,54779,,release-1.8-runs.rst
+west-w10,trial settings of release 1.8 (layout w10: w9 with the port stage moves bounded at 45 ps of slew),GDS,+33.2 (flow),0,,0 (0),0,54775,,release-1.8-runs.rst
+west-w11,trial settings of release 1.8 (layout w11: w10 with S7 held to the mean),GDS,+53.9 (flow),0,,1 (0),0,54465,,release-1.8-runs.rst
