@@ -73,3 +73,5 @@ west-w8,trial settings of release 1.8 (layout w8: w7 with every net routed again
 west-w9,trial settings of release 1.8 (layout w9: w7 with two M5 pairs bare in the bands),GDS,+35.5 (flow),0,,0 (0),0,54779,,release-1.8-runs.rst
 west-w10,trial settings of release 1.8 (layout w10: w9 with the port stage moves bounded at 45 ps of slew),GDS,+33.2 (flow),0,,0 (0),0,54775,,release-1.8-runs.rst
 west-w11,trial settings of release 1.8 (layout w11: w10 with S7 held to the mean),GDS,+53.9 (flow),0,,1 (0),0,54465,,release-1.8-runs.rst
+release-1.8,d3fb8f7,clean rebuild of both grades and both derivatives: GDS and views; whole sign-off of einj.toml einj_1200.toml einj_wide.toml and einj_west.toml (PASS each); own checks (pass); six released layouts by sha256 (OK); einj_west --release (PASS),+57.3 (west),0,+3.2 (FF; west),1 (when detailed routing started; west),0,54598,8682,release-1.8.rst
+earlier-1.8,1ffd602 (clean rebuild of d3fb8f7 brought to 1ffd602),whole sign-off of einj_base.toml einj_log_stop.toml and einj_scan.toml (PASS each),,,,,0,,,release-1.8.rst
