@@ -13,3 +13,4 @@ set_input_delay {*}$core_outside -min 0 $test_inputs
 set_false_path -from [get_ports test_mode]
 
 source constraints/einj_crossings.sdc
+source constraints/einj_resets.sdc

@@ -8,3 +8,4 @@ set_case_analysis 0 [get_ports test_mode]
 
 source constraints/einj_ports.sdc
 source constraints/einj_crossings.sdc
+source constraints/einj_resets.sdc

@@ -21,3 +21,4 @@ if {[llength $inverted]} {
 
 source constraints/einj_ports.sdc
 source constraints/einj_crossings.sdc
+source constraints/einj_resets.sdc

@@ -4,7 +4,10 @@ source constraints/einj_clocks.sdc
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/einj_ports.sdc
-source constraints/einj_crossings.sdc
+source constraints/einj_resets.sdc
+
+# the chip drives both clock ports from its one shift clock, so the paths between core_clk and reg_clk
+# are timed as paths of one clock, setup and hold, with the crossing bounds of the functional modes left out
 
 # scan enable
 # the tester changes scan_en with the shift clock running, between the last shift and capture, so scan_en
@@ -13,6 +16,3 @@ source constraints/einj_crossings.sdc
 set scan_enable [get_ports scan_en]
 set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] $scan_enable
 set_input_delay {*}$core_outside -min 0 $scan_enable
-# the reg_clk registers take the same tester edge, and both clock ports carry the shift clock in this mode,
-# so their paths from scan_en are bounded by the shift period in place of the crossing bound
-set_max_delay -ignore_clock_latency -from $scan_enable -to [get_clocks reg_clk] $core_period
