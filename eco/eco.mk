@@ -1,18 +1,29 @@
-# rtl/ and tb/ hold release 1.4. Release 1.3's rtl and testbench (also release 1.2's rtl) are a copy with
-# eco/counter_clear.patch taken back out, and the base layers' (release 1.1) that copy with eco/base.patch
-# applied. Each copy is checked file by file against the sums of its release.
+# rtl/ and tb/ hold release 1.9. Release 1.4's testbench is a copy with eco/reset_length.patch taken back out,
+# release 1.3's rtl and testbench (also release 1.2's rtl) that copy with eco/counter_clear.patch taken back out,
+# and the base layers' (release 1.1) that copy with eco/base.patch applied. Each copy is checked file by file
+# against the sums of its release.
+RELEASE14_SRC = build/release14/src
+RESET_LENGTH_PATCH = eco/reset_length.patch
 RELEASE13_SRC = build/release13/src
 COUNTER_CLEAR_PATCH = eco/counter_clear.patch
 BASE_SRC = build/base/src
 BASE_PATCH = eco/base.patch
 RELEASE13_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/release13_design.json"))["files"]))')
 
-.PHONY: base-sources release13-sources
+.PHONY: base-sources release14-sources release13-sources
 
-release13-sources:
+release14-sources:
+	@rm -rf $(RELEASE14_SRC)
+	@mkdir -p $(RELEASE14_SRC)
+	@cp -r rtl tb $(RELEASE14_SRC)/
+	@patch --quiet --reverse --no-backup-if-mismatch -d $(RELEASE14_SRC) -p1 < $(RESET_LENGTH_PATCH)
+	@cd $(RELEASE14_SRC) && sha256sum --quiet --strict -c $(CURDIR)/eco/release14_sources.sha256
+	@echo "release 1.4: $(RESET_LENGTH_PATCH) taken out of a copy in $(RELEASE14_SRC)"
+
+release13-sources: release14-sources
 	@rm -rf $(RELEASE13_SRC)
 	@mkdir -p $(RELEASE13_SRC)
-	@cp -r rtl tb $(RELEASE13_SRC)/
+	@cp -r $(RELEASE14_SRC)/rtl $(RELEASE14_SRC)/tb $(RELEASE13_SRC)/
 	@patch --quiet --reverse --no-backup-if-mismatch -d $(RELEASE13_SRC) -p1 < $(COUNTER_CLEAR_PATCH)
 	@cd $(RELEASE13_SRC) && sha256sum --quiet --strict -c $(CURDIR)/eco/release13_sources.sha256
 	@echo "release 1.3: $(COUNTER_CLEAR_PATCH) taken out of a copy in $(RELEASE13_SRC)"
@@ -39,20 +50,24 @@ base-sources: release13-sources
 	@echo "base: $(BASE_PATCH) applied to a copy in $(BASE_SRC)"
 
 # the sums above, written from the commits of the releases, and the patches between them
+RELEASE14_COMMIT = d3fb8f7
 RELEASE13_COMMIT = af449b5
 RELEASE12_COMMIT = cf8f0ca
 BASE_COMMIT = 0f2929e
 
-# the change of release 1.4, as the difference of rtl/ and tb/ from release 1.3's commit
-.PHONY: release-sums counter-clear-patch release12-testbench-patch
+# the changes of releases 1.9 and 1.4, as the differences of rtl/ and tb/ from the commits of the releases before
+.PHONY: release-sums reset-length-patch counter-clear-patch release12-testbench-patch
+reset-length-patch:
+	git diff --no-color $(RELEASE14_COMMIT) -- rtl tb > $(RESET_LENGTH_PATCH)
+
 counter-clear-patch:
-	git diff --no-color $(RELEASE13_COMMIT) -- rtl tb > $(COUNTER_CLEAR_PATCH)
+	git diff --no-color $(RELEASE13_COMMIT) $(RELEASE14_COMMIT) -- rtl tb > $(COUNTER_CLEAR_PATCH)
 
 release12-testbench-patch:
 	git diff --no-color $(RELEASE13_COMMIT) $(RELEASE12_COMMIT) -- tb > $(RELEASE12_TESTBENCH_PATCH)
 
 release-sums:
-	@for pair in $(RELEASE13_COMMIT):eco/release13_sources.sha256 $(RELEASE12_COMMIT):eco/release12_sources.sha256 $(BASE_COMMIT):eco/base_sources.sha256; do \
+	@for pair in $(RELEASE14_COMMIT):eco/release14_sources.sha256 $(RELEASE13_COMMIT):eco/release13_sources.sha256 $(RELEASE12_COMMIT):eco/release12_sources.sha256 $(BASE_COMMIT):eco/base_sources.sha256; do \
 		commit=$${pair%%:*}; sums=$${pair#*:}; work=$$(mktemp -d); \
 		git archive $$commit rtl tb | tar -x -C $$work && \
 		( cd $$work && find rtl tb -type f | LC_ALL=C sort | xargs sha256sum ) > $$sums && \

@@ -27,9 +27,9 @@ CHECK_CORNERS ?= slow typical fast
 CHECK_MODES ?= func shift mbist
 RESET_SEEDS ?= 1 2 3
 
-.PHONY: checks scan-table scan-shift reset-xcheck clock-skew clock-slew cell-mix
+.PHONY: checks scan-table scan-shift reset-xcheck csr-crossing clock-skew clock-slew cell-mix
 
-checks: scan-shift reset-xcheck clock-skew clock-slew cell-mix check-views
+checks: scan-shift reset-xcheck csr-crossing clock-skew clock-slew cell-mix check-views
 
 # cell models at run time
 # the kit models only the R flavour, so the L and SL copies are renamed from it. The flops get
@@ -65,6 +65,12 @@ reset-xcheck: $(CELL_MODELS)
 	SIMULATE="$(SIMULATE_NETLIST)" CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)" CHECK_DIR=$(CHECK_DIR) \
 		SEEDS="$(RESET_SEEDS)" scripts/reset_xcheck.sh netlist $(CHECK_NETLIST) || status=1; \
 	exit $$status
+
+# the register crossing alone, with core resets swept over the acknowledge
+CROSSING_FILES = rtl/einj_sync.sv rtl/einj_reset_sync.sv rtl/einj_csr.sv
+
+csr-crossing:
+	@SIMULATE="$(SIMULATE_RTL)" CHECK_DIR=$(CHECK_DIR) scripts/csr_crossing.sh $(CROSSING_FILES)
 
 clock-skew:
 	@mkdir -p $(CHECK_DIR)

@@ -4,8 +4,8 @@ module reset_xcheck_tb;
 
   localparam real CORE_PERIOD_NS = 0.888889;
   localparam real REG_PERIOD_NS = 8.0;
-  localparam int RESET_CYCLES = 4;
-  localparam int TOGETHER_CORE_CYCLES = 36;
+  localparam int RESET_REG_CYCLES = 4;
+  localparam int RESET_CORE_CYCLES = int'($ceil(RESET_REG_CYCLES * REG_PERIOD_NS / CORE_PERIOD_NS));
   localparam int REACH_EDGE = 3;
   localparam int END_EDGE = 5;
   localparam int FLITS = 2;
@@ -82,7 +82,7 @@ module reset_xcheck_tb;
     forever #(REG_PERIOD_NS / 2) reg_clk = ~reg_clk;
   end
 
-  // both resets from an unknown level, at the minimum length of the two together
+  // both resets from an unknown level, each held for the minimum of 4 reg_clk cycles
   initial begin
     #(3 * REG_PERIOD_NS + 0.2);
     core_rst_n = 1'b0;
@@ -91,12 +91,12 @@ module reset_xcheck_tb;
     reg_fallen = 1'b1;
     fork
       begin
-        #(TOGETHER_CORE_CYCLES * CORE_PERIOD_NS);
+        #(RESET_CORE_CYCLES * CORE_PERIOD_NS);
         core_rst_n = 1'b1;
         core_risen = 1'b1;
       end
       begin
-        #(RESET_CYCLES * REG_PERIOD_NS);
+        #(RESET_REG_CYCLES * REG_PERIOD_NS);
         reg_rst_n = 1'b1;
         reg_risen = 1'b1;
       end

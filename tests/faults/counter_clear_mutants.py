@@ -1,11 +1,9 @@
 #!/usr/bin/env python3
 """Mutants of the counter clears, planted in the rtl of a copy of the project.
 
-Run from the root of that copy, with the mutant's name.
+Run from the root of that copy, with the mutant's name and, for an earlier release's copy of the rtl, the path of its einj_csr.sv.
 """
 import sys
-
-CSR = "rtl/einj_csr.sv"
 
 RESET = ("      refused_q <= 1'b0;\n"
          "    end else begin\n"
@@ -32,8 +30,9 @@ MUTANTS = {
                    (CLEARS, "")],
 }
 
-if len(sys.argv) != 2 or sys.argv[1] not in MUTANTS:
-    sys.exit(f"usage: counter_clear_mutants.py {'|'.join(MUTANTS)}")
+if len(sys.argv) not in (2, 3) or sys.argv[1] not in MUTANTS:
+    sys.exit(f"usage: counter_clear_mutants.py {'|'.join(MUTANTS)} [einj_csr.sv]")
+CSR = sys.argv[2] if len(sys.argv) > 2 else "rtl/einj_csr.sv"
 text = open(CSR).read()
 for old, new in MUTANTS[sys.argv[1]]:
     if text.count(old) != 1:
