@@ -280,19 +280,18 @@ include scripts/ir.mk
 include scripts/bist_columns.mk
 include eco/eco.mk
 
-# the final DEFs of the six released layouts, which every rebuild must give byte for byte
+# the final DEFs of the released layouts and of the layouts that release 1.9 changes, which every rebuild must give byte for byte
 .PHONY: released-layouts
 released-layouts:
 	@sha256sum --strict -c views/released_layouts.sha256
 
 # everything from a clean checkout, for both grades and the two derivatives. the 1.125 GHz grade: the base layout to
-# GDS and views, the metal-only changes of releases 1.2, 1.3 and 1.4 on it with their views, the floorplan check, the
-# sign-off command on the layout of release 1.4, the IR maps from its power table and the own checks. the 1.2 GHz
-# grade: its layout to GDS and views with its scan chain table, then the same checks on it. the wide-bank
-# derivative: its layout and views with its scan chain table, the same checks, its mask store alone, and BIST with
-# a stuck cell in each bank column on its final netlist. the six released layouts against their sha256. the
-# west-edge derivative: its layout and views with its scan chain table, then the same checks. every step runs, and
-# the target fails if any of them failed.
+# GDS and views, the metal-only changes of releases 1.2, 1.3 and 1.4 on it with their views, the shift balance of
+# release 1.9 on that with its views, the floorplan check, the sign-off command on the layout of release 1.9, the IR
+# maps from its power table and the own checks. the 1.2 GHz grade: its layout, its shift balance with views and scan
+# chain table, then the same checks on it. the wide-bank derivative: the same, with its mask store alone and BIST with
+# a stuck cell in each bank column on its final netlist. the west-edge derivative: the same. the released layouts
+# against their sha256. every step runs, and the target fails if any of them failed.
 .PHONY: signoff signoff-base signoff-earlier
 signoff:
 	@status=0; \
@@ -300,38 +299,36 @@ signoff:
 	$(MAKE) --no-print-directory eco-views || status=1; \
 	$(MAKE) --no-print-directory scan-views || status=1; \
 	$(MAKE) --no-print-directory clear-views || status=1; \
+	$(MAKE) --no-print-directory shift-balance-views || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	signoff run signoff/einj.toml || status=1; \
-	$(MAKE) --no-print-directory ir-views BUILD_DIR=$(CLEAR_DIR) || status=1; \
-	$(MAKE) --no-print-directory checks BUILD_DIR=$(CLEAR_DIR) RTL_FILES="$(RELEASED_RTL_FILES)" SCAN_TABLE=views/einj_scan_chains.txt || status=1; \
-	$(MAKE) --no-print-directory grade-views-layout || status=1; \
-	$(MAKE) --no-print-directory grade-scan-table || status=1; \
+	$(MAKE) --no-print-directory ir-views BUILD_DIR=$(BALANCE_DIR) || status=1; \
+	$(MAKE) --no-print-directory checks BUILD_DIR=$(BALANCE_DIR) RTL_FILES="$(RELEASED_RTL_FILES)" SCAN_TABLE=views/einj_scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory grade-shift-balance-views || status=1; \
 	$(MAKE) --no-print-directory grade-check-floorplan || status=1; \
 	signoff run signoff/einj_1200.toml || status=1; \
-	$(MAKE) --no-print-directory grade-ir-views || status=1; \
-	$(MAKE) --no-print-directory grade-checks || status=1; \
-	$(MAKE) --no-print-directory wide-views-layout || status=1; \
-	$(MAKE) --no-print-directory wide-scan-table || status=1; \
+	$(MAKE) --no-print-directory grade-balance-ir-views || status=1; \
+	$(MAKE) --no-print-directory grade-balance-checks || status=1; \
+	$(MAKE) --no-print-directory wide-shift-balance-views || status=1; \
 	$(MAKE) --no-print-directory wide-check-floorplan || status=1; \
 	signoff run signoff/einj_wide.toml || status=1; \
-	$(MAKE) --no-print-directory wide-ir-views || status=1; \
-	$(MAKE) --no-print-directory wide-checks || status=1; \
+	$(MAKE) --no-print-directory wide-balance-ir-views || status=1; \
+	$(MAKE) --no-print-directory wide-balance-checks || status=1; \
 	$(MAKE) --no-print-directory wide-mask-store-unit || status=1; \
-	$(MAKE) --no-print-directory wide-bist-columns BIST_COLUMNS_NETLIST=$(WIDE_DIR)/final.v || status=1; \
-	$(MAKE) --no-print-directory released-layouts || status=1; \
-	$(MAKE) --no-print-directory west-views-layout || status=1; \
-	$(MAKE) --no-print-directory west-scan-table || status=1; \
+	$(MAKE) --no-print-directory wide-bist-columns BIST_COLUMNS_NETLIST=$(WIDE_DIR)/balance/final.v || status=1; \
+	$(MAKE) --no-print-directory west-shift-balance-views || status=1; \
 	$(MAKE) --no-print-directory west-check-floorplan || status=1; \
 	signoff run signoff/einj_west.toml || status=1; \
-	$(MAKE) --no-print-directory west-ir-views || status=1; \
-	$(MAKE) --no-print-directory west-checks || status=1; \
+	$(MAKE) --no-print-directory west-balance-ir-views || status=1; \
+	$(MAKE) --no-print-directory west-balance-checks || status=1; \
+	$(MAKE) --no-print-directory released-layouts || status=1; \
 	exit $$status
 
 # the sign-off configurations of the earlier layouts, each on this checkout's rebuild of its layout, after make signoff
 signoff-earlier:
 	@status=0; \
 	$(MAKE) --no-print-directory release12-sources base-sources || status=1; \
-	for name in einj_base einj_log_stop einj_scan; do \
+	for name in einj_base einj_log_stop einj_scan einj_clear; do \
 		signoff run signoff/$$name.toml || status=1; \
 	done; \
 	exit $$status
@@ -350,35 +347,42 @@ signoff-base:
 # in a build folder of its own (make grade-route, grade-views, grade-checks)
 GRADE_DIR = build/einj_1200
 # the regional IR case scales the plan's 80 mW of logic power with the clock, as the macro estimates are
-GRADE = BUILD_DIR=$(GRADE_DIR) SDC_DIR=constraints/einj_1200 BASE_DESIGN=design_1200.json BASE_SOURCES= \
+GRADE = BUILD_DIR=$(GRADE_DIR) BALANCE_FROM=$(GRADE_DIR) BALANCE_DIR=$(GRADE_DIR)/balance BALANCE_BEFORE=final SDC_DIR=constraints/einj_1200 BASE_DESIGN=design_1200.json BASE_SOURCES= \
 	GRADE_FLOW_CONFIG=flow/einj_1200.mk \
 	IR_LIMITS=signoff/einj_1200.limits.toml IR_LOGIC_MW=85.3 IR_POWER=build/signoff/einj_1200/power/instances.tsv \
 	SEED_DESIGN=design_1200.json SCAN_TABLE=views/einj_1200/einj_scan_chains.txt LOG_STOP_NET= LOG_STOP_FLOP=u_csr.log_stop_q
 grade-%:
 	$(MAKE) --no-print-directory $* $(GRADE)
+# any target on the grade's layout of release 1.9, which its shift balance made
+grade-balance-%:
+	$(MAKE) --no-print-directory $* $(GRADE) BUILD_DIR=$(GRADE_DIR)/balance
 
 # the wide-bank derivative: the 1.125 GHz grade's function, clock, outline and pins with the mask store in four
 # 256x256 macros, a layout of its own from its own file list, in a build folder of its own (make wide-final,
 # wide-views, wide-checks, wide-seeds, wide-ci-flow)
 WIDE_DIR = build/einj_wide
-WIDE = BUILD_DIR=$(WIDE_DIR) SDC_DIR=constraints/einj_wide BASE_DESIGN=design_wide.json BASE_SOURCES= \
+WIDE = BUILD_DIR=$(WIDE_DIR) BALANCE_FROM=$(WIDE_DIR) BALANCE_DIR=$(WIDE_DIR)/balance BALANCE_BEFORE=final SDC_DIR=constraints/einj_wide BASE_DESIGN=design_wide.json BASE_SOURCES= \
 	GRADE_FLOW_CONFIG=flow/einj_wide.mk SRAM_MACROS="fakeram7_256x256 fakeram7_256x32" \
 	MACRO_MODELS="sim/fakeram7_256x256.sv sim/fakeram7_256x32.sv" \
 	IR_LIMITS=signoff/einj_wide.limits.toml IR_LOGIC_MW=80.0 IR_POWER=build/signoff/einj_wide/power/instances.tsv \
 	SEED_DESIGN=design_wide.json SCAN_TABLE=views/einj_wide/einj_scan_chains.txt LOG_STOP_NET= LOG_STOP_FLOP=u_csr.log_stop_q
 wide-%:
 	$(MAKE) --no-print-directory $* $(WIDE)
+wide-balance-%:
+	$(MAKE) --no-print-directory $* $(WIDE) BUILD_DIR=$(WIDE_DIR)/balance
 
 # the west-edge derivative: the 1.125 GHz grade's rtl and clock on the die turned a quarter clockwise, with the PHY
 # pins on the west edge, a layout of its own in a build folder of its own (make west-final, west-views, west-checks)
 WEST_DIR = build/einj_west
-WEST = BUILD_DIR=$(WEST_DIR) SDC_DIR=constraints/einj_west BASE_DESIGN=design.json BASE_SOURCES= \
+WEST = BUILD_DIR=$(WEST_DIR) BALANCE_FROM=$(WEST_DIR) BALANCE_DIR=$(WEST_DIR)/balance BALANCE_BEFORE=final SDC_DIR=constraints/einj_west BASE_DESIGN=design.json BASE_SOURCES= \
 	GRADE_FLOW_CONFIG=flow/einj_west.mk \
 	IR_LIMITS=signoff/einj_west.limits.toml IR_LOGIC_MW=80.0 IR_POWER=build/signoff/einj_west/power/instances.tsv \
 	SEED_DESIGN=design.json SCAN_TABLE=views/einj_west/einj_scan_chains.txt LOG_STOP_NET= LOG_STOP_FLOP=u_csr.log_stop_q \
 	OVERFLOW_PLACES="--west 62.58"
 west-%:
 	$(MAKE) --no-print-directory $* $(WEST)
+west-balance-%:
+	$(MAKE) --no-print-directory $* $(WEST) BUILD_DIR=$(WEST_DIR)/balance
 
 # the release 1.4 layout timed at the grade's period, with the sign-off's parasitics of that layout:
 # the worst path of each class and the port register arrivals against the mean

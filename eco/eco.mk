@@ -216,3 +216,35 @@ clear-paths:
 			$(LAYOUT_SCRIPT) eco/clear_paths.tcl > $(CLEAR_PATHS_DIR)/$$corner.log 2>&1 || { tail -5 $(CLEAR_PATHS_DIR)/$$corner.log; exit 1; }; \
 		grep -E '^clear' $(CLEAR_PATHS_DIR)/$$corner.log; \
 	done
+
+# release 1.9: the register clock delayed at its root, so that shift-mode capture between the two clock ports meets
+# hold, on the routed layout of each configuration: release 1.4 for the 1.125 GHz grade (build/balance), and the
+# derivatives' own layouts, whose variable sets give BALANCE_FROM, BALANCE_DIR and BALANCE_BEFORE (make
+# grade-shift-balance, wide-shift-balance, west-shift-balance)
+BALANCE_FROM ?= $(CLEAR_DIR)
+BALANCE_DIR ?= build/balance
+BALANCE_BEFORE ?= clear-layout
+BALANCE_SCRIPTS = eco/eco.mk eco/shift_balance.tcl flow/libraries.tcl flow/fastroute.tcl
+
+.PHONY: shift-balance shift-balance-stage shift-balance-views
+
+shift-balance: $(BALANCE_BEFORE)
+	$(MAKE) --no-print-directory shift-balance-stage BUILD_DIR=$(BALANCE_DIR) BALANCE_FROM=$(BALANCE_FROM)
+
+shift-balance-stage:
+	$(call stage,final,$(BALANCE_FROM)/final.stamp $(BALANCE_SCRIPTS) $(SDC_FILES),\
+		mkdir -p $(BUILD_DIR)/reports $(ORFS_RESULTS) $(BUILD_DIR)/orfs/logs/asap7/einj/base && \
+		DESIGN_DB=$(BALANCE_FROM)/final.odb DESIGN_OUT=$(BUILD_DIR)/final.odb REPORT_DIR=$(BUILD_DIR)/reports HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+			$(LAYOUT_SCRIPT) eco/shift_balance.tcl > $(BUILD_DIR)/shift_balance.log 2>&1 && grep -E '^balance' $(BUILD_DIR)/shift_balance.log && \
+		cp $(BUILD_DIR)/final.odb $(ORFS_RESULTS)/6_final.odb && \
+		cp $(BUILD_DIR)/final.def $(ORFS_RESULTS)/6_final.def && \
+		cp $(BUILD_DIR)/final.v $(ORFS_RESULTS)/6_final.v && \
+		$(LAYOUT_FLOW) do-gds && \
+		cp $(ORFS_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds && \
+		cp $(BALANCE_FROM)/synth.v $(BALANCE_FROM)/outline.txt $(BUILD_DIR)/ && \
+		$(MAKE) --no-print-directory report-stage STAGE=final PARASITICS=extraction SPEF=1)
+
+# hand-off views of the changed layout, the scan chain table among them
+shift-balance-views: shift-balance
+	$(MAKE) --no-print-directory views-only BUILD_DIR=$(BALANCE_DIR)
+	$(MAKE) --no-print-directory scan-table BUILD_DIR=$(BALANCE_DIR)

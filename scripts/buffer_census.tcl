@@ -73,6 +73,7 @@ foreach inst [$block getInsts] {
 
 set counts [dict create]
 set delay_inputs 0
+set delay_other_inputs 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -83,7 +84,7 @@ foreach inst [$block getInsts] {
         set cause "spare cells"
     } elseif {[dict exists $scan_tree $name]} {
         set cause "scan enable tree"
-    } elseif {[string match clkbuf* $name] || [string match clkload* $name] || [string match cts_* $name]} {
+    } elseif {[string match clkbuf* $name] || [string match clkload* $name] || [string match cts_* $name] || [string match reg_clk_balance* $name]} {
         set cause "clock tree"
     } elseif {[string match hold* $name]} {
         set cause "data hold"
@@ -101,7 +102,15 @@ foreach inst [$block getInsts] {
         }
     } elseif {[string match input* $name] || [string match output* $name]} {
         set cause "port buffers"
-        if {[string match HB* $master]} { incr delay_inputs }
+        if {[string match HB* $master]} {
+            set port ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    foreach bterm [[$iterm getNet] getBTerms] { set port [$bterm getName] }
+                }
+            }
+            if {[string match rx_* $port]} { incr delay_inputs } else { incr delay_other_inputs }
+        }
     } elseif {[dict exists $merge_cells $name]} {
         set cause "merge cells"
     } elseif {[regexp {^(rebuffer|split|wire|max_cap|max_length|load_slew|repeater|fanout)} $name]} {
@@ -120,3 +129,4 @@ dict for {cause count} $counts {
 }
 puts [format "census %-22s %6d" total $total]
 puts [format "census %-22s %6d (among the port buffers)" "receive delay cells" $delay_inputs]
+puts [format "census %-22s %6d (among the port buffers)" "other delay cells" $delay_other_inputs]

@@ -1,29 +1,30 @@
 include = ["signoff/einj.limits.toml", "signoff/einj_layout.toml", "signoff/einj_bumps.toml"]
 design = "design.json"
 
-# release 1.4: the counters cleared at the write's action, in metal on the layout of release 1.3 (signoff/einj_scan.toml)
+# release 1.9: the register clock delayed at its root, so that scan capture between the two clock ports meets hold,
+# and the register inputs' buffers resized to delay cells, on the layout of release 1.4 (signoff/einj_clear.toml)
 [files]
-synth = "build/clear/synth.v"
-def = "build/clear/final.def"
-gds = "build/clear/final.gds"
+synth = "build/balance/synth.v"
+def = "build/balance/final.def"
+gds = "build/balance/final.gds"
 
 [frozen]
-start = "build/scan/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "the counters' clear decodes are rewired and one spare inverter of the base layout is used, and only the nets whose pins changed are routed again"
+start = "build/clear/final.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline"]
+reason = "a chain of delay cells is put between the reg_clk port and its tree, and the register inputs' buffers are resized, with only their nets routed again"
 
 # hand-off views and scan chains, which the change must leave as they were
 [[rebuilt]]
 committed = "views/einj.lef"
-built = "build/clear/views/einj.lef"
+built = "build/balance/views/einj.lef"
 
 [[rebuilt]]
 committed = "views/einj_pins.csv"
-built = "build/clear/views/einj_pins.csv"
+built = "build/balance/views/einj_pins.csv"
 
 [[rebuilt]]
 committed = "views/einj_scan_chains.txt"
-built = "build/clear/views/einj_scan_chains.txt"
+built = "build/balance/views/einj_scan_chains.txt"
 
 # mutants of the LOG_STOP logic, which the bench must catch
 [[fault]]

@@ -53,13 +53,13 @@ reason = "request and acknowledge levels of the four-phase handshake between reg
 scheme = "qualified"
 from = ["u_csr.req_addr_q", "u_csr.req_we_q", "u_csr.req_wdata_q"]
 to = ["u_csr.access_addr_q", "u_csr.access_we_q", "u_csr.access_wdata_q"]
-reason = "access held stable from the request until the acknowledge falls, captured by the core on the synchronized rising request"
+reason = "access loaded only while the request level is low and held while it is high, captured by the core two core_clk edges after it samples the rising request; when a register reset lowers the request, the core takes it at most three edges later, before the register side can load it again one reg_clk cycle on"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.ack_rdata_q"]
 to = ["u_csr.csr_rdata_q"]
-reason = "read data held from the acknowledge until the request falls, captured on the synchronized rising acknowledge"
+reason = "read data held from the acknowledge until the request falls, captured on the synchronized rising acknowledge; a core reset lowers the acknowledge early, but lasts at least 4 reg_clk cycles, so the register side has taken the data or kept its request before the core can write the data again"
 
 # resets: asserted asynchronously, released through each domain's own two-flop synchronizer
 [[crossing]]

@@ -9,8 +9,15 @@ def = "$build_dir/final.def"
 gds = "$build_dir/final.gds"
 
 [vars]
-build_dir = "build/einj_wide"
+build_dir = "build/einj_wide/balance"
 sdc_dir = "constraints/einj_wide"
+
+# release 1.9: the register clock delayed at its root, so that scan capture between the two clock ports meets hold,
+# and the register inputs' buffers resized to delay cells, on the derivative's own routed layout
+[frozen]
+start = "build/einj_wide/final.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline"]
+reason = "a chain of delay cells is put between the reg_clk port and its tree, and the register inputs' buffers are resized, with only their nets routed again"
 
 # scan pins in func and mbist: 30% of the 1.125 GHz core period
 [[timing.port]]
