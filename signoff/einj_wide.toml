@@ -29,40 +29,40 @@ output_ns = [0.0, 0.2667]
 # the chip takes the derivative in the same place as the 1.125 GHz grade, so the pin table and abstract are that grade's
 [[rebuilt]]
 committed = "views/einj_pins.csv"
-built = "build/einj_wide/views/einj_pins.csv"
+built = "$build_dir/views/einj_pins.csv"
 
 [[rebuilt]]
 committed = "views/einj.lef"
-built = "build/einj_wide/views/einj.lef"
+built = "$build_dir/views/einj.lef"
 
 [[rebuilt]]
 committed = "views/einj_wide/einj_scan_chains.txt"
-built = "build/einj_wide/views/einj_scan_chains.txt"
+built = "$build_dir/views/einj_scan_chains.txt"
 
 # the derivative's Liberty views, one corner a session, and the insertion tables that go with them
 [[rebuilt]]
 committed = "views/einj_wide/einj_slow.lib"
-built = "build/einj_wide/views/einj_slow.lib"
+built = "$build_dir/views/einj_slow.lib"
 
 [[rebuilt]]
 committed = "views/einj_wide/einj_typical.lib"
-built = "build/einj_wide/views/einj_typical.lib"
+built = "$build_dir/views/einj_typical.lib"
 
 [[rebuilt]]
 committed = "views/einj_wide/einj_fast.lib"
-built = "build/einj_wide/views/einj_fast.lib"
+built = "$build_dir/views/einj_fast.lib"
 
 [[rebuilt]]
 committed = "views/einj_wide/einj_insertion_slow.csv"
-built = "build/einj_wide/views/einj_insertion_slow.csv"
+built = "$build_dir/views/einj_insertion_slow.csv"
 
 [[rebuilt]]
 committed = "views/einj_wide/einj_insertion_typical.csv"
-built = "build/einj_wide/views/einj_insertion_typical.csv"
+built = "$build_dir/views/einj_insertion_typical.csv"
 
 [[rebuilt]]
 committed = "views/einj_wide/einj_insertion_fast.csv"
-built = "build/einj_wide/views/einj_insertion_fast.csv"
+built = "$build_dir/views/einj_insertion_fast.csv"
 
 # power and IR drop from the virus alone, as for the 1.125 GHz grade
 [power]
