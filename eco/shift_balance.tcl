@@ -242,11 +242,15 @@ puts "balance: [llength $padded] capture endpoints padded"
 # The later reg_clk tree takes more of the 5% derates between the port budgets' reference register and
 # each capture register, so the inputs into reg_clk registers lose hold. Each input port whose paths
 # into them fall under the margin gets the smallest delay cell that restores it as its input buffer, as
-# the receive pins of the 1.2 GHz grade have.
-proc port_hold {port} {
+# the receive pins of the 1.2 GHz grade have. The new wires also move the core_clk reference register by
+# a ps or so, which took a scan input of the wide-bank derivative from +0.016 to -0.01 ps at SS, so the
+# other inputs outside the PHY bus under the margin get a delay cell ahead of their first cell. The PHY's
+# receive pins keep the repair of their own flow.
+proc port_hold {port {clock ""}} {
     set least ""
+    set into [expr {$clock eq "" ? {} : [list -to [get_clocks $clock]]}]
     foreach corner {slow fast} {
-        set paths [find_timing_paths -path_delay min -corner $corner -from $port -to [get_clocks reg_clk] \
+        set paths [find_timing_paths -path_delay min -corner $corner -from $port {*}$into \
             -group_path_count 1 -endpoint_path_count 1]
         foreach path $paths {
             set slack [get_property $path slack]
@@ -259,25 +263,27 @@ set resized {}
 set held_inputs {}
 foreach port [get_ports -filter "direction == input"] {
     set name [get_full_name $port]
-    if {$name in {core_clk reg_clk}} { continue }
+    if {$name in {core_clk reg_clk} || [string match rx_* $name]} { continue }
     set slack [port_hold $port]
     if {$slack eq "" || $slack >= $hold_margin} { continue }
     set bterm [$block findBTerm $name]
     set loads [[$bterm getNet] getITerms]
     set buffer [[lindex $loads 0] getInst]
     if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
-        error "balance: $name holds by [format %.1f $slack] ps and has no input buffer to resize"
+        error "balance: $name holds by [format %.1f $slack] ps and has no input buffer"
     }
     set chosen ""
-    foreach master $delay_masters {
-        replace_cell [$buffer getName] $master
-        set after [port_hold $port]
-        if {$after >= $hold_margin} {
-            set chosen $master
-            break
+    if {[port_hold $port reg_clk] ne "" && [port_hold $port reg_clk] < $hold_margin} {
+        foreach master $delay_masters {
+            replace_cell [$buffer getName] $master
+            set after [port_hold $port]
+            if {$after >= $hold_margin} {
+                set chosen $master
+                break
+            }
         }
+        lappend resized $buffer
     }
-    lappend resized $buffer
     if {$chosen ne ""} {
         puts [format "balance: %s input buffer %s sized to %s, hold %.1f to %.1f ps" $name [$buffer getName] $chosen $slack $after]
         continue
@@ -309,7 +315,7 @@ foreach port [get_ports -filter "direction == input"] {
     if {$chosen eq ""} {
         error "balance: $name holds by [format %.1f $after] ps with two delay cells"
     }
-    puts [format "balance: %s input buffer %s at %s and hold cell %s %s added, hold %.1f to %.1f ps" $name \
+    puts [format "balance: %s input cell %s at %s and hold cell %s %s added, hold %.1f to %.1f ps" $name \
         [$buffer getName] [[$buffer getMaster] getName] [$cell getName] $chosen $slack $after]
 }
 puts "balance: [llength $resized] input cells sized or added, [llength $held_inputs] of them added"
