@@ -514,3 +514,68 @@ These rows are numbered apart from the release 1.2 rows of the same names above.
      - They are flow_1200_route_overflow, flow_wide_route_overflow and flow_wide_standard_cell_power, with the README.
      - Reading of signoff/pending and the README.
      - closed
+
+Register crossing and edges at the register port
+================================================
+
+A reading of the register crossing against each reset alone, and of the shift mode against the chip's one shift clock, gave rows A1 and A2 (both serious).
+A reading of Ports and registers against the RTL, edge by edge, gave rows D1 to D6 (all lesser), which change the documents alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 22 11
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - A1
+     - A core reset of 4 core_clk cycles alone dropped the acknowledge after the register side had sampled it, and the core, out of its reset, served the read again and rewrote the read data within a fraction of a picosecond of the reg_clk edge that took the first response, so a read could return a mix of two values.
+     - serious
+     - Each reset pin is held low for at least 4 reg_clk cycles (32 ns), core_rst_n alone too (Ports and registers, Resets, Minimum length), so the register side has taken the response or kept its request before the core can serve it again; the Core reset rules give once or again by whether csr_ack rose before the reset ended.
+     - ``make csr-crossing``: the register crossing alone, core resets swept over the acknowledge at both grades' periods, with a check that the read data does not change within a core_clk period of the edge that takes it; the run at 4 core cycles must fail and does. The bench's reset runs at the new length.
+     - closed (record Release 1.9 runs)
+   * - A2
+     - Shift mode took the asynchronous crossing exceptions of func, so no mode checked hold on the about 50 capture paths from reg_clk to core_clk registers, which missed by up to 137.6 ps at FF and 249.6 ps at SS on the released layouts.
+     - serious
+     - Shift mode times the two clock ports as one clock, and each configuration's layout delays its reg_clk tree by a chain of delay cells and a buffer at its root, pads the capture endpoints left under the margin, and gives its register inputs delay cells as input buffers (Itaugua-EINJ specification, Sizes and budgets, Capture between the clock ports).
+     - The sign-off's hold in shift mode: it failed on the released layouts with the corrected constraints and passes on the layouts of release 1.9.
+     - closed (record Release 1.9 runs)
+   * - D1
+     - Register port placed the core's action at the third core_clk edge after the reg_clk edge that first samples csr_req, where the RTL loads the registers at the fourth, so a flit decided at that edge was documented as decided after the action and seen by the design before it.
+     - lesser
+     - The action is the fourth edge (two synchronizer edges, the edge that takes the access, then the action), and the statements that count from it follow: decision one edge after S0 samples a flit's last beat, FLIT_COUNT at the decision, INJECT_COUNT and LOG_COUNT one edge later, ALIGN_ERROR_COUNT one edge after the beat, the configuration taken one edge after the first beat, BIST_BUSY one edge after the START write's action.
+     - Ports and registers as changed. The bench is unchanged for these rows: its model takes the access at the third edge, which its own comments call the action, and loads a write at the next edge, which is the action of the documents.
+     - closed
+   * - D2
+     - A beat outside a flit before any flit start had no stated configuration.
+     - lesser
+     - It uses x16 normal (Lanes and beats).
+     - Ports and registers.
+     - closed
+   * - D3
+     - An access repeated after a core reset, and an ENABLE write repeated so, had no stated action edge.
+     - lesser
+     - A repeated or waiting access takes its action at the third core_clk edge after the reset ends, and a repeated ENABLE write restarts the program there; flits decided before it pass without injection (Register port, Core reset, Requests that meet).
+     - Ports and registers.
+     - closed
+   * - D4
+     - An access whose csr_ack rose in the two reg_clk edges before a register reset reached the logic was documented as not returned.
+     - lesser
+     - It is complete, and csr_rdata is valid until csr_ack falls at the third edge (Register reset).
+     - Ports and registers.
+     - closed
+   * - D5
+     - tx_data while tx_valid is low could be read as following a new link width.
+     - lesser
+     - It holds the last beat sent on every lane, and the x8 rule applies to beats sent with tx_valid high (Egress).
+     - Ports and registers.
+     - closed
+   * - D6
+     - BIST's effect on LOG_COUNT and the log was not stated.
+     - lesser
+     - BIST leaves LOG_COUNT, and the entries below it are undefined afterwards (BIST_CTRL.START).
+     - Ports and registers.
+     - closed

@@ -143,9 +143,9 @@ Unless a row names another run, the figures below come from the whole sign-off o
    * - latency, 9 core_clk cycles
      - 8.0 ns
      - 7.5 ns
-   * - core_rst_n, at least 4 core_clk cycles
-     - 3.556 ns
-     - 3.333 ns
+   * - core_rst_n and reg_rst_n, at least 4 reg_clk cycles
+     - 32 ns
+     - 32 ns
    * - both resets from power-up, core_clk cycles after reg_rst_n falls
      - 36
      - 39
@@ -329,9 +329,9 @@ Clocks and resets
    * - reg_clk
      - 125 MHz (8 ns), asynchronous to core_clk, the clock of the register host. In scan shift, the same 100 MHz shift clock as core_clk.
    * - core_rst_n
-     - active low, asserted asynchronously, held for at least 4 core_clk cycles
+     - active low, asserted asynchronously, held for at least 4 reg_clk cycles (32 ns), also when it is asserted alone
    * - reg_rst_n
-     - active low, asserted asynchronously, held for at least 4 reg_clk cycles
+     - active low, asserted asynchronously, held for at least 4 reg_clk cycles (32 ns)
 
 The block contains no clock mux and no divider, so the chip selects the shift clock in front of both clock ports.
 The two resets can be applied separately or together, in any order.
@@ -344,6 +344,7 @@ Clock insertion delay
 The port budgets count from the clock arrival at one reference register for each clock, the register whose arrival lies nearest the mean of the register tree.
 The chip therefore balances the PHY's flops to the early and late arrival of that register.
 Each ``einj_insertion_CORNER.csv`` beside the Liberty view of its corner names the register and gives its early and late arrival as the flat timing reads it: from the clock edge at the input of a BUFx4 driving the clock port, with the 5% derates applied.
+The table gives the 1.125 GHz grade's figures on its release 1.9 layout (``make views`` of build/balance); the reg_clk figures include the delay chain at the root of its tree (section Release 1.9).
 The root columns give the arrival at the input of the tree's root buffer, which is the share of that BUFx4 and of the pin's wire.
 A chip that clocks the block otherwise adds its own early and late arrival at the clock pin to the figures less the root columns.
 
@@ -358,34 +359,34 @@ A chip that clocks the block otherwise adds its own early and late arrival at th
      - Of which at the root, early and late
    * - core_clk
      - SS
-     - 347.4 ps
-     - 408.4 ps
+     - 347.9 ps
+     - 407.9 ps
      - 13.1 and 15.7 ps
    * - core_clk
      - TT
-     - 243.4 ps
-     - 285.1 ps
+     - 243.9 ps
+     - 284.5 ps
      - 8.8 and 10.6 ps
    * - core_clk
      - FF
-     - 185.1 ps
-     - 216.2 ps
+     - 185.6 ps
+     - 215.7 ps
      - 6.9 and 8.2 ps
    * - reg_clk
      - SS
-     - 76.7 ps
-     - 90.1 ps
-     - 5.8 and 7.2 ps
+     - 328.7 ps
+     - 383.8 ps
+     - 4.9 and 6.1 ps
    * - reg_clk
      - TT
-     - 54.3 ps
-     - 63.6 ps
-     - 3.9 and 4.7 ps
+     - 223.3 ps
+     - 259.6 ps
+     - 3.2 and 4.0 ps
    * - reg_clk
      - FF
-     - 41.5 ps
-     - 48.5 ps
-     - 3.0 and 3.6 ps
+     - 164.3 ps
+     - 190.2 ps
+     - 2.4 and 3.0 ps
 
 The views' min_clock_tree_path and max_clock_tree_path on each clock pin span the whole register tree, so they are not the budgets' reference.
 The port registers lie within 33.5 ps of the mean at SS (sign-off clocks, whole sign-off run of release 1.3).
@@ -666,3 +667,66 @@ Its insertion delay is within 16 ps of the 1.125 GHz grade's at every corner, bu
 Its standard cells draw 52.78 mW of virus power against the grade's 54.61 mW, and the macros the same.
 The drop is higher than the grade's on both rails: every hot spot lies in the port strip along the west edge, whose rails are fed from one side by the first M5 pair 5.64 um into the core, so that no strap's via stacks take the PHY pins' M4 escapes; the regional case leaves 1.4 mV of the 18.9 mV budget. A chip that adds its own drop in that strip must count from these figures.
 Scan patterns of the 1.125 GHz grade do not apply: the chains hold the same registers in another order. BIST_RESULT bits keep the released meaning, bank k.
+
+Release 1.9: register crossing and shift capture
+================================================
+
+Release 1.9 changes the layouts of all four configurations and no function.
+It asks two things of the chip.
+
+* Each reset pin, core_rst_n alone too, is held low for at least 4 reg_clk cycles (32 ns). A shorter core reset can let the core serve a read again while the register side takes its first read data (Ports and registers, Resets, Minimum length).
+* In scan capture both clock ports still take the one shift clock, and the block meets hold on every path between them, so the chip masks none of these registers.
+
+Each layout has a chain of a BUFx4 and three or four delay cells between the reg_clk port and its tree, which brings the reg_clk registers to about the core_clk insertion, and delay cells as the input buffers of the register port.
+The register port's budgets count from the mean reg_clk arrival, as before, so a chip top that clocks its register master from the block's insertion tables sees the same budgets; one that balanced its reg_clk tree to release 1.8's figures must balance it again, 123 to 147 ps later at FF and 252 to 301 ps later at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - View
+     - In release 1.9
+   * - einj.lef, einj_pins.csv, einj_scan_chains.txt
+     - unchanged in every configuration, and the sign-off rebuilds and compares them
+   * - einj_shift.sdc
+     - take again: the paths between core_clk and reg_clk are timed as paths of one clock, with no crossing exception
+   * - einj_func.sdc, einj_mbist.sdc
+     - the same constraints, read from constraints/einj_resets.sdc and constraints/einj_crossings.sdc
+   * - einj_slow.lib, einj_typical.lib, einj_fast.lib, insertion tables
+     - take again: the reg_clk arrival and the register port's arcs moved with the chain
+   * - einj.gds, einj.v, SPEF
+     - take again: 4 or 5 chain cells, 1 to 19 hold cells and about 50 resized input buffers in each layout
+
+reg_clk insertion at the reference register, early and late, before and after the chain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Configuration
+     - SS
+     - TT
+     - FF
+   * - 1.125 GHz grade, release 1.4 layout
+     - 76.7 and 90.1 ps
+     - 54.3 and 63.6 ps
+     - 41.5 and 48.5 ps
+   * - 1.125 GHz grade, release 1.9
+     - 328.7 and 383.8 ps
+     - 223.3 and 259.6 ps
+     - 164.3 and 190.2 ps
+   * - 1.2 GHz grade, release 1.9
+     - 340.6 and 399.8 ps
+     - 231.6 and 270.5 ps
+     - 171.1 and 199.3 ps
+   * - wide-bank derivative, release 1.9
+     - 375.6 and 442.5 ps
+     - 256.1 and 300.0 ps
+     - 189.9 and 221.6 ps
+   * - west-edge derivative, release 1.9
+     - 374.7 and 439.7 ps
+     - 254.4 and 296.8 ps
+     - 187.4 and 217.8 ps
+
+Before the chain the reg_clk reference register stood at 73.5 to 82.9 ps (late, 86.3 to 98.0 ps) at SS and 39.9 to 45.9 ps (late, 46.6 to 54.1 ps) at FF in the four configurations.
+The core_clk insertion moved by at most 1.1 ps, through the new wires' coupling and a change of reference register, and each configuration's insertion tables give it.

@@ -191,8 +191,8 @@ Each lane carries 8 bytes a cycle, and bit n of byte i of lane l is bit 64l + 8i
 
 At x8 the receive side ignores the lanes not used, and the transmit side drives 0 on them.
 The link configuration is set in LINK_CFG.
-Each flit takes the configuration when its first beat is sampled, and all its beats, on both sides, use it.
-A beat that is not part of a flit uses the configuration of the last flit start.
+Each flit takes the configuration at the edge after the one at which S0 samples its first beat, and all its beats, on both sides, use it.
+A beat that is not part of a flit uses the configuration of the last flit start, or x16 normal when no flit has started since the core reset.
 
 Flit format
 ===========
@@ -343,7 +343,7 @@ The program SRAM holds 256 entries of 32 bits.
 
 An entry matches a flit when (flit type AND type mask) = (type value AND type mask), so a type mask of 0 matches every flit.
 When INJ_CTRL.ENABLE goes from 0 to 1, the program starts at entry 0 and the log restarts at LOG_COUNT = 0.
-Each complete flit (see Alignment) is then decided by the current entry as follows.
+Each complete flit (see Alignment) is then decided by the current entry, at the edge after the one at which S0 samples its last beat, as follows.
 
 1. If the current entry has mode 0, or the program has passed entry 255, the flit is not injected and STATUS.PROGRAM_END is 1.
 2. Otherwise, if INJ_CTRL.LOG_STOP is 1 and the log is full (STATUS.LOG_FULL is 1), the flit passes without injection and the program is left alone, as for a flit that does not match.
@@ -381,10 +381,11 @@ Log entries at LOG_COUNT and above have no defined content.
 
 FLIT_COUNT counts complete flits, whether injection is enabled or not.
 INJECT_COUNT counts injected flits.
-INJECT_COUNT and LOG_COUNT count an injected flit one core_clk edge after FLIT_COUNT counts it, so a read whose action is at the edge after the one that samples the flit's last beat sees the flit in FLIT_COUNT but not yet in INJECT_COUNT or LOG_COUNT.
-ALIGN_ERROR_COUNT counts alignment error events, one for each event.
+FLIT_COUNT counts a flit at the edge at which it is decided, and INJECT_COUNT and LOG_COUNT count an injected flit one edge later.
+A read whose action is two edges after the one that samples the flit's last beat therefore sees the flit in FLIT_COUNT but not yet in INJECT_COUNT or LOG_COUNT.
+ALIGN_ERROR_COUNT counts alignment error events, one for each event, at the edge after the one at which S0 samples the beat, or the idle cycle, that makes it.
 The three are 32 bits wide and wrap.
-A register write of any value to a counter clears it at the core's action, so a read whose action is at a later edge sees only the increments sampled after the action edge.
+A register write of any value to a counter clears it at the core's action, so a read whose action is at a later edge sees only the increments made at edges after the action.
 
 Alignment
 =========
@@ -418,9 +419,9 @@ tx_valid and tx_flit_start are rx_valid and rx_flit_start delayed by exactly 9 c
 A beat sampled from rx_data at edge e, into the input stage S0, is sampled by the PHY from tx_data at edge e + 9, and tx_valid and tx_flit_start sampled at edge e + 9 equal rx_valid and rx_flit_start sampled at edge e.
 When the core logic is in reset at any edge from e to e + 8 (see Resets), both are 0 at edge e + 9 and the beat is lost.
 
-While tx_valid is low, tx_data holds the last beat that was sent with tx_valid high.
+While tx_valid is low, tx_data holds the last beat that was sent with tx_valid high, on every lane, also after LINK_CFG has changed.
 After a core reset, tx_data has no defined value until the first beat accepted after the reset reaches it.
-At x8 the lanes not in use carry 0.
+At x8 the lanes not in use carry 0 in every beat sent with tx_valid high.
 
 Register port
 =============
@@ -441,9 +442,10 @@ Every other access crosses to core_clk and takes effect there at one core_clk ed
 A write loads its register at that edge, so logic that samples at the same edge still sees the old value, and a read returns the value held just before it.
 Only one access is in flight at a time.
 
-The request passes the two-flop synchronizer of the crossing, so the action is the third core_clk edge after the reg_clk edge that first samples csr_req high.
+The action is the fourth core_clk edge after the reg_clk edge that first samples csr_req high: two edges of the synchronizer, the edge at which the core takes the access, then the action.
 This holds exactly in simulation, where the synchronizer has no metastability, and in silicon the action can come one core_clk edge later.
-An access that waits for the end of a core reset, or that a register reset meets, takes its action at some edge between the end of that reset and the rise of csr_ack.
+An access that waits for the end of a core reset, or is repeated after one, takes its action at the third core_clk edge after the edge at which the reset ends, and csr_ack has not risen for it before then (see Resets, Core reset).
+An access that a register reset meets takes its action at some edge between the end of that reset and the rise of csr_ack.
 
 Register map
 ============
@@ -552,9 +554,10 @@ BIST_CTRL.START
    When the test ends, BIST_BUSY falls, BIST_DONE is set, and BIST_FAIL is the OR of BIST_RESULT.
    The test takes exactly 2,563 core_clk cycles: one access in each of 2,560 cycles, for the ten accesses of March C- on each of 256 words, and three more edges in which the read data of the last access is compared and its result recorded.
    A run therefore lasts 2.278 us in the 1.125 GHz grade and 2.136 us in the 1.2 GHz grade.
-   BIST_BUSY is set at the core's action of the START write, edge s, and the test ends at edge s + 2,563, where BIST_BUSY falls and BIST_DONE rises.
-   A STATUS read whose action is at edge s + k therefore sees BIST_BUSY = 1 and BIST_DONE = 0 for k from 1 to 2,563, and BIST_BUSY = 0 and BIST_DONE = 1 for k of 2,564 and more.
+   BIST_BUSY rises at the edge after the core's action of the START write, which is edge s, and the test ends at edge s + 2,563, where BIST_BUSY falls and BIST_DONE rises.
+   A STATUS read whose action is at edge s + k therefore sees BIST_BUSY = 1 and BIST_DONE = 0 for k from 2 to 2,563, and BIST_BUSY = 0 and BIST_DONE = 1 for k of 2,564 and more.
    Flits pass without injection while BIST runs, and BIST leaves the contents of every macro undefined.
+   BIST leaves LOG_COUNT as it is, and the log entries below it are undefined afterwards.
 
 BIST_RESULT
    In the wide-bank derivative two bank columns share each of the four mask macros, and bit k (0 to 7) reports the lower column (k even) or the upper column (k odd) of macro floor(k/2).
@@ -611,17 +614,17 @@ Requests that meet
    * - counter or STATUS read against traffic
      - the value is that at the core's action. At the pins of a chip the synchronizer can add an edge, so an increment that falls between the rise of csr_req and the rise of csr_ack may or may not be counted in the value read.
    * - ENABLE written 0 to 1, and the first injected flit
-     - A flit decided before the core's action is not injected. Every flit decided after csr_ack rises is decided by the program from entry 0. A flit decided between the two is free to pass without injection, leaving the program alone, or to be decided by the program. Once one flit has been decided by the program, every later one is.
+     - A flit decided at or before the core's action is not injected. Every flit decided after csr_ack rises is decided by the program from entry 0. A flit decided between the two is free to pass without injection, leaving the program alone, or to be decided by the program. Once one flit has been decided by the program, every later one is. When a core reset repeats the write, the program restarts at the repeat's action, and every flit decided before it passes without injection.
    * - ENABLE written 1 to 0, and flits in flight
-     - A flit decided before the core's action is injected as decided and logged. No flit decided after the core's action is injected. Once csr_ack has risen, LOG_COUNT and the log are final.
+     - A flit decided at or before the core's action is injected as decided and logged. No flit decided after the core's action is injected. Once csr_ack has risen, LOG_COUNT and the log are final.
    * - LOG_STOP written against traffic
-     - The new value is taken at the core's action of the INJ_CTRL write, the same edge at which ENABLE changes. A flit decided before that edge is decided with the old value and one decided after it with the new value, so every flit decided after csr_ack rises uses the new value. A flit decided between the rise of csr_req and the rise of csr_ack may see either.
+     - The new value is taken at the core's action of the INJ_CTRL write, the same edge at which ENABLE changes. A flit decided at or before that edge is decided with the old value and one decided after it with the new value, so every flit decided after csr_ack rises uses the new value. A flit decided between the rise of csr_req and the rise of csr_ack may see either.
    * - LOG_STOP = 1 and the log filling
      - The flit that takes LOG_COUNT to 256 is injected and logged. Every flit decided after it passes without injection, including a flit decided in the next cycle pair at x16, because LOG_COUNT counts each injection before the next flit can be decided. A write of LOG_STOP = 1 whose action comes after LOG_COUNT reached 256 stops injection from the next decided flit on, and the flits injected before it stay unlogged.
    * - LOG_STOP and ENABLE in one write
      - Both take effect at the same edge. A write of 0x3 while ENABLE is 0 restarts the program and the log with LOG_STOP already 1, and a write of 0x2 stops injection and sets LOG_STOP for the next run.
    * - LINK_CFG write and the flit that first uses it
-     - The new value is taken by the first flit whose start S0 samples after the core's action, which is before csr_ack rises. A flit in progress keeps its configuration to its last beat. Every flit that starts after csr_ack rises uses the new value.
+     - The new value is taken by the first flit whose start S0 samples at or after the core's action, which is before csr_ack rises. A flit in progress keeps its configuration to its last beat. Every flit that starts after csr_ack rises uses the new value.
    * - BIST start and ENABLE
      - refused both ways. START while ENABLE is 1, and ENABLE = 1 while BIST is busy, are refused and set REFUSED. A write of ENABLE = 0 during BIST is accepted.
    * - REFUSED set and cleared
@@ -646,15 +649,18 @@ No port accepts a transfer while the logic behind it is in reset.
 Minimum length
 --------------
 
-core_rst_n must be held low for at least 4 core_clk cycles, and reg_rst_n for at least 4 reg_clk cycles.
-For core_rst_n that is 3.556 ns in the 1.125 GHz grade and 3.333 ns in the 1.2 GHz grade.
-The four cycles are the two synchronizer flops of the release and the two timed flops.
+Each reset pin must be held low for at least 4 reg_clk cycles (32 ns), alone or with the other.
+For core_rst_n that is 36 core_clk cycles in the 1.125 GHz grade and 39 in the 1.2 GHz grade.
+Four cycles of a domain's own clock are the two synchronizer flops of the release and the two timed flops.
 The pin clears the synchronizer flops at once, and the timed flops carry the reset to the logic at the second edge.
 Held for four cycles, the reset has reached the logic before the pin rises, whatever state the synchronizer started in, and every register then samples it at no fewer than six consecutive edges.
 Every register with a reset, every valid bit of the pipeline and one side of the register crossing clear at the first of them.
-A reset of one domain alone need not be longer for the other side of the crossing, which is already in a known state.
+
+core_rst_n needs the longer length because of the register crossing.
+A core reset drops the acknowledge level at once, but the register side can already have sampled it, and then takes the read data two reg_clk edges later.
+Held for 4 reg_clk cycles, the core reset ends after the register side has either taken that response and lowered its request, or kept its request raised without the response.
+The core therefore never serves an access again while the register side takes the read data of its first performance.
 After a register reset drops the request level, the core finishes any access it has started and lowers its acknowledge within a few core_clk cycles, long before the register logic leaves reset.
-After a core reset drops the acknowledge level, the register side keeps its request raised, and the core serves it when its reset ends.
 
 Core reset
 ----------
@@ -666,16 +672,14 @@ The contents of the mask, program and log SRAMs and the staging register are kep
 
 The register side goes on working.
 ID reads are answered, and every other access waits with csr_ack low until the core leaves reset.
-An access that the core performed just before its reset is performed a second time after the reset if the register side had not yet seen the acknowledge and lowered its request when the reset ended.
-At the pins, the access is performed again when csr_ack has not risen for it by one reg_clk cycle after the core reset ends, and it is performed once when csr_ack rose more than one reg_clk cycle before the reset ended.
-Within one reg_clk cycle of the end of the reset either outcome can occur, because csr_ack can rise up to a reg_clk cycle after the request level falls.
-The times compared are those of the reg_clk edge that raises csr_ack and the core_clk edge at which the reset ends (see Resets).
+An access that the core performed just before its reset is performed once when csr_ack rose for it before the core reset ended, and a second time after the reset when csr_ack had not risen.
+The register side decides between the two at least two reg_clk cycles before the reset ends (see Minimum length), so csr_ack never rises for the first performance of an access that is repeated.
 An access whose action had not come when the reset reached the logic waits, and is performed once after the reset.
 When a register reset meets the access as well, the outcome given in Register reset applies.
 The repeat acts on the reset state.
 Every register write gives the same state whether it is performed once or twice, apart from the following effects, which happen again.
 
-* A write of 1 to INJ_CTRL.ENABLE takes ENABLE from 0 to 1 again, so the program restarts at entry 0, LOG_COUNT is cleared again, and injection resumes without a further write.
+* A write of 1 to INJ_CTRL.ENABLE takes ENABLE from 0 to 1 again at the repeat's action, so the program restarts at entry 0 at that edge, LOG_COUNT is cleared again, and injection resumes without a further write. Flits decided from the end of the reset to that edge pass without injection.
 * A write of 1 to BIST_CTRL.START starts BIST again, because the reset stopped the first run.
 * An access refused at its first performance because ENABLE was 1 or BIST was busy is accepted at the repeat, because the reset cleared both.
 * A read returns the value at the repeat.
@@ -686,7 +690,9 @@ Register reset
 A register reset clears the reg_clk side of the register port (the handshake state, the request level and the acknowledge synchronizer).
 csr_ack is low from the third reg_clk edge after reg_rst_n falls until the first access after the reset, and csr_rdata is 0.
 The core domain is not affected, so traffic, injection, the configuration, the counters and the memories go on unchanged.
-An access in flight is either completed by the core or never started by it, and its result is not returned to the host.
+An access in flight is either performed by the core or not performed at all, and its result is not returned to the host.
+When a core reset meets the access as well and reaches the logic at its action, the access is not performed, because the register reset has lowered the request before the core reset ends.
+An access whose csr_ack rises at the first or second reg_clk edge after reg_rst_n falls, before the reset reaches the logic, is complete, and its csr_rdata is valid until csr_ack falls at the third edge.
 A csr_req that the host holds high through the reset is taken as a new access when the reset ends.
 
 Both resets

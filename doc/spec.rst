@@ -92,7 +92,8 @@ Modes
      - memory BIST at speed
 
 In mbist mode the single flop active_q in u_mbist steers every SRAM input mux to the BIST controller, so its output pin is held at 1.
-In shift mode scan_en is timed from its pin with the scan ports' budget (3 ns of the 10 ns shift clock) against core_clk, because the tester changes it between the last shift and capture with the shift clock running; its paths into the reg_clk registers are bounded by the shift period in place of the crossing bound, since both clock ports carry the shift clock in this mode.
+In shift mode both clock ports carry the shift clock, so the paths between core_clk and reg_clk registers are timed as paths of one clock, setup and hold, and the crossing bounds of func and mbist are left out.
+scan_en is timed from its pin with the scan ports' budget (3 ns of the 10 ns shift clock) against core_clk, because the tester changes it between the last shift and capture with the shift clock running.
 Shift mode therefore times both the shift paths and the capture paths at the shift clock.
 Every clock in every mode gets 27 ps of setup and 8 ps of hold uncertainty, a 5% derate on cells and nets, and a 10% derate on the SRAMs, whose Liberty views are typical only.
 
@@ -188,7 +189,7 @@ The scheduler reads the program SRAM and the event log writes the log SRAM only 
 The register port reaches the program, log and mask SRAMs only while injection is disabled and BIST is idle, so a functional access and a register access never meet on one macro.
 
 With INJ_CTRL.LOG_STOP set, the register block holds the scheduler's enable while LOG_COUNT is 256, so the scheduler neither decides an injection nor fetches an entry, and its current entry stays.
-LOG_COUNT counts an injection two edges after the cycle of its decision, and a complete flit takes at least two cycles, so the next decision always sees the count.
+LOG_COUNT counts an injection at the edge after the one at which its decision is registered, and a complete flit takes at least two cycles, so the next decision always sees the count.
 The bit came with release 1.2 as a change in metal on the spare cells of the base layers (Floorplan and power grid, section Spare cells).
 Release 1.3 put its flop on scan chain 8 in metal, through a scan mux of two more spare cells (Integration notes, section Scan).
 
@@ -449,6 +450,17 @@ Clock skew
    The core clock skew is at most 80 ps, measured by the project's own script as the spread of the clock arrival over every register and SRAM clock pin at SS, TT and FF.
    The SRAM clock pins join the flops' tree and are balanced with it.
    The clock gates' own clock pins sit upstream of their registers and are not counted; their enables are timed as setup and hold.
+
+Capture between the clock ports
+   In capture the reg_clk registers of the held request (the request level, write enable, address and data, 50 registers) launch into core_clk registers on the same shift clock edge, and core_clk registers launch the acknowledge level and read data back.
+   The core_clk tree reaches its registers much later than the small reg_clk tree, about 210 ps against 46 ps at FF in the west-edge derivative, so the first direction would need about 140 ps more data delay at FF to hold.
+   A chain between the reg_clk port and its tree therefore delays the whole reg_clk domain to about the core_clk insertion: three or four delay cells (HB1xp67 to HB4xp67) and a BUFx4 next to the root, which keeps the root's input slew under the tree's 45 ps.
+   The chain's length follows from the change that one delay cell gives each direction at each corner, and its delay cells are sized on the routed wires to leave the fewest capture endpoints under the 6 ps hold margin.
+   The 5% derates narrow the window between the two directions as the tree grows, to a few ps at FF in some layouts, so each endpoint still under the margin gets a delay cell of its own at its pin (mostly the scan enable pins of reg_clk registers, which scan_en reaches from its core_clk budget).
+   The register port's budgets count from the mean reg_clk arrival and move with it.
+   The longer tree takes more of the derates between the budgets' reference register and each capture register, so the register inputs' buffers are delay cells, as the 1.2 GHz grade's receive pins are.
+   Every other input outside the PHY bus that falls under the margin gets a delay cell ahead of its first cell (scan_in[15], and a scan input or two in three of the configurations).
+   The change is a scripted stage on each configuration's routed layout (eco/shift_balance.tcl), in which only the new and resized cells are placed and only their nets are routed again.
 
 Clock slew
    Every pin of the clock tree (buffers, clock gates, SRAM and register clock pins) sees at most 60 ps of slew at every corner, SS included, where the sign-off judges the same limit at the register pins at TT.
