@@ -541,7 +541,7 @@ A reading of Ports and registers against the RTL, edge by edge, gave rows D1 to 
      - Shift mode took the asynchronous crossing exceptions of func, so no mode checked hold on the about 50 capture paths from reg_clk to core_clk registers, which missed by up to 137.6 ps at FF and 249.6 ps at SS on the released layouts.
      - serious
      - Shift mode times the two clock ports as one clock, and each configuration's layout delays its reg_clk tree by a chain of delay cells and a buffer at its root, pads the capture endpoints left under the margin, and gives its register inputs delay cells as input buffers (Itaugua-EINJ specification, Sizes and budgets, Capture between the clock ports).
-     - The sign-off's hold in shift mode: it failed on the released layouts with the corrected constraints and passes on the layouts of release 1.9.
+     - The sign-off's hold in shift mode: with the corrected constraints it failed on the released layouts (-111.1 to -137.6 ps at FF, 50 endpoints each), and on the layouts of release 1.9 it is +4.5, +5.0, +5.0 and +4.5 ps at FF and +7.7, +12.5, +15.9 and +13.7 ps at SS (1.125 GHz grade, 1.2 GHz grade, wide-bank and west-edge derivatives), each in a whole run with SIGNOFF PASS.
      - closed (record Release 1.9 runs)
    * - D1
      - Register port placed the core's action at the third core_clk edge after the reg_clk edge that first samples csr_req, where the RTL loads the registers at the fourth, so a flit decided at that edge was documented as decided after the action and seen by the design before it.

@@ -730,3 +730,5 @@ reg_clk insertion at the reference register, early and late, before and after th
 
 Before the chain the reg_clk reference register stood at 73.5 to 82.9 ps (late, 86.3 to 98.0 ps) at SS and 39.9 to 45.9 ps (late, 46.6 to 54.1 ps) at FF in the four configurations.
 The core_clk insertion moved by at most 1.1 ps, through the new wires' coupling and a change of reference register, and each configuration's insertion tables give it.
+By the Liberty views the register port's inputs hold by +6.8, +6.1, +6.1 and +6.0 ps at FF (1.125 GHz grade, 1.2 GHz grade, wide-bank and west-edge derivatives), and the views stay within 1.4 ps of the flat timing at every port group (make check-views on each release 1.9 layout).
+Power, drop, skew and the other figures of the release 1.9 layouts stand in the README's table Release 1.9; virus power moved by at most 0.24 mW (the 1.2 GHz grade's, +0.2%).

@@ -75,3 +75,8 @@ west-w10,trial settings of release 1.8 (layout w10: w9 with the port stage moves
 west-w11,trial settings of release 1.8 (layout w11: w10 with S7 held to the mean),GDS,+53.9 (flow),0,,1 (0),0,54465,,release-1.8-runs.rst
 release-1.8,d3fb8f7,clean rebuild of both grades and both derivatives: GDS and views; whole sign-off of einj.toml einj_1200.toml einj_wide.toml and einj_west.toml (PASS each); own checks (pass); six released layouts by sha256 (OK); einj_west --release (PASS),+57.3 (west),0,+3.2 (FF; west),1 (when detailed routing started; west),0,54598,8682,release-1.8.rst
 earlier-1.8,1ffd602 (clean rebuild of d3fb8f7 brought to 1ffd602),whole sign-off of einj_base.toml einj_log_stop.toml and einj_scan.toml (PASS each),,,,,0,,,release-1.8.rst
+release-1.9-einj,911ce99,shift balance of the release 1.4 layout: GDS and views; whole sign-off of einj.toml with --record (PASS); own checks (pass),+48.5 (sign-off),0,+4.5 (FF),0,0,54156,8728,release-1.9-runs.rst
+release-1.9-1200,911ce99,shift balance of the 1.2 GHz grade's layout: GDS and views; whole sign-off of einj_1200.toml with --record (PASS); own checks (pass),+63.0 (sign-off),0,+5.0 (FF),7 (before the stage),0,54087,8784,release-1.9-runs.rst
+release-1.9-wide,911ce99,shift balance of the wide-bank derivative's layout: GDS and views; whole sign-off of einj_wide.toml with --record (PASS); own checks (pass),+75.3 (sign-off),0,+5.0 (FF),6 (before the stage),0,55565,8875,release-1.9-runs.rst
+release-1.9-west,911ce99,shift balance of the west-edge derivative's layout: GDS and views; whole sign-off of einj_west.toml with --record (PASS); own checks (pass),+57.3 (sign-off),0,+4.5 (FF),1 (before the stage),0,54606,8684,release-1.9-runs.rst
+rebuild-1.9,911ce99,clean clone: every layout and its views; eleven final DEFs by sha256 (OK); CI (pass),,,,,,,,release-1.9.rst
