@@ -26,6 +26,13 @@ It built the 1.125 GHz grade's base layout and the metal-only changes of release
 The 27 committed views (the 1.125 GHz grade's LEF, pin table and scan chains, and the derivatives' LEFs, pin tables, scan chains, Liberty views and insertion tables) equal the ones the clone built.
 The clone did not run the sign-off command or the own checks: ``make signoff`` as a whole was not run in this release, and the sign-off runs below were made in the working checkout on layouts with the same sha256.
 
+Release run
+-----------
+
+``signoff run signoff/einj.toml --release`` then ran in the working checkout at c3f4552, on the same layouts, and passed, the record check comparing the committed record rows::
+
+   SIGNOFF PASS einj: 32 passed; not applicable: antenna, levels
+
 CI
 --
 

@@ -80,3 +80,4 @@ release-1.9-1200,911ce99,shift balance of the 1.2 GHz grade's layout: GDS and vi
 release-1.9-wide,911ce99,shift balance of the wide-bank derivative's layout: GDS and views; whole sign-off of einj_wide.toml with --record (PASS); own checks (pass),+75.3 (sign-off),0,+5.0 (FF),6 (before the stage),0,55565,8875,release-1.9-runs.rst
 release-1.9-west,911ce99,shift balance of the west-edge derivative's layout: GDS and views; whole sign-off of einj_west.toml with --record (PASS); own checks (pass),+57.3 (sign-off),0,+4.5 (FF),1 (before the stage),0,54606,8684,release-1.9-runs.rst
 rebuild-1.9,911ce99,clean clone: every layout and its views; eleven final DEFs by sha256 (OK); CI (pass),,,,,,,,release-1.9.rst
+release-1.9-einj-release,c3f4552,whole sign-off of einj.toml with --release (PASS; record rows compared),+48.5 (sign-off),0,+4.5 (FF),0,0,54156,8728,release-1.9.rst
