@@ -1,8 +1,8 @@
 diff --git a/tb/einj_tb.sv b/tb/einj_tb.sv
-index 638b809..a599966 100644
+index 638b809..9ddd8b9 100644
 --- a/tb/einj_tb.sv
 +++ b/tb/einj_tb.sv
-@@ -167,15 +167,12 @@ module einj_tb;
+@@ -167,29 +167,28 @@ module einj_tb;
    logic [31:0] access_data = '0;
    bit access_abandoned = 1'b0;
    bit ack_risen = 1'b0;
@@ -19,15 +19,30 @@ index 638b809..a599966 100644
      REPEAT_AGAIN
    } repeat_verdict_t;
  
-@@ -186,6 +183,7 @@ module einj_tb;
-   // anywhere up to the acknowledge, because which flits they meet is free in that window.
-   localparam int ACTION_EDGES = 3;
-   bit action_exact = 1'b0;
+   repeat_verdict_t repeat_verdict = REPEAT_NONE;
+ 
+-  // The core's action is the third core edge after the reg_clk edge that samples csr_req high, and every
+-  // access is held to it while no reset meets the access. INJ_CTRL writes are the exception and may land
+-  // anywhere up to the acknowledge, because which flits they meet is free in that window.
+-  localparam int ACTION_EDGES = 3;
+-  bit action_exact = 1'b0;
++  // The core takes an access at the third core edge after the reg_clk edge that samples csr_req high, and
++  // its action is the next edge, the fourth (Ports and registers, Register port). The take edge is counted
++  // here, and every access is held to it while no reset meets the access. INJ_CTRL writes are the exception
++  // and may land anywhere up to the acknowledge, because which flits they meet is free in that window.
++  localparam int TAKE_EDGES = 3;
++  bit take_exact = 1'b0;
 +  bit write_due = 1'b0;
    bit request_sampled = 1'b0;
    longint request_edge = -1;
-   longint action_edge = -1;
-@@ -228,13 +226,24 @@ module einj_tb;
+-  longint action_edge = -1;
+-  longint last_action_edge = -1;
++  longint take_edge = -1;
++  longint last_take_edge = -1;
+ 
+   // flit starts sampled at rx, by core edge, and the latency of each at tx
+   localparam int LATENCY_LIMIT = 9;
+@@ -228,13 +227,24 @@ module einj_tb;
      end
    endfunction
  
@@ -59,7 +74,7 @@ index 638b809..a599966 100644
        repeat_verdict = REPEAT_ONCE;
        if (trace) begin
          $display("%0t core reset ends after the acknowledge of %h: no repeat", $realtime, access_address);
-@@ -242,29 +251,12 @@ module einj_tb;
+@@ -242,29 +252,12 @@ module einj_tb;
        return;
      end
      foreach (models[i]) begin
@@ -92,7 +107,7 @@ index 638b809..a599966 100644
      end
    endfunction
  
-@@ -282,22 +274,30 @@ module einj_tb;
+@@ -282,35 +275,44 @@ module einj_tb;
      einj_core_model twin;
      int count;
      bit reset_ends;
@@ -108,7 +123,8 @@ index 638b809..a599966 100644
        start_edges.delete();
      end
 +
-+    // The core decodes a write at the edge after the action edge counted here, so the models take it then.
++    // The core loads a write at its action, the edge after the take edge counted here, so the models
++    // perform it then.
 +    // A core reset that reaches the logic at that edge drops it, apart from a mask word for the staging
 +    // register, which has no reset.
 +    if (write_due) begin
@@ -127,14 +143,34 @@ index 638b809..a599966 100644
 +        repeat_after_core_reset();
        end
        if (core_in_reset || port_reset_near()) begin
-         action_exact = 1'b0;
-@@ -347,19 +347,17 @@ module einj_tb;
+-        action_exact = 1'b0;
++        take_exact = 1'b0;
+       end
+-      if (action_exact) begin
++      if (take_exact) begin
+         if (request_edge < 0 && request_sampled) begin
+           request_edge = core_edges;
+-          action_edge = core_edges + ACTION_EDGES - 1;
++          take_edge = core_edges + TAKE_EDGES - 1;
+         end
+-        if (core_edges == action_edge) begin
+-          last_action_edge = core_edges;
++        if (core_edges == take_edge) begin
++          last_take_edge = core_edges;
+           if (trace) begin
+-            $display("%0t core action of the access to %h at edge %0d", $realtime, access_address, core_edges);
++            $display("%0t core takes the access to %h at edge %0d", $realtime, access_address, core_edges);
+           end
+           if (!access_write) begin
+             perform_in_place();
+@@ -347,19 +349,17 @@ module einj_tb;
        end
      end
  
 -    // a write loads its register at the action edge, so the logic sees it from the next edge on
-     if (action_exact && access_write && core_edges == action_edge) begin
+-    if (action_exact && access_write && core_edges == action_edge) begin
 -      perform_in_place();
++    if (take_exact && access_write && core_edges == take_edge) begin
 +      write_due = 1'b1;
      end
      check_trouble();
@@ -151,7 +187,7 @@ index 638b809..a599966 100644
      end
    end
  
-@@ -561,6 +559,7 @@ module einj_tb;
+@@ -561,6 +561,7 @@ module einj_tb;
    logic [31:0] expected_rdata = '0;
    bit request_at_reset_end = 1'b0;
    bit hold_random = 1'b1;
@@ -159,15 +195,22 @@ index 638b809..a599966 100644
    string read_note = "";
    bit hold_through_reset = 1'b0;
    int hold_cycles = 0;
-@@ -574,7 +573,6 @@ module einj_tb;
+@@ -574,12 +575,11 @@ module einj_tb;
      access_core = !is_port_address(request_address);
      access_abandoned = 1'b0;
      ack_risen = 1'b0;
 -    repeat_deadline_armed = 1'b0;
-     action_exact = !port_reset_near() && !core_in_reset && core_rst_n &&
+-    action_exact = !port_reset_near() && !core_in_reset && core_rst_n &&
++    take_exact = !port_reset_near() && !core_in_reset && core_rst_n &&
                     !(request_write && request_address == ADDR_INJ_CTRL);
      request_sampled = 1'b0;
-@@ -601,7 +599,6 @@ module einj_tb;
+     request_edge = -1;
+-    action_edge = -1;
++    take_edge = -1;
+     if (access_core) begin
+       foreach (models[i]) begin
+         models[i].pending = 1'b1;
+@@ -601,7 +601,6 @@ module einj_tb;
      request_live = 1'b0;
      access_open = 1'b0;
      access_abandoned = 1'b0;
@@ -175,7 +218,19 @@ index 638b809..a599966 100644
      drop_duplicates();
    endfunction
  
-@@ -742,13 +739,12 @@ module einj_tb;
+@@ -623,8 +622,9 @@ module einj_tb;
+       end
+       return;
+     end
+-    if (action_exact && (action_edge < 0 || last_action_edge != action_edge)) begin
+-      fail($sformatf("csr_ack for %h rose before the core's action at edge %0d", access_address, action_edge));
++    if (take_exact && (take_edge < 0 || last_take_edge != take_edge)) begin
++      fail($sformatf("csr_ack for %h rose before the core took the access at edge %0d", access_address,
++                     take_edge));
+     end
+     foreach (models[i]) begin
+       if (models[i].pending && !models[i].optional) begin
+@@ -742,13 +742,12 @@ module einj_tb;
            if (trace) begin
              $display("%0t acknowledged, data %h, %0d hypotheses", $realtime, rdata, models.size());
            end
@@ -190,7 +245,7 @@ index 638b809..a599966 100644
            if (hold_cycles == 0) begin
              csr_req = 1'b0;
              wait_cycles = 0;
-@@ -896,6 +892,28 @@ module einj_tb;
+@@ -896,6 +895,28 @@ module einj_tb;
      core_rst_n = level;
    endtask
  
@@ -219,7 +274,82 @@ index 638b809..a599966 100644
    task automatic reg_reset_pin(bit level);
      move_to_slot();
      if (!level) begin
-@@ -1624,7 +1642,7 @@ module einj_tb;
+@@ -1315,7 +1336,8 @@ module einj_tb;
+   endtask
+ 
+   // One low phase of reg_clk is stretched, never shortened, so that the reg_clk edge sampling csr_req falls
+-  // midway between core edges target - 3 and target - 2. The access's action then lands at edge target.
++  // midway between core edges target - 3 and target - 2. The core then takes the access at edge target, and
++  // its action is the edge after.
+   task automatic access_at_edge(bit write, logic [15:0] address, logic [31:0] wdata, longint target,
+                                 output logic [31:0] data);
+     longint sample_ps;
+@@ -1325,7 +1347,7 @@ module einj_tb;
+     wait (!request_pending);
+     forever begin
+       @(posedge reg_clk);
+-      sample_ps = 2 * (target - ACTION_EDGES) * core_half_ps + 1;
++      sample_ps = 2 * (target - TAKE_EDGES) * core_half_ps + 1;
+       stretch = sample_ps - (now_ps() + REG_PERIOD_PS);
+       if (stretch < 0) begin
+         fail($sformatf("too late to place a %s at core edge %0d", kind, target));
+@@ -1345,8 +1367,8 @@ module einj_tb;
+     end else begin
+       read_register(address, data);
+     end
+-    if (last_action_edge != target) begin
+-      fail($sformatf("%s of %h placed at core edge %0d landed at %0d", kind, address, target, last_action_edge));
++    if (last_take_edge != target) begin
++      fail($sformatf("%s of %h placed at core edge %0d landed at %0d", kind, address, target, last_take_edge));
+     end
+   endtask
+ 
+@@ -1524,14 +1546,16 @@ module einj_tb;
+   endtask
+ 
+   // A counter write whose action is one edge before an increment, which must then count, or at the edge of the
+-  // increment, where the clear wins. Beats queued at a known edge are sampled one per edge from the next, and
+-  // the model's increment edge must be the planned one, so that the case cannot drift off its edge.
++  // increment, where the clear wins. The core takes the write at edge taken and its action is the edge after;
++  // the model counts each increment one edge before the counter changes, so the action meets the increment
++  // that the model counts at edge taken. Beats queued at a known edge are sampled one per edge from the next,
++  // and the model's increment edge must be the planned one, so that the case cannot drift off its edge.
+   localparam int CLEAR_LEAD = 40;
+   int clears_placed = 0;
+ 
+   task automatic clear_at_increment(int counter, bit same_edge);
+     longint first;
+-    longint action;
++    longint taken;
+     longint counted;
+     int beats;
+     int gap;
+@@ -1540,8 +1564,8 @@ module einj_tb;
+     wait (stimulus.rx_queue.size() == 0);
+     @(posedge core_clk);
+     first = edge_at(now_ps()) + 1;
+-    action = first + CLEAR_LEAD;
+-    counted = same_edge ? action : action + 1;
++    taken = first + CLEAR_LEAD;
++    counted = same_edge ? taken : taken + 1;
+     beats = queue_increment(counter);
+ 
+     // INJECT_COUNT counts an edge after the flit's last beat
+@@ -1549,9 +1573,10 @@ module einj_tb;
+     stimulus.queue_idle(gap, 1'b0);
+     void'(queue_increment(counter));
+     counted_apart = 1'b0;
+-    placement = $sformatf("%s written at core edge %0d, %s its increment at %0d", counter_name(counter), action,
+-                          same_edge ? "the edge of" : "the edge before", counted);
+-    access_at_edge(1'b1, counter_address(counter), $urandom, action, data);
++    placement = $sformatf(
++        "%s write taken at core edge %0d, its action %s the increment that the model counts at %0d",
++        counter_name(counter), taken, same_edge ? "at the edge of" : "one edge before", counted);
++    access_at_edge(1'b1, counter_address(counter), $urandom, taken, data);
+     drain();
+     if (counted_apart || counted_edge[counter] != counted) begin
+       fail($sformatf("%s increment placed at core edge %0d counted at %0d%s", counter_name(counter), counted,
+@@ -1624,7 +1649,7 @@ module einj_tb;
      set_enable(1'b0);
      write_register(mask_address(12, 0, 1, 3), 32'hE3E3E3E3);
      write_register(mask_address(12, 0, 1, 0), 32'hF0F0F0F0);
@@ -228,7 +358,7 @@ index 638b809..a599966 100644
      reg_cycles(1);
      pulse_reg_reset(5, 300);
      wait_reg_reset_over();
-@@ -1744,8 +1762,7 @@ module einj_tb;
+@@ -1744,8 +1769,7 @@ module einj_tb;
      hold_rx_for_reset();
      core_cycles(3);
      background_access(1'b1, ADDR_LINK_CFG, 32'h2);
@@ -238,7 +368,7 @@ index 638b809..a599966 100644
      wait (!request_pending);
      expect_register(ADDR_INJ_CTRL, 32'h0);
      expect_register(ADDR_LINK_CFG, 32'h2);
-@@ -1853,11 +1870,11 @@ module einj_tb;
+@@ -1853,11 +1877,11 @@ module einj_tb;
        reg_cycles(offset);
        #(($urandom_range(7000)) * 1ps);
        case (kind)
@@ -252,7 +382,7 @@ index 638b809..a599966 100644
              begin
                #(($urandom_range(3000)) * 1ps);
                pulse_reg_reset(4, $urandom_range(100));
-@@ -1891,46 +1908,71 @@ module einj_tb;
+@@ -1891,46 +1915,71 @@ module einj_tb;
      sweep_repeat();
    endtask
  
@@ -355,7 +485,20 @@ index 638b809..a599966 100644
        fail($sformatf("the repeat sweep lacks a case that decides: %s", summary));
      end
    endtask
-@@ -2296,8 +2338,7 @@ module einj_tb;
+@@ -2201,10 +2250,10 @@ module einj_tb;
+         wait (watch_first_start >= 0);
+         last_beat = watch_first_start + 2 * 255 + 1;
+         rise = last_reg_rise_ps + 2 * REG_PERIOD_PS;
+-        while (edge_at(rise) + ACTION_EDGES < last_beat + offset) begin
++        while (edge_at(rise) + TAKE_EDGES < last_beat + offset) begin
+           rise += REG_PERIOD_PS;
+         end
+-        gap = int'(edge_at(rise) + ACTION_EDGES - last_beat - offset);
++        gap = int'(edge_at(rise) + TAKE_EDGES - last_beat - offset);
+         stimulus.queue_idle(gap, 1'b0);
+         add_flits(256 + SWEEP_TAIL - SWEEP_LEAD, 2'b00);
+         last_beat += gap;
+@@ -2296,8 +2345,7 @@ module einj_tb;
        csr_access(1'b0, ADDR_INJ_CTRL, '0, waited_data, waited_completed);
      join_none
      wait (request_pending);
@@ -365,7 +508,7 @@ index 638b809..a599966 100644
      wait (!request_pending);
      if (!waited_completed || waited_data !== 32'h0) begin
        fail($sformatf("INJ_CTRL read %h after the core reset", waited_data));
-@@ -2478,7 +2519,9 @@ module einj_tb;
+@@ -2478,7 +2526,9 @@ module einj_tb;
        fail($sformatf("unknown test %s", test_name));
      end
      void'($urandom(seed));
