@@ -423,8 +423,8 @@ The state column says whether the covering test or run has passed, on the releas
      - Macro facts: footprints of 11,172 against 11,236 um2, data pins 0.144 um apart, a macro and its channel filling a pair's 53.44 um, M4 blocked over the whole macro, and the sign-off's power adding each macro's Liberty energy, so that power must be compared by class.
      - lesser
      - The floorplan and the power comparison use these facts.
-     - Floorplan and power grid, section Wide-bank derivative; scripts/power_classes.py against the 1.125 GHz grade's release 1.4 layout: the standard cells 55.18 mW against 54.61 mW (+1.05%, listed miss), the macros 26.57 mW of Liberty energy against 37.46 mW.
-     - closed, with the power miss listed (record Release 1.7 runs)
+     - Floorplan and power grid, section Wide-bank derivative; scripts/power_classes.py against the 1.125 GHz grade on the layouts of release 1.9: the standard cells 55.18 mW against 54.61 mW (+1.05%, listed miss), the macros 26.57 mW of Liberty energy against 37.46 mW.
+     - closed, with the power miss listed (record Release 1.7 runs; record Release 1.9 runs, section Power by class)
    * - R1
      - No mode of the sign-off timed a change of scan_en, since every mode file held it constant.
      - serious
@@ -547,7 +547,7 @@ A reading of Ports and registers against the RTL, edge by edge, gave rows D1 to 
      - Register port placed the core's action at the third core_clk edge after the reg_clk edge that first samples csr_req, where the RTL loads the registers at the fourth, so a flit decided at that edge was documented as decided after the action and seen by the design before it.
      - lesser
      - The action is the fourth edge (two synchronizer edges, the edge that takes the access, then the action), and the statements that count from it follow: decision one edge after S0 samples a flit's last beat, FLIT_COUNT at the decision, INJECT_COUNT and LOG_COUNT one edge later, ALIGN_ERROR_COUNT one edge after the beat, the configuration taken one edge after the first beat, BIST_BUSY one edge after the START write's action.
-     - Ports and registers as changed. The bench is unchanged for these rows: its model takes the access at the third edge, which its own comments call the action, and loads a write at the next edge, which is the action of the documents.
+     - Ports and registers as changed. The bench's checks are unchanged for these rows: its model takes the access at the third edge and loads a write at the fourth, the action.
      - closed
    * - D2
      - A beat outside a flit before any flit start had no stated configuration.

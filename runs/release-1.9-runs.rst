@@ -280,6 +280,27 @@ The buffer census before and after (``scripts/buffer_census.tcl`` on the final l
 
 Each layout keeps its pins, pin order, outline, LEF and scan chain table; the sign-off's frozen check (logic, ports, pins, pin order and outline against the layout it starts from) passes on each.
 
+Power by class
+--------------
+
+The virus power of the two layouts that the target compares, by class, from the sign-off's instance tables of the whole runs above (the 1.125 GHz grade's from its ``--release`` run, the wide-bank derivative's from its ``--record`` run), with ``scripts/power_classes.py grade=build/signoff/einj/power/instances.tsv:build/balance/final.v wide=build/signoff/einj_wide/power/instances.tsv:build/einj_wide/balance/final.v``::
+
+   class                            grade          wide      change
+   macros                       37.463 mW     26.569 mW  -10.894 mW -29.08%
+   registers                    20.813 mW     20.602 mW   -0.211 mW  -1.02%
+   clock tree and gates          7.986 mW      8.429 mW   +0.444 mW  +5.56%
+   merge cells                   0.000 mW      0.003 mW   +0.003 mW
+   port buffers                  1.921 mW      1.908 mW   -0.013 mW  -0.69%
+   hold cells                    0.295 mW      0.110 mW   -0.185 mW -62.59%
+   repeaters and repair          9.132 mW      9.677 mW   +0.545 mW  +5.96%
+   spare cells                   0.002 mW      0.000 mW   -0.001 mW -78.73%
+   logic                        14.462 mW     14.455 mW   -0.007 mW  -0.05%
+   standard cells               54.611 mW     55.184 mW   +0.573 mW  +1.05%
+   total                        92.075 mW     81.753 mW  -10.321 mW -11.21%
+
+The standard cells are the sign-off's total less its macro power in both reports (113.675 - 59.063 and 103.353 - 48.169 mW), 54.611 and 55.184 mW, 1.049% apart: the wide-bank derivative misses its target of 1% by the same figure as in release 1.7, and the clock and repair classes carry the difference as they did then (record Release 1.7 runs, section Power by class).
+The sign-off adds its macro estimates (21.6 mW in each) to the sums of the table, which gives its 113.67 and 103.35 mW.
+
 What failed or was not run
 --------------------------
 

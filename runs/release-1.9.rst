@@ -2,7 +2,7 @@ Release 1.9
 ===========
 
 Release 1.9 changes the layouts of all four configurations and no RTL: each reset pin is held low for at least 4 reg_clk cycles, shift mode checks hold between the two clock ports, and a scripted stage on each routed layout balances reg_clk against core_clk for scan capture (record Release 1.9 runs).
-Its code and views are commit 911ce99; the commits after it change only documents and run records, the sign-off's record rows (runs/signoff.csv) among them.
+Its code and views are commit 911ce99; the commits after it change only documents and run records, the sign-off's record rows (runs/signoff.csv) among them, and comments and messages: the shift-mode constraints' comment on core_func_period (commit 97b3132) and the testbench's names for the edge at which the core takes an access (commit 5e50075).
 Release 1.8, commit d3fb8f7, is the previous release.
 
 Clean rebuild
