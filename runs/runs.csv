@@ -81,3 +81,5 @@ release-1.9-wide,911ce99,shift balance of the wide-bank derivative's layout: GDS
 release-1.9-west,911ce99,shift balance of the west-edge derivative's layout: GDS and views; whole sign-off of einj_west.toml with --record (PASS); own checks (pass),+57.3 (sign-off),0,+4.5 (FF),1 (before the stage),0,54606,8684,release-1.9-runs.rst
 rebuild-1.9,911ce99,clean clone: every layout and its views; eleven final DEFs by sha256 (OK); CI (pass),,,,,,,,release-1.9.rst
 release-1.9-einj-release,c3f4552,whole sign-off of einj.toml with --release (PASS; record rows compared),+48.5 (sign-off),0,+4.5 (FF),0,0,54156,8728,release-1.9.rst
+rebuild-1.9-c33ed70,c33ed70,clean clone: every layout and its views; eleven final DEFs by sha256 (OK); 27 views equal; CI at 8 threads (pass),,,,,,,,release-1.9.rst
+release-1.9-release-c33ed70,c33ed70,whole sign-off with --release of einj (PASS 32) einj_1200 (PASS 31) einj_wide (PASS 32) and einj_west (PASS 31) on the clean clone,+48.5/+63.0/+75.3/+57.3 (sign-off),0,+4.5/+5.0/+5.0/+4.5 (FF),,0,,8728/8784/8875/8684,release-1.9.rst
